@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and
+working concrete cases through it. A second reading of the plan added the cases R2-1 to
+R2-5. The table keeps each fault that held, the change made and the test or run that
+covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The set swap waited for the old set's last write-back, about 35 cycles after a
+       burst's last sample, and cost 48 cycles a burst (17.5 cycles per cell at one map
+       cell).
+     - Serious
+     - The swap waits only for the idle set's streams. Each range cell carries its set
+       and configuration bank, and the old set writes back on its own port 0 before its
+       map-out starts.
+     - ``workload`` and ``short`` print ``cycles_per_cell`` across burst boundaries.
+   * - DR-2
+     - A gap inside a range cell also stops the previous cell in the FFT, so its last
+       report comes 32 + G cycles after its last sample.
+     - Serious
+     - The corner-turn buffer sends a cell's 16 samples on consecutive cycles. Gaps are
+       tolerated and counted, and the latency limit holds for gap-free cells.
+     - ``gaps`` checks reports and ``CNT_GAPS``; ``workload`` measures latency.
+   * - DR-3
+     - A column length changed by ``COMMIT`` reads stale map cells of the idle set or
+       leaves map-in waiting for ever.
+     - Serious
+     - The length is applied only at a map restart.
+     - ``config``: a new length committed in mid-stream takes effect only after RESTART.
+   * - DR-4
+     - A core reset alone leaves the DRAM controller in mid-column, so the column offset
+       persists and uninitialized data is written to DRAM.
+     - Serious
+     - The controller's link state resets with ``rst_core_n``. ``_last`` ends every
+       column, a misplaced one is counted and the block realigns, and map-out sends no
+       data before a processed column exists.
+     - ``core_reset``, ``maplink``.
+   * - DR-5
+     - A controller that fetches map-in before it accepts map-out deadlocks against
+       read-before-write.
+     - Serious
+     - Integration rule: the controller accepts map-out without waiting on map-in.
+     - ``maplink``: early map-in and long ``mapout_ready`` stalls.
+   * - DR-6
+     - A one-sided reset during a configuration or snapshot handshake makes the other
+       side capture reset values.
+     - Serious
+     - Held data has no reset. Each side waits for the other's handshake to be idle after
+       a reset.
+     - ``reset_sweep``: each reset in every cycle of both handshakes.
+   * - DR-7
+     - Bursts that do not match the column length misalign every later column, or
+       deadlock on a partial frame.
+     - Serious
+     - A column ends at the count or at an ``in_burst`` change. The new burst's first
+       sample waits outside any frame, out-of-range cells are dropped and a change of
+       ``in_cell`` inside a cell ends that frame, each counted.
+     - ``framing``.
+   * - DR-8
+     - The west region held 74 to 90% local density before the clock tree.
+     - Serious
+     - Every region at most 60%. Power, log, detect and map control sit in the middle
+       band and configuration copies beside their users. The die is sized from the
+       measured area.
+     - Floorplan check at placement.
+   * - DR-9
+     - About 280 horizontal tracks cross the SRAM strips against about 600 nets.
+     - Serious
+     - Configuration crosses as a word-wide stream, the map links enter above the write
+       gaps and the east channel, gaps are 60 um, and a track budget is written for the
+       band's west mouth and each gap.
+     - Global-route congestion at those places (first full pass).
+   * - DR-10
+     - Rotated macros have horizontal met4 rings that a regular met5 grid never meets.
+     - Serious
+     - Macros are placed with their ring segments under met5 straps of their own, at
+       least 5 um wide.
+     - CI flow fails on an unconnected supply. Signoff grid and IR on the full pass.
+   * - DR-11
+     - Stage margins of 0.95 ns turn a placed WNS of -0.625 ns into -1.575 ns after
+       extraction.
+     - Serious
+     - Margins of 0.50, 0.30 and 0.25 ns, so the final run needs a placed WNS of at least
+       +1.05 ns.
+     - Stage-margin table of the final run.
+   * - DR-12
+     - The latency table missed a register.
+     - Minor
+     - The skid buffer's main register is the boundary register and the report buffer is
+       bypassed when empty. Both are counted.
+     - ``workload`` prints ``latency_cycles``.
+   * - DR-13
+     - A flopped ``rpt_ready`` halves the report stream.
+     - Minor
+     - The ready inputs may load the output register in the same cycle.
+     - ``backpressure``: 16 detections in every cell at 16 cycles per cell.
+   * - DR-14
+     - AHB-Lite requires HREADYOUT high in reset, so a transfer during reset would
+       complete OKAY.
+     - Minor
+     - ``hresetn`` is the fabric's reset and no transfer is presented while it is low.
+     - ``ahb_reset``: no register changes while ``hresetn`` is low.
+   * - DR-15
+     - The macro's read data holds for one edge, so a stall between a read and its
+       capture loses the word.
+     - Minor
+     - Superseded by R2-1: the capture register is clocked freely with a valid bit.
+     - ``backpressure``: report stalls during level reads.
+   * - DR-16
+     - At column length 1 the last map-in write and the first level read can meet on one
+       address.
+     - Minor
+     - The swap waits for the last SRAM write.
+     - ``short`` at length 1.
+   * - DR-17
+     - After both resets the core starts with default settings before software has
+       configured it.
+     - Minor
+     - After both resets the core waits for a ``COMMIT`` with ENABLE set.
+     - ``both_resets``.
+   * - DR-18
+     - The cell table and macro share were misstated.
+     - Minor
+     - Corrected, and the die is sized from the measured area.
+     - Cell count of the first synthesis in the plan.
+   * - DR-19
+     - The SRAM address and mask pins' 0.04 ns slew limit cannot be met at ss.
+     - Minor
+     - Pins listed under ``[[timing.macro_pin]]``, their limit set in the SDC and a
+       run-time Liberty copy without it for the flow.
+     - Signoff electrical check.
+   * - R2-1
+     - With gated capture registers, a stall in a two-word level read makes the macro
+       sample the second address while the first word is still uncaptured, so one word
+       is lost and the next taken twice.
+     - Serious
+     - An issued read always completes into a freely clocked capture register with a
+       valid bit, and buffer space is reserved before the read is issued.
+     - ``backpressure``.
+   * - R2-2
+     - A restart command or a lost burst shifts the clutter map in azimuth for ever,
+       since the controller is not told and each column has the right length.
+     - Serious
+     - Every map-out column starts with a header naming the stored and the next tag, the
+       answer's tag is checked, and a tag jump gets a header-only request.
+     - ``maplink`` (tag error, lost burst), ``config`` (restart).
+   * - R2-3
+     - The configuration stream and the reload after a core reset read the live
+       registers, so uncommitted values reach the core.
+     - Serious
+     - A committed copy is taken in one cycle at ``COMMIT`` and is the only source of
+       the stream and the reload. ``COMMIT`` while busy gets ERROR.
+     - ``config``, ``core_reset``.
+   * - R2-4
+     - A second ``COMMIT`` can overwrite a bank that range cells stopped in the pipeline
+       still use.
+     - Serious
+     - A transfer writes a bank only when no range cell in the pipeline and no unfinished
+       map update still uses it.
+     - ``config`` with ``rpt_ready`` held low.
+   * - R2-5
+     - An AHB transfer in the first cycle after ``hresetn`` rises is lost with an OKAY
+       response.
+     - Serious
+     - The address-phase register is reset by ``hresetn`` directly and the data phase is
+       held until the internal reset ends.
+     - ``ahb_reset``.

@@ -504,8 +504,9 @@ The core holds two banks of ``WIN0``, ``WIN1``, ``NOISE_THR``, ``CLUTTER_THR``,
 at its first sample and carries it down the pipeline, together with its set select, so a
 new configuration takes effect from one range cell to the next without emptying the
 pipeline. A configuration transfer writes the other bank. It may write that bank only when
-no range cell in the pipeline and no unfinished map update still uses it, and it waits
-(holding the handshake) until then. When the transfer's last word has been written, new
+no range cell in the pipeline still uses it, and it waits (holding the handshake) until
+then. The map update takes ``WEIGHT`` with each range cell as its bins are summed, so an
+open visit holds no bank and a transfer never waits for a later range cell. When the transfer's last word has been written, new
 range cells use the new bank. ENABLE, PRESET, ``COL_LEN`` and ``PRESET_LEVEL`` are held
 once in the core. ``COL_LEN`` and ``PRESET_LEVEL`` take effect at the next map restart,
 and ENABLE at the next frame boundary. With ENABLE low, no new range cell and no new map

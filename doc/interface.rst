@@ -94,9 +94,9 @@ Rules for the corner-turn buffer:
   whose ``in_cell`` is not greater than that of the last range cell accepted in the same
   burst is dropped and counted (``CNT_DROPPED``).
 - A change of ``in_cell`` or ``in_burst`` inside a range cell ends that frame as an
-  error. The offered sample is not taken, the partial range cell is discarded (no report,
-  no map update), the rest of the frame runs empty, and the new range cell starts at the
-  next frame boundary. The event is counted (``CNT_FRAME_ERR``). A 15-sample range cell
+  error. The partial range cell is discarded (no report, no map update) and the rest of
+  the frame runs empty. The offered sample is taken, held, and becomes the first sample
+  of a new range cell at the next frame boundary. The event is counted (``CNT_FRAME_ERR``). A 15-sample range cell
   followed by the next range cell is such a case.
 
 Map links (north edge, ``clk_core``)
@@ -180,7 +180,6 @@ Block behaviour on the links:
   block then keeps the 4L words it has written and discards the following words up to and
   including the next ``mapin_last``. In both cases the block is aligned again from the
   next column.
-- The block moves at most one map-out word and one map-in word per two cycles.
 
 Reports (east edge, ``clk_core``)
 ---------------------------------

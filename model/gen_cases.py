@@ -155,8 +155,13 @@ def commit(restart=False):
     return [(model.ADDR_COMMIT, 3 if restart else 1)]
 
 
+# Per-bin thresholds spread over +-512 with varied low bits, so that every bin's comparison
+# depends on the bits of its own register.
 def thresholds(level, last=None):
-    values = [min(level, 0xFFFF)] * 16
+    if level == 0:
+        values = [0] * 16
+    else:
+        values = [min(max(level + (index * 0x1A7) % 0x400 - 0x200, 0), 0xFFFF) for index in range(16)]
     if last is not None:
         values[15] = last
     return values
@@ -342,7 +347,7 @@ def build_preset():
     case = Case("preset", 4, 0x5A5A)
     scene = Scene(71, 500, [Target(40, 8, 12.2, 6000)])
     noise = noise_level(500, HANN, HANN)
-    case.phase(settings(col_len=4, weight=64, clutter=noise + 4000, offset=512, preset_level=noise + 6000,
+    case.phase(settings(col_len=4, weight=64, clutter=noise + 4000, offset=512, preset_level=(noise + 6000) & 0xFFF5,
                         noise=thresholds(noise + 2500), window0=HANN, window1=HANN, control=3), commit())
     for index in range(2):
         for cell in range(index, 128, 2):
@@ -394,7 +399,7 @@ def build_restart():
         case.cell(case.tag(0), cell, scene.cell(0, cell))
 
     # ENABLE low and high again restarts the map, here from a preset level
-    case.phase(settings(control=0), commit(), settings(control=3, preset_level=noise + 5000), commit())
+    case.phase(settings(control=0), commit(), settings(control=3, preset_level=(noise + 5000) | 0x000A), commit())
     for index in (1, 2):
         for cell in range(index, 64, 2):
             case.cell(case.tag(index), cell, scene.cell(index, cell))

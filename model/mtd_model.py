@@ -5,7 +5,7 @@ import random
 import sys
 from collections import deque
 
-DEFAULT_WIDTH = 18
+DEFAULT_WIDTH = 16
 SAMPLES_PER_CELL = 16
 BINS = 16
 CELLS_PER_MAP_CELL = 32

@@ -1,6 +1,6 @@
 // Moving-target detector: windowed Doppler FFT on two channels, clutter-map CFAR with notch.
 module mtd #(
-  parameter int FFT_WIDTH = 18
+  parameter int FFT_WIDTH = 16
 ) (
   // CLOCKS, RESETS, SCAN
   input  logic        clk_core,

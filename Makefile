@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+FFT_WIDTH ?= 16
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE_DIRS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+.PHONY: all tech synth sdc-check model-check function early ci
+all: synth
+
+# TECHNOLOGY SET-UP
+TECH_OUTPUTS := build/tech/setup.tcl build/tech/setup.mk
+
+tech: $(TECH_OUTPUTS)
+
+$(TECH_OUTPUTS) &: flow/tech/make_setup.py
+	$(PYTHON) flow/tech/make_setup.py --out build/tech
+
+# SYNTHESIS
+ORFS_RESULTS := build/synth/orfs/results/sky130hd/mtd/fft$(FFT_WIDTH)
+ORFS_REPORTS := build/synth/orfs/reports/sky130hd/mtd/fft$(FFT_WIDTH)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth/config.mk \
+	FFT_WIDTH=$(FFT_WIDTH) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE_DIRS="$(RTL_INCLUDE_DIRS)"
+
+# ORFS follows file dates only, so a new file list or include path clears its results.
+SOURCES := build/synth/orfs/sources_fft$(FFT_WIDTH).txt
+
+synth: tech
+	mkdir -p build/synth/orfs
+	echo "$(RTL_FILES) | $(RTL_INCLUDE_DIRS)" > $(SOURCES).new
+	if ! cmp -s $(SOURCES).new $(SOURCES); then \
+	  rm -rf build/synth/orfs/{logs,objects,reports,results}/sky130hd/mtd/fft$(FFT_WIDTH); \
+	  mv $(SOURCES).new $(SOURCES); \
+	fi
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v build/synth/mtd.v
+	cp $(ORFS_REPORTS)/synth_stat.txt build/synth/synth_stat.txt
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit flow/synth/cells.tcl | tee build/synth/cells.log
+	@echo "FFT_WIDTH $(FFT_WIDTH): $$(head -1 build/synth/cells.txt)"
+
+# CONSTRAINTS
+sdc-check: synth
+	mkdir -p build/synth/sdc_check
+	for mode in func shift; do \
+	  SDC_MODE=$$mode $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/sdc/check.tcl \
+	    > build/synth/sdc_check/$$mode.log 2>&1 || { tail -30 build/synth/sdc_check/$$mode.log; exit 1; }; \
+	  grep -A1 '^SDC CHECK' build/synth/sdc_check/$$mode.log; \
+	done
+
+# MODEL AND BENCH
+model-check:
+	$(PYTHON) model/mtd_model.py --self-test
+	$(PYTHON) model/gen_cases.py --check
+
+function:
+	signoff run signoff/mtd.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+# Constraints and taps of the placed database, in every mode and corner.
+early: place
+	signoff run signoff/mtd.toml --early $(PNR_DIR)/6_repair.odb --out build/signoff/early -j 8
+
+# CONTINUOUS INTEGRATION
+ci: model-check function sdc-check place check-floorplan early
+
+# FLOORPLAN TO ROUTE
+include flow/pnr/pnr.mk

@@ -1,0 +1,164 @@
+Plan of mtd
+===========
+
+``mtd`` windows each 16-pulse burst of a range cell on two channels, runs a 16-point
+Doppler FFT per channel, sums the bin powers of both channels, converts the sum to
+16-bit log power and compares each bin with a clutter map and per-bin noise thresholds.
+The clutter map is held in eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, in two
+sets of four. The block is one flat level in sky130hd, timed at 80 MHz at
+ss_100C_1v60. What is seen at the ports and registers is specified in the interface
+document, and this plan covers how the block is built.
+
+Data path
+---------
+
+One range cell enters every 16 cycles, one sample per channel per cycle. The pipeline
+advances on one registered enable. It stops when a range cell is partly received and no
+sample is offered, or when the report buffer could not take the reports in flight.
+Between range cells it runs on empty frames, so the last cell drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``mtd_in_stage``
+     - Skid buffer (its main register is the input boundary register), frame position,
+       range cell and burst checks, drops, swap wait
+   * - ``mtd_window`` (2)
+     - 16 x 12-bit coefficient multiply of I and Q, two banks, 2 stages
+   * - ``mtd_fft16`` (2)
+     - Radix-2² single-path delay feedback FFT at ``FFT_WIDTH`` bits, one complex twiddle
+       multiplier of three real multiplies in three stages
+   * - ``mtd_power`` (2)
+     - I² + Q², 2 stages
+   * - ``mtd_log``
+     - Channel sum, leading-one detect, 16-bit log, 3 stages
+   * - ``mtd_detect``
+     - Notch decision, threshold compare, report word, two banks of thresholds
+   * - ``mtd_map_ctrl``
+     - Level read per visit, per-bin sums, weighted update, write-back, set swap and map
+       restart
+   * - ``mtd_map_stream``
+     - Map-out and map-in of the idle set, headers, tags and framing
+   * - ``mtd_sram_512x32`` (8)
+     - Address, data and capture registers at each macro
+   * - ``mtd_rpt_out``
+     - Four-entry report buffer, bypassed when empty, and the port register
+   * - ``mtd_ahb_regs``
+     - AHB-Lite slave, working and committed register copies (``hclk``)
+   * - ``mtd_cfg_cdc``
+     - Configuration stream to the core, counter snapshot to ``hclk``, status
+   * - ``mtd_counters``
+     - Event counters
+   * - ``mtd_clock_gate``, ``mtd_sync``, ``mtd_reset_sync``
+     - Wrappers of the clock gate cell and the synchronizers
+
+Latency
+-------
+
+The limit is 36 ``clk_core`` cycles from the handshake of a range cell's last sample to
+the handshake of its last report, without backpressure and gaps. The plot extractor
+stamps azimuth at a fixed offset, so the FFT and log stages cannot be deepened to ease
+timing. Long paths are cut inside the multipliers and adders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input register
+     - 1
+   * - Window multiply
+     - 2
+   * - FFT, last bin (15 inherent, 4 butterfly registers, 3 twiddle)
+     - 22
+   * - Power
+     - 2
+   * - Channel sum and log
+     - 3
+   * - Detect compare
+     - 1
+   * - Report and port register
+     - 1
+   * - Total
+     - 32, leaving 4 for timing fixes
+
+Clutter map
+-----------
+
+Bank k of a set holds bins 4k to 4k + 3 of every map cell, two bins a word at address
+{map cell, half}. The active set reads a map cell's levels at the start of each visit
+on port 1 (two words a bank) and writes the update on port 0. The idle set reads its
+processed column for map-out on port 1 and writes map-in on port 0, a word only after
+map-out has read it.
+
+The macros give read data after the falling edge from typical-only views. Every read
+lands in a capture register in the SRAM wrapper, placed within 100 um of the macro's
+pins because ``dout`` may drive only 27.6 fF, and the set and bank multiplexers follow
+that register. The capture register runs on the free clock with a valid bit that
+follows the read, so a pipeline stop never loses or repeats a word. Timing through the
+macros rests on their typical-only Liberty with a 10% derate, and every figure on a map
+path is an estimate.
+
+Clocks and crossings
+--------------------
+
+- ``clk_core`` (12.5 ns) clocks the data path, the map logic, the 16 macro clock pins
+  and the counters. ``hclk`` (20 ns) clocks the AHB slave and the register file.
+- The configuration crosses to ``clk_core`` as a stream of {index, data} words with a
+  four-phase handshake, so that only that bus crosses the die and the core's copies sit
+  beside their users. Counters cross the other way by a snapshot handshake. Status bits
+  use two-flop synchronizers.
+- Scan has eight chains: seven on ``clk_core`` and one on ``hclk``, so no chain crosses
+  a domain. ``scan_mode`` makes the internal resets follow the reset pins and opens the
+  clock gates' test input. ``scan_en`` selects shift.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, synthesized with scan flops, over the core area
+less the macro footprints. The die is about 1.4:1 wide and is sized for 48%.
+
+::
+
+   north: map links, pins above the write gaps and the east channel
+  +----------------------------------------------------------------+
+  |        | edge channel                                          |
+  | west   | [S0.0] gap [S0.1] gap [S0.2] gap [S0.3]        east   |
+  | region |                                                channel|
+  | input, | middle band: power, log, detect, map control -------> | east:
+  | windows|                                                       | reports
+  | FFTs   | [S1.0] gap [S1.1] gap [S1.2] gap [S1.3]               |
+  | AHB    | edge channel                                          |
+  +----------------------------------------------------------------+
+   south: AHB, clocks, resets, scan
+
+- Set 0 is the north strip and set 1 the south strip. Each macro is rotated by 90 degrees
+  (416.5 um wide, 683.1 um tall) and mirrored so that the read ports' control pins face
+  the middle band and like ports face each other across a gap.
+- Gaps are 60 um wide and hold each macro's data pins, its capture and write registers,
+  and at their north ends the map-link registers.
+- The west region holds the input stage, both windows and FFTs, and the AHB slave at its
+  south end. The middle band carries power, channel sum, log, detect, map control and
+  the report buffer from west to east.
+- Every region holds at most 60% cell density before the clock tree.
+
+Power and layers
+----------------
+
+Signals route on met1 to met4. The grid uses met1 rails, met4 straps over the standard
+cells and met5 straps across the die. Rotated by 90 degrees, each macro's met4 ring runs
+horizontally, parallel to met5, so each macro is placed with its ring segments under met5
+straps of its own, at least 5 um wide. The block is fed at the ends of its met5 straps on
+the west and east edges, and the IR analysis uses those points as sources. Static IR
+drop must stay within 3% per rail at the typical corner, with 6 mW for each macro.
+
+Stage margins
+-------------
+
+Each stage must keep enough setup slack for the losses of the stages after it. The
+written margins are 0.50 ns from placement to clock tree, 0.30 ns from clock tree to
+global route and 0.25 ns from global route to extraction. The final run therefore needs
+a placed WNS of at least +1.05 ns, a clock-tree WNS of +0.55 ns and a global-route WNS
+of +0.25 ns.

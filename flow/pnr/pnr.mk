@@ -1,0 +1,50 @@
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/mtd.v
+PNR_SDC ?= flow/sdc/mtd_func.sdc
+TECH_SETUP ?= build/tech/setup.tcl
+PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+PNR_THREADS ?= 4
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+PNR_ENV = PNR_THREADS=$(PNR_THREADS) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) TECH_SETUP=$(TECH_SETUP) RC_FILE=$(PNR_RC)
+PNR_TECH_FILES = $(wildcard $(dir $(TECH_SETUP))*.lef $(dir $(TECH_SETUP))*.lib)
+PNR_COMMON = flow/pnr/procs.tcl flow/pnr/pnr.mk $(TECH_SETUP) $(PNR_TECH_FILES)
+OPENROAD_RUN = $(PNR_ENV) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS)
+
+.PHONY: floorplan place check-floorplan place-picture pnr-always
+
+floorplan: $(PNR_DIR)/4_scan.odb
+place: $(PNR_DIR)/6_repair.odb
+
+# STAGES
+# A stage runs again only when the content of its inputs changes. Its stamp holds their checksum
+# and is rewritten only when that differs, so make then sees a newer stamp. The inputs are made
+# before the stamp is taken.
+define pnr_stage
+$(PNR_DIR)/$(1).md5: $(2) pnr-always
+	@mkdir -p $$(@D)
+	@{ echo "$$(PNR_ENV)"; md5sum flow/pnr/$(1).tcl $$(PNR_COMMON) $(2); } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).md5
+	@mkdir -p $(PNR_DIR)/logs
+	$$(OPENROAD_RUN) -log $(PNR_DIR)/logs/$(1).log flow/pnr/$(1).tcl
+endef
+
+$(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call pnr_stage,2_macros,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_macros.odb))
+$(eval $(call pnr_stage,4_scan,$(PNR_DIR)/3_pdn.odb))
+$(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC)))
+$(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC)))
+
+# CHECKS AND PICTURE
+check-floorplan: $(PNR_DIR)/6_repair.odb
+	CHECK_DB=$(PNR_DIR)/6_repair.odb $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) -log $(PNR_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+place-picture: $(PNR_DIR)/place.png
+
+$(PNR_DIR)/place.png: $(PNR_DIR)/6_repair.odb flow/pnr/place_picture.tcl flow/pnr/place_picture.py
+	$(OPENROAD_RUN) -log $(PNR_DIR)/logs/place_picture.log flow/pnr/place_picture.tcl
+	$(PYTHON_EXE) flow/pnr/place_picture.py $(PNR_DIR)/place_shapes.txt $(PNR_DIR)/place.png:800 $(PNR_DIR)/place_large.png:2400

@@ -1,0 +1,1 @@
+source flow/sdc/mtd_func.sdc

@@ -175,3 +175,13 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - The address-phase register is reset by ``hresetn`` directly and the data phase is
        held until the internal reset ends.
      - ``ahb_reset``.
+   * - F-1
+     - Found while writing the reference model. A configuration transfer waited for a
+       bank that an open visit still used for its ``WEIGHT``, and a visit stays open until
+       a later range cell arrives. Software that waits for ``COMMIT_BUSY`` to clear before
+       sending more samples then waits for ever after two commits.
+     - Serious
+     - The map update takes ``WEIGHT`` with each range cell, so an open visit holds no
+       bank.
+     - ``config``: a commit lands inside a visit, and the visit's weight is that of its
+       last range cell.

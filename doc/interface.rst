@@ -82,7 +82,10 @@ A range cell is 16 samples, pulses 0 to 15 in order, with one ``in_cell`` and on
 cell's first sample is taken only at a frame boundary. Between range cells the pipeline
 runs on empty frames, so the last range cell of a stream drains without further input.
 A sample offered in the middle of an empty frame waits for the next boundary (at most 15
-cycles).
+cycles). The input stage can take up to two samples ahead of a frame boundary into its
+skid buffer, so the handshake of a range cell's first sample can come before the boundary
+at which its processing starts. Its last sample is taken exactly 15 cycles after that
+boundary when there is no gap.
 
 Rules for the corner-turn buffer:
 
@@ -240,8 +243,9 @@ AHB-Lite slave (south edge, ``hclk``)
      - out
      - Slave outputs.
 
-Accesses are 32-bit (``ahb_hsize`` = 2) at word-aligned addresses. Any other size gets a
-two-cycle ERROR response and has no effect. Addresses that are not in the register table
+Accesses are 32-bit (``ahb_hsize`` = 2) at word-aligned addresses. Any other size, and a
+word access at an unaligned address, gets a two-cycle ERROR response and has no effect. A
+read right behind a write of the same register returns the new value. Addresses that are not in the register table
 read as 0 and ignore writes, with an OKAY response. Transfers complete with zero wait
 states, except the first transfer after ``hresetn`` as stated under resets.
 
@@ -378,7 +382,9 @@ Unused bits read as 0. Reads of a write-only register return 0.
      - Cycles in which the pipeline stopped because of report backpressure.
 
 Writes to ``COMMIT`` while ``COMMIT_BUSY`` is set get an ERROR response and have no
-effect. A ``SNAPSHOT`` write while ``SNAPSHOT_BUSY`` is set is ignored. A snapshot
+effect. ``COMMIT_BUSY`` is set from an accepted ``COMMIT`` until the core has taken the
+last word. It is also set while the core is in reset and a committed copy waits to be
+resent. The counter registers are reset to 0 by ``hresetn``. A ``SNAPSHOT`` write while ``SNAPSHOT_BUSY`` is set is ignored. A snapshot
 requested while the core is in reset (``CORE_ACTIVE`` low) completes at once and leaves
 the counter registers unchanged. Counter registers can always be read without waiting.
 
@@ -488,7 +494,9 @@ A map restart happens when ENABLE is applied after having been low, and when a `
 with RESTART is applied. ENABLE is low in the core after a core reset until a
 configuration arrives. A restart command
 first lets the range cells in the pipeline finish (input is held), completes a map-out
-column in progress, and takes in and discards the answers to outstanding requests. Then
+column whose header has been sent, and takes in and discards the answers to outstanding
+requests. A processed column whose map-out has not started, and the active column, are
+discarded. Then
 both sets are empty and the committed column length is applied. The block waits for the
 first sample offered, takes its tag T, and either loads column T into set 0 (a header-only
 column with next tag T) or, with PRESET, writes ``PRESET_LEVEL`` into every bin of set 0.

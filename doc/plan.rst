@@ -154,6 +154,51 @@ straps of its own, at least 5 um wide. The block is fed at the ends of its met5 
 the west and east edges, and the IR analysis uses those points as sources. Static IR
 drop must stay within 3% per rail at the typical corner, with 6 mW for each macro.
 
+Size
+----
+
+The first synthesis of the full RTL replaced the planned 37,000 cells. We synthesized
+at each allowed ``FFT_WIDTH`` (run record ``runs/synth_width.rst``, commit 9cff4e1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT_WIDTH
+     - Cells
+     - Flops
+     - Cell area (um²)
+   * - 16
+     - 53,935
+     - 9,541
+     - 432,107
+   * - 18
+     - 58,689
+     - 9,793
+     - 455,762
+   * - 20
+     - 62,597
+     - 10,045
+     - 479,668
+
+No width comes near 37,000 cells, because synthesis maps adders to simple gates rather
+than full-adder cells to meet 12.5 ns at ss. We use ``FFT_WIDTH`` = 16, the nearest, and
+the planned size is corrected to the measured 54,000 cells and 0.43 mm² of cell area.
+The FFTs, the map control and the register file are the largest units. The map control
+(9,800 cells) holds two 256-bit level buffers, the per-bin sums and the exact mean
+multiply. The register file (5,500 cells) holds a working and a committed copy of the
+configuration.
+
+Die
+---
+
+The die follows from the measured area. With every flop counted at its scan twin's area
+the cells take 493,500 um². At 48% utilization the free core area is 1,028,100 um², and
+with the macros' 2,276,300 um² the core is 3,304,400 um². The met5 strap pitch (54.02 um)
+fixes the strip positions and the middle band (181.2 um), the strips with three 60 um
+gaps are 1846.2 um long, the west region is 200.1 um and the east channel 30.2 um. The
+core is 2076.44 x 1591.20 um and the die 2087.48 x 1602.08 um, 1.30:1 wide. The macros
+cover 69% of the core. The floorplan stage prints this derivation into its report.
+
 Stage margins
 -------------
 

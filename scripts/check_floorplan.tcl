@@ -461,6 +461,15 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     }
     if {$driver eq "NULL" || [$driver findITerm SCD] eq "NULL"} continue
     if {[clock_port [$driver findITerm CLK]] eq [clock_port [$flop findITerm CLK]]} continue
+    # Held data taken on a synchronized enable feeds logic, not a second stage, so it is no
+    # synchronizer and may sit anywhere in a chain.
+    set loads {}
+    foreach iterm [[[data_output $flop] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
     incr first_stages
     set following [lindex $chain [expr {$position + 1}]]
     set feeds [expr {$following ne "" && [[$following findITerm D] getNet] eq [[data_output $flop] getNet]}]

@@ -23,3 +23,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and the chains are stitched by location after placement"
+
+# The fabric releases hresetn on an hclk edge, and the AHB address-phase register takes it
+# directly, so it is held to the AHB budget like the bus signals from the same fabric.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 10.0]

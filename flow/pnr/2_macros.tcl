@@ -88,6 +88,23 @@ foreach channel $channels {
   $blockage setMaxDensity 85
 }
 
+# GAPS
+# The gaps between macros take the data pins' registers and many repair buffers after
+# placement, so the placer aims 10% below its target there.
+set strips [dict create]
+foreach inst $placed {
+  dict lappend strips [[$inst getBBox] yMin] $inst
+}
+dict for {row insts} $strips {
+  set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+  foreach left [lrange $insts 0 end-1] right [lrange $insts 1 end] {
+    set blockage [odb::dbBlockage_create $block [expr {[[$left getBBox] xMax] + $halo}] [[$left getBBox] yMin] \
+      [expr {[[$right getBBox] xMin] - $halo}] [[$left getBBox] yMax]]
+    $blockage setSoft
+    $blockage setMaxDensity 90
+  }
+}
+
 # Signals stay off the macros. The LEF obstructs nearly all of met1 to met4, and a layer that it
 # leaves more open gets a routing obstruction over the whole macro.
 foreach master [lsort -unique [lmap inst $placed {$inst getMaster}]] {

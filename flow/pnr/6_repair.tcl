@@ -6,17 +6,6 @@ check_constraints 6_repair
 source $::env(RC_FILE)
 set_dont_use $tech_dont_use_cells
 set block [ord::get_db_block]
-estimate_parasitics -placement
-
-proc timing_summary {stage} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  write_report ${stage}_summary [list \
-    [format "%-32s %10.3f ns" "setup WNS, slow corner" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
-    [format "%-32s %10.3f ns" "setup TNS, slow corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
-    [format "%-32s %10.3f ns" "hold WNS, fast corner, ideal" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]]
-}
-timing_summary 6_repair_before
 
 # TIE CELLS AND PORT BUFFERS
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
@@ -29,6 +18,18 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
 # The resizer would pick the smallest buffer, which is a delay cell.
 set port_buffer [lindex [get_lib_cells */*__buf_4] 0]
 buffer_ports -inputs -outputs -buffer_cell [get_name $port_buffer]
+
+estimate_parasitics -placement
+
+proc timing_summary {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  write_report ${stage}_summary [list \
+    [format "%-32s %10.3f ns" "setup WNS, slow corner" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
+    [format "%-32s %10.3f ns" "setup TNS, slow corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    [format "%-32s %10.3f ns" "hold WNS, fast corner, ideal" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]]
+}
+timing_summary 6_repair_before
 
 # REPAIR
 repair_design

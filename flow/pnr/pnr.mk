@@ -1,6 +1,6 @@
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/synth/mtd.v
-PNR_SDC ?= flow/sdc/mtd_func.sdc
+PNR_SDC ?= flow/sdc/mtd_flow.sdc
 TECH_SETUP ?= build/tech/setup.tcl
 PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 PNR_THREADS ?= 4
@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 
 PNR_ENV = PNR_THREADS=$(PNR_THREADS) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) TECH_SETUP=$(TECH_SETUP) RC_FILE=$(PNR_RC)
 PNR_TECH_FILES = $(wildcard $(dir $(TECH_SETUP))*.lef $(dir $(TECH_SETUP))*.lib)
-PNR_COMMON = flow/pnr/procs.tcl flow/pnr/pnr.mk $(TECH_SETUP) $(PNR_TECH_FILES)
+PNR_COMMON = flow/pnr/procs.tcl flow/pnr/pnr.mk $(TECH_SETUP) $(PNR_TECH_FILES) $(wildcard flow/sdc/*.sdc)
 OPENROAD_RUN = $(PNR_ENV) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS)
 
 .PHONY: floorplan place check-floorplan place-picture pnr-always

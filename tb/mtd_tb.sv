@@ -447,6 +447,8 @@ module mtd_tb;
   longint      last_gap_cycle = '0;
   bit          check_frames = '0;
   int          in_stall_run = '0;
+  bit          burst_opening = '0;    // the range cell is the first of a new burst
+  logic [15:0] burst_before = '0;
 
   // SINK STATE
   int          rpt_mode = '0;
@@ -490,8 +492,12 @@ module mtd_tb;
   int          answers_done = '0;
   int          mo_low_min = '0;
   int          mo_low_max = '0;
+  int          mo_tail_pct = '0;      // chance of holding mapout_ready before a column's last two words
+  bit          mo_tail_hold = '0;
+  longint      mo_tail_start = '0;
   int          mo_hold_at = '0;       // sample count from which mapout_ready is held low
   int          ans_hold = '0;         // answer withheld until the release
+  int          ans_pause = '0;        // data word at which that answer stops, -1 for its header
   int          release_commits = '0;  // COMMIT writes after which both holds end
 
   // AHB MASTER STATE
@@ -689,6 +695,8 @@ module mtd_tb;
     key = sample_key(src_idx);
     if (s_start[src_idx]) begin
       cell_timed = !src_fresh && prev_key_valid && prev_key[28:13] == key[28:13];
+      burst_opening = !src_fresh && prev_key_valid && prev_key[28:13] != key[28:13];
+      burst_before = prev_key[28:13];
       cell_offer_cycle = start_offer_cycle;
       cell_gapped = 1'b0;
       src_fresh = 1'b0;
@@ -701,6 +709,11 @@ module mtd_tb;
           fail($sformatf("range cell ending at sample %0d ran its frame from cycle %0d, expected %0d (first sample offered at %0d, frames from %0d)",
                          src_idx, core_cycle - 15, expected, cell_offer_cycle, grid_start));
       end
+      // The frame ran from 15 cycles ago at the latest, and a new burst's frame must wait
+      // until the idle set's map-out column has left.
+      if (burst_opening && mo_words_left > 0 && mo_store_tag != burst_before)
+        fail($sformatf("burst %h started its first range cell with %0d words of the column of burst %h still to leave on map-out",
+                       key[28:13], mo_words_left, mo_store_tag));
       grid_start = core_cycle + 1;
       grid_disturb = disturb_count;
       grid_valid = 1'b1;
@@ -841,6 +854,7 @@ module mtd_tb;
     answers_done = 0;
     mo_words_left = 0;
     mo_column.delete();
+    mo_tail_hold = 1'b0;
     mapin_valid = 1'b0;
     mapin_last = 1'b0;
   endfunction
@@ -891,6 +905,10 @@ module mtd_tb;
     end else begin
       mo_column.push_back(word);
       mo_words_left--;
+      if (mo_tail_pct > 0 && mo_words_left == 2 && chance(mo_tail_pct)) begin
+        mo_tail_hold = 1'b1;
+        mo_tail_start = core_cycle;
+      end
       if ((mo_words_left == 0) != last) fail("mapout_last is not on the last data word of the column");
       if (mo_words_left == 0) begin
         if (column_words(mo_store_tag) < mo_column.size()) dram_len[int'(mo_store_tag)] = mo_column.size();
@@ -964,10 +982,12 @@ module mtd_tb;
     end
 
     if (!mapin_valid) begin
-      if (!ans_active && ans_q_tag.size() > 0 && !(release_commits > 0 && answer_count == ans_hold)) start_answer();
+      if (!ans_active && ans_q_tag.size() > 0 && !(release_commits > 0 && answer_count == ans_hold && ans_pause < 0))
+        start_answer();
       if (ans_active) begin
         if (ans_delay > 0) ans_delay--;
-        else if (!chance(mi_gap_pct)) present_mapin();
+        else if (!(release_commits > 0 && answer_count - 1 == ans_hold && ans_pos == ans_pause) && !chance(mi_gap_pct))
+          present_mapin();
       end
       if (!mapin_valid) begin
         mapin_data = rand64();
@@ -988,6 +1008,11 @@ module mtd_tb;
       end
     endcase
     if (release_commits > 0 && samples_taken >= mo_hold_at) ready = 1'b0;
+
+    // column tail held until the input waits, the samples run out or a time limit
+    if (mo_tail_hold && (in_stall_run >= 40 || samples_taken == n_samples || core_cycle - mo_tail_start > 4000))
+      mo_tail_hold = 1'b0;
+    if (mo_tail_hold) ready = 1'b0;
     mapout_ready = ready;
   endfunction
 
@@ -1460,7 +1485,9 @@ module mtd_tb;
     mo_hold_at = 1 << 30;
     mo_low_min = 100;
     mo_low_max = 1500;
+    mo_tail_pct = 0;
     ans_hold = -1;
+    ans_pause = -1;
     release_commits = 0;
     hook_hold_phase = -1;
   endfunction
@@ -1720,6 +1747,7 @@ module mtd_tb;
     power_on();
     default_modes();
     mo_mode = READY_STRETCH;
+    mo_tail_pct = 60;
     mi_gap_pct = 30;
     mi_delay_max = 0;
     src_idle_pct = 10;
@@ -1950,9 +1978,22 @@ module mtd_tb;
         fail($sformatf("after the restart counter %0d reads %0d, expected 0", i, cnt_read[i]));
   endtask
 
+  task automatic reset_sweep_point(int cells);
+    logic [31:0] status;
+    assert_core_reset();
+    while (!rst_core_n) @(posedge clk_core);
+    src_on = 1'b1;
+    run_prefix(cells);
+    wait_status_clear(ST_COMMIT_BUSY, "STATUS.COMMIT_BUSY");
+    read_status(status);
+    if (status[3:0] != 4'b1100) fail($sformatf("STATUS %h after rst_core_n inside a handshake", status));
+    check_prefix_counters(cells);
+  endtask
+
   task automatic run_reset_sweep();
     real delay;
     int cells;
+    int id;
     logic [31:0] status;
     logic [31:0] commit_value;
     int points;
@@ -2003,18 +2044,17 @@ module mtd_tb;
     mo_low_min = 10;
     mo_low_max = 120;
     points = 0;
-    for (delay = 0.0; delay <= 600.0; delay += 11.9) begin
-      if (delay < 320.0) ahb_write(A_COMMIT, commit_value);
-      else ahb_write(A_SNAPSHOT, 32'h1);
-      #(delay > 320.0 ? delay - 320.0 : delay);
-      assert_core_reset();
-      while (!rst_core_n) @(posedge clk_core);
-      src_on = 1'b1;
-      run_prefix(cells);
-      wait_status_clear(ST_COMMIT_BUSY, "STATUS.COMMIT_BUSY");
-      read_status(status);
-      if (status[3:0] != 4'b1100) fail($sformatf("STATUS %h after rst_core_n inside a handshake", status));
-      check_prefix_counters(cells);
+    for (delay = 0.0; delay < 320.0; delay += 11.9) begin
+      ahb_write(A_COMMIT, commit_value);
+      #(delay);
+      reset_sweep_point(cells);
+      points++;
+    end
+    // The SNAPSHOT is not waited for, so that the reset also lands before its data phase.
+    for (delay = 0.0; delay <= 280.0; delay += 4.7) begin
+      ahb_post(A_SNAPSHOT, 32'h1, 1'b1, 3'd2, TRANS_NONSEQ, 1'b1, RESP_OKAY, id);
+      #(delay);
+      reset_sweep_point(cells);
       points++;
     end
     $display("rst_core_n asserted at %0d points of configuration and snapshot handshakes", points);
@@ -2083,14 +2123,31 @@ module mtd_tb;
     release_commits = 0;
     for (int i = hook_hold_phase + 1; i < n_config && config_addr(i) != A_PHASE; i++)
       if (config_addr(i) == A_COMMIT && config_data(i)[0]) release_commits++;
+    // the held answer stops inside its data, so the drain finds a column half written
     ans_hold = 1;
+    ans_pause = 2;
     case_start("restart");
     case_finish();
+  endtask
+
+  // Both configuration banks get the complement of the working copy.
+  task automatic commit_decoy();
+    logic [11:0] address;
+    logic [31:0] saved [64];
+    saved = working;
+    for (int w = 0; w < 64; w++) begin
+      address = 12'(w * 4);
+      if (is_config(address) && address != A_CTRL && address != A_COL_LEN && address != A_PRESET_LEVEL)
+        ahb_write(address, ~saved[w] & field_mask(address));
+    end
+    commit_and_wait(32'h1);
+    commit_and_wait(32'h1);
   endtask
 
   task automatic run_registers();
     int id;
     int first;
+    int cells;
     logic [31:0] value;
     logic [31:0] rdata;
     logic [31:0] pattern;
@@ -2179,14 +2236,28 @@ module mtd_tb;
     read_status(rdata);
     if (rdata[3:0] != 4'b0100) fail($sformatf("STATUS %h: a COMMIT without bit 0 or with ERROR configured the core", rdata));
 
-    // the preset case, with a SNAPSHOT written while one is in progress
+    // the preset case
     case_start("preset");
+
+    // a PRESET_LEVEL committed after the restart waits for the next one
+    src_limit = 0;
+    value = working[A_PRESET_LEVEL[7:2]];
+    ahb_write(A_PRESET_LEVEL, ~value & 32'hFFFF);
+    commit_and_wait(32'h1);
+    ahb_write(A_PRESET_LEVEL, value);
+    src_limit = n_samples;
+
+    // a SNAPSHOT written while one is in progress
     ahb_post(A_SNAPSHOT, 32'h1, 1'b1, 3'd2, TRANS_NONSEQ, 1'b1, RESP_OKAY, first);
     ahb_post(A_SNAPSHOT, 32'h1, 1'b1, 3'd2, TRANS_NONSEQ, 1'b1, RESP_OKAY, id);
     ahb_wait(id, rdata, error, aborted);
     wait_status_clear(ST_SNAPSHOT_BUSY, "STATUS.SNAPSHOT_BUSY");
     case_finish();
     for (int i = 0; i < 10; i++) saved[i] = cnt_read[i];
+
+    // The reload after the core reset below must bring the case's PRESET_LEVEL, so it is
+    // committed again.
+    commit_and_wait(32'h1);
 
     // counters while the core is in reset
     core_rst_need_core = 1 << 30;
@@ -2235,6 +2306,43 @@ module mtd_tb;
     src_limit = n_samples;
     src_fresh = 1'b1;
     case_finish();
+
+    // Configurations committed while the core is in reset. An hresetn pulse inside the core
+    // reset clears the committed copy, so that the COMMIT is accepted, and the banks hold
+    // other values beforehand, so that a word lost on the way shows in the reports.
+    cells = 24;
+    restart_on_core_reset = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      commit_decoy();
+      core_rst_need_core = 1 << 30;
+      core_rst_core_edges = 0;
+      core_rst_hclk_edges = 0;
+      core_rst_need_hclk = 3;
+      rst_core_n = 1'b0;
+      hclk_wait(4);
+      assert_hreset();
+      while (!hresetn) hclk_wait(1);
+      hclk_wait(4);
+      read_status(rdata);
+      if (rdata[3:0] != 4'b0000) fail($sformatf("STATUS %h in core reset after hresetn", rdata));
+      for (int i = 1; i < n_config && config_addr(i) != A_PHASE; i++)
+        if (config_addr(i) != A_COMMIT) ahb_write(config_addr(i), config_data(i));
+      ahb_write(A_COMMIT, 32'h1);
+      read_status(rdata);
+      if (rdata[3:2] != 2'b00) fail($sformatf("STATUS %h after a COMMIT in core reset", rdata));
+      hclk_wait(urange(1, 20));
+      #(real'(urange(0, 999)) * 0.02);
+      core_rst_need_core = 8;
+      while (!rst_core_n) @(posedge clk_core);
+      wait_status_set(ST_CORE_CONFIGURED, "STATUS.CORE_CONFIGURED after a COMMIT in core reset", 100000);
+      wait_status_clear(ST_COMMIT_BUSY, "STATUS.COMMIT_BUSY");
+      case_active = 1'b1;
+      src_fresh = 1'b1;
+      run_prefix(cells);
+      check_prefix_counters(cells);
+    end
+    restart_on_core_reset = 1'b0;
+    case_active = 1'b0;
     ahb_read(A_ID, rdata);
   endtask
 

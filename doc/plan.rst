@@ -194,10 +194,16 @@ Die
 The die follows from the measured area. With every flop counted at its scan twin's area
 the cells take 493,500 um². At 48% utilization the free core area is 1,028,100 um², and
 with the macros' 2,276,300 um² the core is 3,304,400 um². The met5 strap pitch (54.02 um)
-fixes the strip positions and the middle band (181.2 um), the strips with three 60 um
-gaps are 1846.2 um long, the west region is 200.1 um and the east channel 30.2 um. The
-core is 2076.44 x 1591.20 um and the die 2087.48 x 1602.08 um, 1.30:1 wide. The macros
-cover 69% of the core. The floorplan stage prints this derivation into its report.
+fixes the strip positions. The floorplan stage then trades the middle band's height
+against the west region's width, so that neither the west units (264,400 um²) nor the
+band units (158,800 um²) are packed denser than the other. The strips with three 60 um
+gaps are 1846.2 um long, the band is 127.2 um high, the west region is 266.3 um wide and
+the east channel 30.2 um. The core is 2142.68 x 1542.24 um and the die 2153.72 x
+1553.12 um, 1.39:1 wide, and the macros cover 69% of the core. Both unit groups exceed
+their region on their own (64% and 68% before taps), so they spill into the gaps and edge
+channels, and the placed density of every region is held at 60% or less. The floorplan
+stage prints this derivation into its report. These figures are from the placement run
+of commit b8fe2a3, and the outline is fixed only at RTL freeze.
 
 Stage margins
 -------------

@@ -18,18 +18,22 @@ and the flow through placement. The design is **not signed off**: no routed data
 GDS exists yet, and only the checks listed below have been run. RTL freeze has not been
 declared.
 
-Figures below come from commit `FIGCOMMIT` unless a row says otherwise.
+The function figures come from commit a0bde7c and the flow figures from the run of
+`.ci/run` on a clean checkout of commit b8fe2a3 (the testbench change between them
+touches no flow input).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per range cell | 16.000 | `signoff --only bench`, workload run |
+| Throughput | 16 cycles per range cell | 16.000 | `signoff --only bench`, workload run (a0bde7c) |
 | Latency, last sample to last report | 36 cycles | 32 | same |
 | Cells | about 37,000 (planned) | 53,935 at FFT_WIDTH 16 | `make synth`, runs/synth_width.rst |
 | Utilization (cells over core less macros) | 48% | 47.7% placed | `make check-floorplan` |
-| Region density before clock tree | 60% | REGIONMAX | same |
-| Placed setup WNS at ss_100C_1v60, scan, OCV, uncertainty | -0.625 ns (trial goal) | PLACEDWNS | runs/trial_place.rst |
+| Region density before clock tree | 60% | 59.6% (band), every region at or below 60% | same |
+| Placed setup WNS at ss_100C_1v60, scan, OCV, uncertainty | -0.625 ns (trial goal) | +0.263 ns (hclk), +0.551 ns (clk_core), ideal clocks, platform RC | runs/trial_place.rst |
+| Placed setup WNS for the final run | +1.05 ns (written stage margins) | +0.263 ns, not met yet | same |
 | Macro area | at least 2,276,000 um² | 2,276,308 um² | floorplan report |
-| Mutants caught | 85% of 30, 70% of 20 in control | MUTALL, MUTCTRL | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | `signoff --only mutants` (a0bde7c) |
+| Coverage (not yet in CI) | 90% of lines and branches | 99.3%, 98.5% | `signoff --only coverage` (a0bde7c) |
 | Constraints, exceptions, taps | every mode and corner | PASS | `signoff --early` on the placed database |
 | Setup and hold with extracted parasitics | no negative slack | not run | needs the routed database |
 | Static IR drop | 3% per rail | not run | needs the routed database |
@@ -43,7 +47,18 @@ Figures below come from commit `FIGCOMMIT` unless a row says otherwise.
 - The scan shift simulation, four-state simulation, approved-cell, correlation,
   stage-margin and fitted layer RC scripts are not written yet.
 - The locked `cells` limit misstates the requirements' size (signoff/pending).
-- Surviving mutants and other known weaknesses are listed in runs/trial_place.rst.
+- Hold is not repaired (clock tree not built), and 51 pins are up to 0.04 ns over the
+  1.2 ns slew limit after legalization (runs/trial_place.rst).
+- Mutants that survive the testbench: the guard that stops the configuration sender
+  while the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first
+  stage reset of the core reset synchronizer, the skid flag's reset, the preset fill
+  level's source, and the AHB address-phase term on `hreadyout`. The first is a real
+  hazard that zero-delay simulation at 80 and 50 MHz cannot reach. The others were
+  judged invisible at the ports or equivalent under the specification's minimum reset
+  lengths.
+- The reference model streams a processed column out at once, so it differs from the RTL
+  when a restart lands before that column's map-out has started. The cases leave time
+  before a restart, so no case shows the difference.
 
 ## Layout of the repository
 

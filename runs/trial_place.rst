@@ -112,3 +112,21 @@ Not checked or still open
 - Timing rests on the platform's layer RC and on the macros' typical-only views, so every
   figure here is an estimate.
 - The scan chains were checked by structure only. No shift simulation was run.
+
+Checks seen to fail once
+------------------------
+
+Each check that the project writes was run once on a bad input and failed:
+
+- Floorplan stage on an SDC with an extra ``set_false_path`` on a missing port
+  ("constraints that match nothing"), and on a netlist with 21 undriven outputs
+  (unconstrained endpoints). Both on a stand-in netlist during bring-up.
+- Macro stage with the west region moved out by 400 um ("lies outside the core").
+- Power-grid stage with the VPWR straps shifted by 8 um (PSM-0069, macro ``vccd1``
+  unconnected).
+- ``scripts/check_floorplan.tcl`` on a database with ``in_valid`` moved to the north edge
+  (pin sides), and on run B above (gap density).
+- ``make sdc-check`` with a dropped ``rpt_*`` output delay, a misspelled held-register
+  pattern and an unmatched scan-port pattern.
+- ``python3 model/gen_cases.py --check`` after one committed map-out word was edited, and
+  the model's self-test with a wrong twiddle sign.

@@ -13,7 +13,7 @@ else
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: all tech synth sdc-check model-check function early ci
+.PHONY: all tech synth sdc-check model-check function fourstate early ci
 all: synth
 
 # TECHNOLOGY SET-UP
@@ -68,7 +68,8 @@ early: place
 	signoff run signoff/mtd.toml --early $(PNR_DIR)/6_repair.odb --out build/signoff/early -j 8
 
 # CONTINUOUS INTEGRATION
-ci: model-check function sdc-check place check-floorplan early
+ci: model-check function fourstate sdc-check place check-floorplan early
 
 # FLOORPLAN TO ROUTE
 include flow/pnr/pnr.mk
+include tests/fourstate/fourstate.mk

@@ -35,6 +35,7 @@ touches no flow input).
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | `signoff --only mutants` (a0bde7c) |
 | Coverage (not yet in CI) | 90% of lines and branches | 99.3%, 98.5% | `signoff --only coverage` (a0bde7c) |
 | Constraints, exceptions, taps | every mode and corner | PASS | `signoff --early` on the placed database |
+| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` (84f0cae) |
 | Setup and hold with extracted parasitics | no negative slack | not run | needs the routed database |
 | Static IR drop | 3% per rail | not run | needs the routed database |
 | Correlation and stage margins | 5%, 250 ps, written margins | not run | needs the routed database |
@@ -44,8 +45,8 @@ touches no flow input).
 
 - Routing, clock trees, GDS and the whole `signoff run signoff/mtd.toml` in both modes.
 - Coverage, gate simulation, equivalence and crossings have not been run.
-- The scan shift simulation, four-state simulation, approved-cell, correlation,
-  stage-margin and fitted layer RC scripts are not written yet.
+- The scan shift simulation, approved-cell, correlation, stage-margin and fitted layer
+  RC scripts are not written yet.
 - The locked `cells` limit misstates the requirements' size (signoff/pending).
 - Hold is not repaired (clock tree not built), and 51 pins are up to 0.04 ns over the
   1.2 ns slew limit after legalization (runs/trial_place.rst).
@@ -78,7 +79,8 @@ touches no flow input).
 
 ```
 make ci        # the CI test: model check, signoff lock/design/bench/mutants,
-               # SDC check, placement, floorplan check, signoff --early
+               # four-state reset simulation, SDC check, placement,
+               # floorplan check, signoff --early
 make synth     # ORFS synthesis into build/synth/mtd.v
 make place     # own stages from floorplan to repaired placement in build/pnr
 ```

@@ -48,3 +48,13 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      - 491,106
      - ``trial_place.rst``
+   * - First clock tree and global route
+     - 84f0cae
+     - global route (failed, overflow)
+     - -0.238 (flow SDC)
+     - -1.033
+     - -0.150
+     - 116,695
+     - not routed
+     - 
+     - ``cts_grt_first.rst``

@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] procs.tcl]
+
+open_stage $pnr_dir/6_repair.odb
+read_constraints
+source $::env(RC_FILE)
+set_dont_use $tech_dont_use_cells
+set block [ord::get_db_block]
+
+proc timing_summary {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  write_report ${stage}_summary [list \
+    [format "%-32s %10.3f ns" "setup WNS, slow corner" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
+    [format "%-32s %10.3f ns" "setup TNS, slow corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    [format "%-32s %10.3f ns" "hold WNS, fast corner" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]] \
+    [format "%-32s %10.3f ns" "hold TNS, fast corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]]
+}
+
+proc is_clock_cell {master} {
+  return [expr {[$master getName] in [concat $::tech_cts_buffers $::tech_cts_inverters]}]
+}
+
+# CLOCK TREES
+# The tree's nets get no non-default rule, because with one the resizer stops on them after the
+# tree (ODB-0445) and the router fails on them in repair (GRT-0183). Dummy loads are left out,
+# since the builder takes them from the plain inverters.
+clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# LEGALIZATION
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+  if {[regexp {__conb_} [$master getName]]} {
+    set_placement_padding -masters [$master getName] -left 1 -right 1
+  }
+}
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The port budgets follow the built tree, so the constraints are read again once it is marked built.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+timing_summary 7_cts_before
+
+# SETUP REPAIR
+repair_design
+repair_timing -setup -repair_tns 100
+
+# HOLD REPAIR
+# Every other buffer is barred for the hold pass, so that only the delay cells are inserted.
+set hold_barred {}
+foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
+  if {[get_name $cell] ni $tech_hold_cells} {
+    lappend hold_barred $cell
+  }
+}
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+set_dont_use $hold_barred
+repair_timing -hold -hold_margin 0.05
+unset_dont_use $hold_barred
+set_dont_use $tech_dont_use_cells
+
+set hold_cells {}
+set wrong {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_hold [$inst getName]]} continue
+  lappend hold_cells $inst
+  if {[[$inst getMaster] getName] ni $tech_hold_cells} {
+    lappend wrong "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+if {[llength $wrong] > 0} {
+  error "hold repair inserted cells that are not delay cells:\n[join [lrange $wrong 0 19] \n]"
+}
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TREE CELLS
+# Walked from each clock port, the tree may hold only clock buffers, clock inverters and clock
+# gates, and must end on register and macro clock pins.
+set tree_lines {}
+set tree_faults {}
+foreach port {clk_core hclk} {
+  set count [dict create]
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_clock_cell $master]} {
+        dict incr count [$master getName]
+        set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[regexp {__s?dlclkp_} [$master getName]] && $pin eq "CLK"} {
+        dict incr count [$master getName]
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isBlock] && $pin in {clk0 clk1}} {
+        dict incr count "macro clock pins"
+      } elseif {[$inst findITerm SCD] ne "NULL" && $pin eq "CLK"} {
+        dict incr count "register clock pins"
+      } else {
+        lappend tree_faults "$port reaches [$inst getName]/$pin ([$master getName])"
+      }
+    }
+  }
+  dict for {name number} $count {
+    lappend tree_lines [format "%-9s %-36s %6d" $port $name $number]
+  }
+}
+write_report 7_cts_tree_cells $tree_lines
+if {[llength $tree_faults] > 0} {
+  error "the clock trees hold cells other than clock buffers, inverters and gates:\n[join [lrange $tree_faults 0 19] \n]"
+}
+if {![regexp {macro clock pins\s+16} [join $tree_lines \n]]} {
+  error "the clk_core tree does not reach all 16 macro clock pins"
+}
+
+# REPORTS
+estimate_parasitics -placement
+timing_summary 7_cts
+write_report 7_cts_hold_cells [list "delay cells inserted for hold: [llength $hold_cells]"]
+tee -quiet -file $report_dir/7_cts_clocks.rpt {report_clock_skew -setup -digits 3}
+tee -quiet -append -file $report_dir/7_cts_clocks.rpt {report_clock_skew -hold -digits 3}
+tee -quiet -append -file $report_dir/7_cts_clocks.rpt {report_clock_latency -digits 3}
+
+# Latency of every register and macro clock pin, midway between early and late.
+set mean_latency [dict create]
+set latency_lines [list [format "%-9s %-6s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min mean max spread]]
+dict for {clock pins} [::clock_arrival::latencies] {
+  foreach corner {slow fast} {
+    set groups [dict create registers {} macros {}]
+    dict for {pin corners} $pins {
+      set group [expr {[regexp {u_macro/clk[01]$} [get_full_name $pin]] ? "macros" : "registers"}]
+      dict lappend groups $group [expr {[dict get $corners $corner] * 1e9}]
+    }
+    dict for {group values} $groups {
+      if {[llength $values] == 0} continue
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set mean_latency $clock $corner $group $mean
+      lappend latency_lines [format "%-9s %-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $group [llength $values] \
+        $low $mean $high [expr {$high - $low}]]
+    }
+  }
+}
+write_report 7_cts_latency $latency_lines
+
+# MACRO CLOCK BALANCE
+# A tree builder can clock the macros well ahead of the registers, which no later stage mends, so
+# each macro clock pin must lie within 0.75 ns of the registers' mean latency at both corners.
+set balance_faults {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+  if {![regexp {u_macro/clk[01]$} [get_full_name $pin]]} continue
+  foreach corner {slow fast} {
+    set mean [dict get $mean_latency clk_core $corner registers]
+    set latency [expr {[dict get $corners $corner] * 1e9}]
+    if {abs($latency - $mean) > 0.75} {
+      lappend balance_faults [format "%s at %s: %.3f ns against a register mean of %.3f ns" [get_full_name $pin] $corner $latency $mean]
+    }
+  }
+}
+if {[llength $balance_faults] > 0} {
+  error "macro clock pins off the register tree's latency:\n[join $balance_faults \n]"
+}
+tee -quiet -file $report_dir/7_cts_setup.rpt {
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+}
+tee -quiet -file $report_dir/7_cts_hold.rpt {
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3
+}
+tee -quiet -file $report_dir/7_cts_area.rpt {report_design_area}
+tee -quiet -append -file $report_dir/7_cts_area.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_stage 7_cts

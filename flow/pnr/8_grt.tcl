@@ -1,0 +1,235 @@
+source [file join [file dirname [info script]] procs.tcl]
+
+open_stage $pnr_dir/7_cts.odb
+source $::env(RC_FILE)
+set_dont_use $tech_dont_use_cells
+set block [ord::get_db_block]
+
+proc timing_summary {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  write_report ${stage}_summary [list \
+    [format "%-32s %10.3f ns" "setup WNS, slow corner" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
+    [format "%-32s %10.3f ns" "setup TNS, slow corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    [format "%-32s %10.3f ns" "hold WNS, fast corner" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]] \
+    [format "%-32s %10.3f ns" "hold TNS, fast corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]]
+}
+
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+  if {[regexp {__conb_} [$master getName]]} {
+    set_placement_padding -masters [$master getName] -left 1 -right 1
+  }
+}
+
+# GLOBAL ROUTE
+# Lower layers keep more tracks in reserve, because met1 carries the rails and cell pins and
+# met2 most of the pin access.
+set adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set_routing_layers -signal met1-met4 -clock met1-met4
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Each extra congestion pass takes about a minute at this size, so they are capped at ten.
+global_route -congestion_iterations 10 -congestion_report_file $report_dir/8_grt_congestion_initial.rpt -allow_congestion
+
+# PROPAGATED CLOCKS
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -global_routing
+timing_summary 8_grt_before
+
+# INCREMENTAL REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100
+set hold_barred {}
+foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
+  if {[get_name $cell] ni $tech_hold_cells} {
+    lappend hold_barred $cell
+  }
+}
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+set_dont_use $hold_barred
+repair_timing -hold -hold_margin 0.05
+unset_dont_use $hold_barred
+set_dont_use $tech_dont_use_cells
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]] && [[$inst getMaster] getName] ni $tech_hold_cells} {
+    error "hold repair inserted [$inst getName], a [[$inst getMaster] getName] and not a delay cell"
+  }
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# ANTENNAS
+set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
+repair_antennas $diode -iterations 5 -ratio_margin 30 -allow_congestion
+check_antennas -report_file $report_dir/8_grt_antennas.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+timing_summary 8_grt
+tee -quiet -file $report_dir/8_grt_clocks.rpt {report_clock_skew -setup -digits 3}
+tee -quiet -append -file $report_dir/8_grt_clocks.rpt {report_clock_skew -hold -digits 3}
+tee -quiet -append -file $report_dir/8_grt_clocks.rpt {report_clock_latency -digits 3}
+
+# Latency of every register and macro clock pin, midway between early and late.
+set latency_lines [list [format "%-9s %-6s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min mean max spread]]
+dict for {clock pins} [::clock_arrival::latencies] {
+  foreach corner {slow fast} {
+    set groups [dict create registers {} macros {}]
+    dict for {pin corners} $pins {
+      set group [expr {[regexp {u_macro/clk[01]$} [get_full_name $pin]] ? "macros" : "registers"}]
+      dict lappend groups $group [expr {[dict get $corners $corner] * 1e9}]
+    }
+    dict for {group values} $groups {
+      if {[llength $values] == 0} continue
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      lappend latency_lines [format "%-9s %-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $group [llength $values] \
+        $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
+    }
+  }
+}
+write_report 8_grt_latency $latency_lines
+tee -quiet -file $report_dir/8_grt_setup.rpt {
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+}
+tee -quiet -file $report_dir/8_grt_hold.rpt {
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3
+}
+tee -quiet -file $report_dir/8_grt_area.rpt {report_design_area}
+tee -quiet -append -file $report_dir/8_grt_area.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# CONGESTION
+# Each place is a box and a cut across it, crossed by the layers that run across the cut. The west
+# mouth is cut upright at the band's west end and crossed by met1 and met3. A gap is cut at its
+# mouth on the band and crossed by met2 and met4. The budget is the tracks across the cut less
+# the layer adjustment. The router counts the adjustment and the power straps as used, so its own
+# figures are listed beside the budget, and only its overflow fails the stage.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "global routing left no gcell grid in the database"
+}
+set die [$block getDieArea]
+set grid_x [concat [$grid getGridX] [$die xMax]]
+set grid_y [concat [$grid getGridY] [$die yMax]]
+set tech [ord::get_db_tech]
+
+set north {}
+set south {}
+foreach inst [macros] {
+  lassign [sram_position $inst] set bank
+  if {$set == 0} {
+    lappend north [$inst getBBox]
+  } else {
+    lappend south [$inst getBBox]
+  }
+}
+set by_x {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}}
+set north [lsort -command $by_x $north]
+set south [lsort -command $by_x $south]
+set band_low [tcl::mathfunc::max {*}[lmap box $south {$box yMax}]]
+set band_high [tcl::mathfunc::min {*}[lmap box $north {$box yMin}]]
+set band_west [[lindex $north 0] xMin]
+
+# A cut is a box one unit thick just inside the place.
+set places [list [list "band west mouth" {met1 met3} \
+  [list $band_west $band_low [expr {$band_west + 1}] $band_high] \
+  [list [expr {$band_west - [dbu 30]}] $band_low [expr {$band_west + [dbu 30]}] $band_high]]]
+foreach strip {north south} {
+  set boxes [set $strip]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] number {1 2 3} {
+    set mouth_y [expr {$strip eq "north" ? [$left yMin] : [$left yMax] - 1}]
+    lappend places [list "$strip gap $number" {met2 met4} \
+      [list [$left xMax] $mouth_y [$right xMin] [expr {$mouth_y + 1}]] \
+      [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]]
+  }
+}
+
+# The gcells whose span along one axis overlaps low to high.
+proc spans {lines low high} {
+  set found {}
+  foreach start [lrange $lines 0 end-1] end [lrange $lines 1 end] index [lsearch -all $lines *] {
+    if {$end > $low && $start < $high} {
+      lappend found $index
+    }
+  }
+  return $found
+}
+
+set lines [list [format "%-18s %-10s %8s %8s %8s %8s %9s %9s" place layers "cut um" tracks budget "grt cap" "grt used" overflow]]
+set faults {}
+foreach place $places {
+  lassign $place name layers cut box
+  lassign $cut x0 y0 x1 y1
+  set columns [spans $grid_x $x0 $x1]
+  set rows [spans $grid_y $y0 $y1]
+  set length [expr {max($x1 - $x0, $y1 - $y0)}]
+  set tracks 0.0
+  set budget 0.0
+  set capacity 0
+  set demand 0
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set layer_tracks [expr {floor(double($length) / [$layer getPitch])}]
+    set tracks [expr {$tracks + $layer_tracks}]
+    set budget [expr {$budget + floor($layer_tracks * (1 - [dict get $adjustments $layer_name]))}]
+    foreach column $columns {
+      foreach row $rows {
+        set capacity [expr {$capacity + [$grid getCapacity $layer $column $row]}]
+        set demand [expr {$demand + [$grid getUsage $layer $column $row]}]
+      }
+    }
+  }
+  set overflow 0
+  lassign $box x0 y0 x1 y1
+  foreach layer_name {met1 met2 met3 met4} {
+    set layer [$tech findLayer $layer_name]
+    foreach column [spans $grid_x $x0 $x1] {
+      foreach row [spans $grid_y $y0 $y1] {
+        set overflow [expr {$overflow + max(0, [$grid getUsage $layer $column $row] - [$grid getCapacity $layer $column $row])}]
+      }
+    }
+  }
+  lappend lines [format "%-18s %-10s %8.1f %8.0f %8.0f %8.0f %9.0f %9.0f" $name [join $layers ,] [um $length] \
+    $tracks $budget $capacity $demand $overflow]
+  if {$overflow > 0} {
+    lappend faults [format "%s: overflow %.0f, %.0f of %.0f tracks used against a budget of %.0f" $name $overflow $demand $capacity $budget]
+  }
+}
+
+set total 0
+set gcells 0
+foreach layer_name {met1 met2 met3 met4} {
+  set layer [$tech findLayer $layer_name]
+  for {set column 0} {$column < [llength $grid_x] - 1} {incr column} {
+    for {set row 0} {$row < [llength $grid_y] - 1} {incr row} {
+      set excess [expr {[$grid getUsage $layer $column $row] - [$grid getCapacity $layer $column $row]}]
+      if {$excess > 0} {
+        set total [expr {$total + $excess}]
+        incr gcells
+      }
+    }
+  }
+}
+lappend lines "" [format "%-18s %.0f in %d gcells" "total overflow" $total $gcells]
+write_report 8_grt_congestion $lines
+if {$total > 0} {
+  lappend faults [format "global route left an overflow of %.0f tracks" $total]
+}
+if {[llength $faults] > 0} {
+  error "global route congestion:\n[join $faults \n]"
+}
+
+write_stage 8_grt

@@ -43,7 +43,10 @@ touches no flow input).
 
 ## Open
 
-- Routing, clock trees, GDS and the whole `signoff run signoff/mtd.toml` in both modes.
+- Routing, GDS and the whole `signoff run signoff/mtd.toml` in both modes. The clock-tree
+  stage runs (setup WNS -0.214 ns, hold +0.022 ns), but global route overflows by
+  116,695 over the gaps, the band's west mouth and the macros, so the floorplan and
+  placement must change before detailed routing (runs/cts_grt_first.rst).
 - Coverage, gate simulation, equivalence and crossings have not been run.
 - The scan shift simulation, approved-cell, correlation, stage-margin and fitted layer
   RC scripts are not written yet.

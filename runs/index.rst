@@ -49,7 +49,7 @@ row says otherwise. The record of each run is in this folder.
      - 491,106
      - ``trial_place.rst``
    * - First clock tree and global route
-     - 84f0cae
+     - 142275a
      - global route (failed, overflow)
      - -0.238 (flow SDC)
      - -1.033

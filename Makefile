@@ -13,7 +13,7 @@ else
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: all tech synth sdc-check model-check function fourstate early ci
+.PHONY: all tech synth sdc-check model-check function fourstate early ci signoff
 all: synth
 
 # TECHNOLOGY SET-UP
@@ -72,4 +72,21 @@ ci: model-check function fourstate sdc-check place check-floorplan early
 
 # FLOORPLAN TO ROUTE
 include flow/pnr/pnr.mk
+include flow/handoff/handoff.mk
 include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
+include scripts/parasitics.mk
+include scripts/cells.mk
+
+# SIGN-OFF
+# The whole flow to GDS and the hand-off views, the signoff command in both modes, then the
+# project's own checks. Every check runs even after one fails, and the target fails if any did.
+OWN_CHECKS = check-floorplan scan-sim check-cells correlation stage-margins fourstate
+
+signoff: synth final gds handoff
+	status=0; \
+	signoff run signoff/mtd.toml --out build/signoff/mtd -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -185,3 +185,19 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        bank.
      - ``config``: a commit lands inside a visit, and the visit's weight is that of its
        last range cell.
+   * - F-2
+     - Found at global route. With the gaps, edge channels and east channel open to
+       placement at 60% density, logic of the map control, the map streams and the
+       register file landed beside the macros, and about 250 to 1,900 nets then crossed a
+       macro strip. Global route overflowed by 116,695 with 60 um gaps, and by 21,000 to
+       51,000 with 30 to 60 um gaps once only the macro registers sat in them.
+     - Serious
+     - The map links enter over the west region. Each register at a macro pin is placed
+       beside its pin, and the gaps, the edge channels and the east channel are closed to
+       the placer, so they carry the macro buses alone. Write gaps are 30 um, the read gap
+       and the east channel 40 um, and the band is sized for its east-west nets (212 um),
+       which brings the die to 1.25:1. The west region and the band then hold 70% and 67%
+       before the tree, against 60% in the plan, since the die stays at 48% utilization.
+     - Global-route congestion and the floorplan check (runs record
+       ``floorplan_channels.rst``).
+

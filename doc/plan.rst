@@ -118,31 +118,42 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area, synthesized with scan flops, over the core area
-less the macro footprints. The die is about 1.4:1 wide and is sized for 48%.
+less the macro footprints. The die is sized for 48%.
 
 ::
 
-   north: map links, pins above the write gaps and the east channel
+   north: map links over the west region
   +----------------------------------------------------------------+
-  |        | edge channel                                          |
-  | west   | [S0.0] gap [S0.1] gap [S0.2] gap [S0.3]        east   |
-  | region |                                                channel|
-  | input, | middle band: power, log, detect, map control -------> | east:
-  | windows|                                                       | reports
-  | FFTs   | [S1.0] gap [S1.1] gap [S1.2] gap [S1.3]               |
-  | AHB    | edge channel                                          |
+  | map    | edge channel                                          |
+  | links  | [S0.0] w [S0.1]  r  [S0.2] w [S0.3]            east   |
+  | west   |                                                channel|
+  | region | middle band: power, log, detect, map control -------> | east:
+  | input, |                                                       | reports
+  | windows| [S1.0] w [S1.1]  r  [S1.2] w [S1.3]                   |
+  | FFTs   | edge channel                                          |
+  | AHB    |                                                       |
   +----------------------------------------------------------------+
    south: AHB, clocks, resets, scan
 
 - Set 0 is the north strip and set 1 the south strip. Each macro is rotated by 90 degrees
   (416.5 um wide, 683.1 um tall) and mirrored so that the read ports' control pins face
-  the middle band and like ports face each other across a gap.
-- Gaps are 60 um wide and hold each macro's data pins, its capture and write registers,
-  and at their north ends the map-link registers.
-- The west region holds the input stage, both windows and FFTs, and the AHB slave at its
-  south end. The middle band carries power, channel sum, log, detect, map control and
-  the report buffer from west to east.
-- Every region holds at most 60% cell density before the clock tree.
+  the middle band and like ports face each other across a gap. The write gaps (w) carry
+  port 0 of two macros and are 30 um wide, the read gap (r) and the east channel carry
+  port 1 and are 40 um wide.
+- Every register at a macro pin is placed beside that pin before global placement. The
+  gaps, the edge channels and the east channel beside the strips are closed to the placer,
+  so they hold only those registers and carry the macro buses to the band. Logic placed
+  there crossed the strips and overflowed global route (design review F-2).
+- The map links enter on the north edge over the west region, whose height carries them
+  to the band without crossing a strip.
+- The west region holds the input stage, both windows and FFTs, the map-link registers and
+  the AHB slave at its south end. The middle band carries power, channel sum, log, detect,
+  map control and the report buffer from west to east. Its height is set by its east-west
+  nets: a placement crossed at most 470 nets at one cut, and the band gets a quarter more
+  tracks on met1 and met3 than that after the global router's reserve.
+- The west region and the band hold at most 72% cell density before the clock tree, and
+  every other region at most 60%. With the channels closed, the cells take 68% of the
+  sites left open at 48% utilization.
 
 Power and layers
 ----------------

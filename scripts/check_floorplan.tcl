@@ -15,6 +15,7 @@ set core [$block getCoreArea]
 set target_utilization 48.0
 set utilization_tolerance 1.0
 set density_limit 60.0
+set logic_density_limit 72.0
 set halo [expr {2 * $dbu}]
 set top_signal_layer met4
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core hclk}
@@ -163,7 +164,12 @@ foreach inst $cells {
       break
     }
   }
-  if {[regexp {^\\?(u_[a-z_]+[0-9]*)[./]} [$inst getName] -> unit]} {
+  if {[regexp {^\\?g_channel\\?\[([0-9])\\?\]\.(u_[a-z]+)[./]} [$inst getName] -> channel unit]} {
+    set unit $unit$channel
+  } elseif {![regexp {^\\?(u_[a-z_]+[0-9]*)[./]} [$inst getName] -> unit]} {
+    set unit ""
+  }
+  if {$unit ne ""} {
     foreach {group units} $planned_units {
       if {$unit in $units} {
         dict set unit_total $group [expr {[dict get $unit_total $group] + $area}]
@@ -198,9 +204,10 @@ dict for {name region} $regions {
     continue
   }
   set density [expr {100 * $used / $rows}]
-  result [expr {$density <= $density_limit}] "density $name" \
-    [format "%.1f%% over %s x %s um" $density [um [expr {[lindex $region 2] - [lindex $region 0]}]] \
-      [um [expr {[lindex $region 3] - [lindex $region 1]}]]]
+  set limit [expr {$name in {west band} ? $logic_density_limit : $density_limit}]
+  result [expr {$density <= $limit}] "density $name" \
+    [format "%.1f%% over %s x %s um, limit %.0f%%" $density [um [expr {[lindex $region 2] - [lindex $region 0]}]] \
+      [um [expr {[lindex $region 3] - [lindex $region 1]}]] $limit]
 }
 
 foreach group {west band} {
@@ -237,13 +244,6 @@ result [expr {[llength $intruders] == 0 && [llength $unblocked] == 0}] keep-outs
   [expr {[llength $intruders] + [llength $unblocked] ? "[llength $intruders] cells inside a macro or its [um $halo] um halo [lrange $intruders 0 4], no blockage over [join $unblocked]" : "no cell within [um $halo] um of a macro, each macro and halo blocked"}]
 
 # PINS
-set write_gaps {}
-for {set bank 1} {$bank < 4} {incr bank} {
-  if {$write_east([list 0 [expr {$bank - 1}]])} {
-    lappend write_gaps [list [[[dict get $sram 0 [expr {$bank - 1}]] getBBox] xMax] [[[dict get $sram 0 $bank] getBBox] xMin]]
-  }
-}
-set east_channel [list $strip_x1 [$die xMax]]
 set misplaced {}
 set ports 0
 foreach bterm [$block getBTerms] {
@@ -273,17 +273,8 @@ foreach bterm [$block getBTerms] {
       if {$edge in {west east} && $layer ne "met3" || $edge in {north south} && $layer ne "met2"} {
         lappend misplaced "$name on $layer"
       }
-      if {$edge eq "north"} {
-        set inside 0
-        foreach range [concat $write_gaps [list $east_channel]] {
-          set middle [expr {($x0 + $x1) / 2}]
-          if {$middle >= [lindex $range 0] && $middle <= [lindex $range 1]} {
-            set inside 1
-          }
-        }
-        if {!$inside} {
-          lappend misplaced "$name not above a write gap or the east channel"
-        }
+      if {$edge eq "north" && ($x0 + $x1) / 2 > $strip_x0} {
+        lappend misplaced "$name east of the west region"
       }
       if {[string match ahb_* $name] && ($x0 + $x1) / 2 > $strip_x0} {
         lappend misplaced "$name east of the west region"

@@ -30,3 +30,9 @@ reason = "scan flops and chains are added after synthesis, and the chains are st
 name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 10.0]
+
+# The address and mask pins carry a 0.04 ns limit that no sky130hd cell meets at ss. The macro's
+# setup and hold tables do not vary with slew, so they are held to the SDC's 1.2 ns.
+[[timing.macro_pin]]
+name = ["u_sram_s*_b*/u_macro/addr0*", "u_sram_s*_b*/u_macro/wmask0*", "u_sram_s*_b*/u_macro/addr1*"]
+reason = "the Liberty limit of 0.04 ns on addr0, wmask0 and addr1 is below any cell's output slew at ss, and the macro's timing tables do not depend on input slew"

@@ -86,16 +86,28 @@ set strap_pitch [expr {round(2 * $strap_span / $half_pitches * 200) / 200.0}]
 # CORE SIZE
 # The target utilization fixes the core area. The band height is traded against the west region's
 # width, among the heights that keep the strap pattern, so that neither unit group is packed
-# denser than the other. The aspect ratio is held near 1.4.
+# denser than the other, once the band is tall enough for its nets.
 set utilization 0.48
-set aspect_range {1.3 1.5}
-set gap 60.0
+set aspect_range {1.2 1.5}
 set edge 20.0
-set east 30.0
+
+# Gaps and the east channel hold only the registers at the macro pins, and carry the macro buses
+# to the band. A write gap carries about 50 nets and a read gap or the east channel about 80.
+set write_gap 30.0
+set read_gap 40.0
+set east 40.0
+set gaps_total [expr {2 * $write_gap + $read_gap}]
+
+# The band carries the east-west nets. The placement of commit 0700d7b's flow with the map links
+# over the west region crossed at most 470 nets at one cut across the band, and the band gets a
+# quarter more tracks than that on met1 and met3 after the global router's reserve.
+set band_nets 470
+set band_tracks_per_um [expr {(1 - 0.45) / 0.34 + (1 - 0.1) / 0.68}]
+set band_min [expr {1.25 * $band_nets / $band_tracks_per_um}]
 set margin_x [expr {12 * 0.46}]
 set margin_y [expr {2 * 2.72}]
 set core_area [expr {$cell_area / $utilization + $macro_area}]
-set strip_length [expr {4 * $macro_width + 3 * $gap}]
+set strip_length [expr {4 * $macro_width + $gaps_total}]
 set west_area [dict get $region_area west]
 set band_area [dict get $region_area band]
 
@@ -106,7 +118,7 @@ set best {}
 for {set pitches 0} {$pitches * $strap_pitch < 2 * $macro_height} {incr pitches} {
   foreach strip_offset [list [expr {$pitches * $strap_pitch}] [expr {$ground_span + $pitches * $strap_pitch}]] {
     set band [expr {$strip_offset - $macro_height}]
-    if {$band < 2 * $edge} continue
+    if {$band < $band_min} continue
 
     # The north strip's top edge sits 0.8 um above a multiple of 6.9 um, which routed cleanly on sky130hd.
     set south_y [expr {$margin_y + $edge}]
@@ -149,7 +161,8 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 
 set_block_property west_um $west
 set_block_property east_um $east
-set_block_property gap_um $gap
+set_block_property write_gap_um $write_gap
+set_block_property read_gap_um $read_gap
 set_block_property band_um $band
 set_block_property north_y_um $north_y
 set_block_property south_y_um $south_y
@@ -171,7 +184,8 @@ lappend lines [format "%-48s %12.2f um" "band height, on the strap pattern" $ban
 lappend lines [format "%-48s %12.3f um" "south strip y" $south_y]
 lappend lines [format "%-48s %12.3f um" "north strip y" $north_y]
 lappend lines [format "%-48s %12.2f um" "west region" $west]
-lappend lines [format "%-48s %12.2f um" "strips, 4 macros and 3 gaps of [format %.0f $gap] um" $strip_length]
+lappend lines [format "%-48s %12.2f um" "band height needed for $band_nets nets" $band_min]
+lappend lines [format "%-48s %12.2f um" "strips, 4 macros, gaps of [format %.0f $write_gap] and [format %.0f $read_gap] um" $strip_length]
 lappend lines [format "%-48s %12.2f um" "east channel" $east]
 lappend lines [format "%-48s %9.2f x %.2f um" "core" $core_width $core_height]
 lappend lines [format "%-48s %9.2f x %.2f um" "die" $die_width $die_height]

@@ -8,7 +8,9 @@ set grid [[ord::get_db_tech] getManufacturingGrid]
 # STRIPS
 # Set 0 is the north strip and set 1 the south strip, bank 0 at the west end.
 set west [dbu [block_property west_um]]
-set gap [dbu [block_property gap_um]]
+set write_gap [dbu [block_property write_gap_um]]
+set read_gap [dbu [block_property read_gap_um]]
+set gaps [list 0 $write_gap [expr {$write_gap + $read_gap}] [expr {2 * $write_gap + $read_gap}]]
 set strip_y [list [dbu [block_property north_y_um]] [dbu [block_property south_y_um]]]
 set halo [dbu 2.0]
 
@@ -17,7 +19,7 @@ set halo [dbu 2.0]
 foreach inst [macros] {
   lassign [sram_position $inst] set bank
   set master [$inst getMaster]
-  set x [expr {[$core xMin] + $west + $bank * ([$master getHeight] + $gap)}]
+  set x [expr {[$core xMin] + $west + $bank * [$master getHeight] + [lindex $gaps $bank]}]
   set y [lindex $strip_y $set]
   set chosen ""
   foreach orient {R90 R270 MXR90 MYR90} {
@@ -86,23 +88,6 @@ foreach channel $channels {
   set blockage [odb::dbBlockage_create $block {*}$channel]
   $blockage setSoft
   $blockage setMaxDensity 85
-}
-
-# GAPS
-# The gaps between macros take the data pins' registers and many repair buffers after
-# placement, so the placer aims 10% below its target there.
-set strips [dict create]
-foreach inst $placed {
-  dict lappend strips [[$inst getBBox] yMin] $inst
-}
-dict for {row insts} $strips {
-  set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
-  foreach left [lrange $insts 0 end-1] right [lrange $insts 1 end] {
-    set blockage [odb::dbBlockage_create $block [expr {[[$left getBBox] xMax] + $halo}] [[$left getBBox] yMin] \
-      [expr {[[$right getBBox] xMin] - $halo}] [[$left getBBox] yMax]]
-    $blockage setSoft
-    $blockage setMaxDensity 90
-  }
 }
 
 # Signals stay off the macros. The LEF obstructs nearly all of met1 to met4, and a layer that it

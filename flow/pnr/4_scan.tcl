@@ -49,6 +49,31 @@ foreach inst [$block getInsts] {
 if {[llength $kept] > 0} {
   error "flops without an allowed scan twin:\n[join $kept \n]"
 }
-write_report 4_scan [list "flops replaced by their scan twins: $replaced"]
+# DATA INVERTERS AND BUFFERS
+# Clock buffers and inverters are kept for the clock trees, so synthesis's data copies become the
+# plain cells of the same drive.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*__)clk(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> prefix kind drive]} continue
+  set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+  set clock_load 0
+  if {[$output getNet] ne "NULL"} {
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
+        set clock_load 1
+      }
+    }
+  }
+  if {$clock_load} continue
+  set plain [[ord::get_db] findMaster $prefix${kind}_$drive]
+  if {$plain eq "NULL" || [dont_use [$plain getName]]} {
+    error "no plain cell for [$inst getName], a [[$inst getMaster] getName]"
+  }
+  $inst swapMaster $plain
+  incr swapped
+}
+
+write_report 4_scan [list "flops replaced by their scan twins: $replaced" \
+  "clock buffers and inverters on data nets made plain: $swapped"]
 
 write_stage 4_scan

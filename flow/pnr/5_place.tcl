@@ -3,15 +3,139 @@ source [file join [file dirname [info script]] procs.tcl]
 open_stage $pnr_dir/4_scan.odb
 read_constraints
 source $::env(RC_FILE)
-set_dont_use $tech_dont_use_cells
+set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
 set block [ord::get_db_block]
 
+# The driver of a pin's net, looking back through buffers.
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# MACRO INTERFACE REGISTERS
+# Each register at a macro pin is put beside that pin and held there while the placer spreads
+# the rest, because dout may drive only 27.6 fF and the gaps must carry the macro buses alone.
+set core [$block getCoreArea]
+set halo [dbu 2.0]
+set site_width [[lindex [$block getRows] 0] getSite]
+set site_width [$site_width getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set interface [dict create]
+foreach inst [macros] {
+  set box [$inst getBBox]
+  set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [regexp {^clk} [[$iterm getMTerm] getName]]} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      set driver [driver_of $iterm]
+      set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+    } else {
+      set cells [lmap load [[$iterm getNet] getITerms] {
+        expr {[$load isInputSignal] ? [$load getInst] : [continue]}
+      }]
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach cell $cells {
+      if {[$cell findITerm SCD] eq "NULL" || [dict exists $interface $cell]} continue
+      set width [[$cell getMaster] getWidth]
+      set height [[$cell getMaster] getHeight]
+      if {$pin_x - [$box xMin] < $halo} {
+        set x [expr {[$box xMin] - $halo - $width}]
+        set y $pin_y
+      } elseif {[$box xMax] - $pin_x < $halo} {
+        set x [expr {[$box xMax] + $halo}]
+        set y $pin_y
+      } elseif {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+        set x [expr {$pin_x - $width / 2}]
+        set y [expr {[$box yMax] + $halo + $height / 2}]
+      } else {
+        set x [expr {$pin_x - $width / 2}]
+        set y [expr {[$box yMin] - $halo - $height / 2}]
+      }
+      set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+      set y [expr {[$core yMin] + int(double($y - [$core yMin]) / $row_height) * $row_height}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      dict set interface $cell [[$iterm getMTerm] getName]
+    }
+  }
+}
+puts "[dict size $interface] macro interface registers placed beside their pins"
+
+# CHANNEL BLOCKAGES
+# The gaps, the edge channels and the east channel beside the strips are closed to the placer, so
+# that they hold only the interface registers and keep their tracks for the macro buses. They
+# open again once the cells are spread, for the buffers of the later stages.
+set gap_blockages {}
+set strips [dict create]
+foreach inst [macros] {
+  dict lappend strips [[$inst getBBox] yMin] [$inst getBBox]
+}
+dict for {row boxes} $strips {
+  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    lappend gap_blockages [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+  }
+  set first [lindex $boxes 0]
+  set last [lindex $boxes end]
+  if {[$first yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set low [$first yMin]
+    set high [$core yMax]
+    lappend gap_blockages [odb::dbBlockage_create $block [$first xMin] [expr {[$first yMax] + $halo}] [$last xMax] $high]
+  } else {
+    set low [$core yMin]
+    set high [$first yMax]
+    lappend gap_blockages [odb::dbBlockage_create $block [$first xMin] $low [$last xMax] [expr {[$first yMin] - $halo}]]
+  }
+  lappend gap_blockages [odb::dbBlockage_create $block [expr {[$last xMax] + $halo}] $low [$core xMax] $high]
+}
+
 # GLOBAL PLACEMENT
+# The target density is set a little above the cells' share of the sites left open, since a
+# target below that share cannot be met.
+set open_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set open_area [expr {$open_area + double([$box dx]) * [$box dy]}]
+}
+foreach blockage $gap_blockages {
+  set box [$blockage getBBox]
+  set open_area [expr {$open_area - double([$box getDX]) * [$box getDY]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $interface $inst]} continue
+  set cell_area [expr {$cell_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+}
+set density [expr {max(0.55, round(100 * $cell_area / $open_area + 4) / 100.0)}]
+puts [format "cells take %.1f%% of the open sites, target density %.2f" [expr {100 * $cell_area / $open_area}] $density]
+
 # A first pass without the ports lets the pin placer see where their cells want to be.
-set density 0.55
 global_placement -skip_io -density $density
 place_ports
 global_placement -timing_driven -density $density
+
+foreach blockage $gap_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach cell [dict keys $interface] {
+  $cell setPlacementStatus PLACED
+}
 
 # CLOCK DOMAINS
 # A flop's clock is traced back through clock gates, buffers and inverters to a port.
@@ -73,24 +197,6 @@ foreach flop $flops {
 # A flop whose data comes straight from another domain's flop, or from a tie cell as in a reset
 # synchronizer, is a first stage. It is stitched directly ahead of the flop that its output alone
 # feeds, so that the chain adds no load to it.
-# The driver of a pin's net, looking back through buffers that placement may have added.
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
-      return $driver
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return NULL
-}
-
 proc output_of {flop} {
   foreach pin {Q Q_N} {
     set iterm [$flop findITerm $pin]

@@ -4,7 +4,7 @@ open_stage $pnr_dir/5_place.odb
 read_constraints
 check_constraints 6_repair
 source $::env(RC_FILE)
-set_dont_use $tech_dont_use_cells
+set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
 set block [ord::get_db_block]
 
 # TIE CELLS AND PORT BUFFERS

@@ -27,6 +27,18 @@ proc is_clock_cell {master} {
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# CLOCK PORT BUFFERS
+# The tree's root sits among its sinks, far from the port on the south edge, and the port's
+# driver alone cannot drive that wire within the slew limit. A root-size clock buffer beside
+# each clock pin drives it instead.
+foreach port {clk_core hclk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {[$box yMax] + [dbu 10.0]}]]
+  insert_buffer -buffer_cell $tech_cts_root_buffer -net $port -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+
 # LEGALIZATION
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
   if {[regexp {__conb_} [$master getName]]} {
@@ -34,6 +46,9 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
   }
 }
 detailed_placement
+
+# Clock buffers and inverters serve the trees alone, so the repairs below may not use them.
+set_dont_use [concat $tech_cts_buffers $tech_cts_inverters]
 
 # PROPAGATED CLOCKS
 # The port budgets follow the built tree, so the constraints are read again once it is marked built.
@@ -62,7 +77,7 @@ foreach inst [$block getInsts] {
 set_dont_use $hold_barred
 repair_timing -hold -hold_margin 0.05
 unset_dont_use $hold_barred
-set_dont_use $tech_dont_use_cells
+set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
 
 set hold_cells {}
 set wrong {}

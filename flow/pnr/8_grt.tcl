@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] procs.tcl]
 
 open_stage $pnr_dir/7_cts.odb
 source $::env(RC_FILE)
-set_dont_use $tech_dont_use_cells
+set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
 set block [ord::get_db_block]
 
 proc timing_summary {stage} {
@@ -22,15 +22,14 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
 }
 
 # GLOBAL ROUTE
-# Lower layers keep more tracks in reserve, because met1 carries the rails and cell pins and
-# met2 most of the pin access.
-set adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# met1 and met2 keep a fifth of their tracks for the rails and pin access. A reserve of 0.45 and
+# 0.35 there left 6,700 tracks of overflow in the band, and 0.2 left about 150 after 40 passes.
+set adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 set_routing_layers -signal met1-met4 -clock met1-met4
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Each extra congestion pass takes about a minute at this size, so they are capped at ten.
-global_route -congestion_iterations 10 -congestion_report_file $report_dir/8_grt_congestion_initial.rpt -allow_congestion
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_grt_congestion_initial.rpt -allow_congestion
 
 # PROPAGATED CLOCKS
 estimate_parasitics -global_routing
@@ -60,7 +59,7 @@ foreach inst [$block getInsts] {
 set_dont_use $hold_barred
 repair_timing -hold -hold_margin 0.05
 unset_dont_use $hold_barred
-set_dont_use $tech_dont_use_cells
+set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]] && [[$inst getMaster] getName] ni $tech_hold_cells} {
     error "hold repair inserted [$inst getName], a [[$inst getMaster] getName] and not a delay cell"

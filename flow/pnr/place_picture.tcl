@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
     puts $shapes "tap [box [$inst getBBox]]"
   } elseif {[$inst getSourceType] eq "TIMING"} {
     puts $shapes "repair [box [$inst getBBox]]"
-  } elseif {[regexp {^\\?(u_[a-z_]+?)(_s[01]_b[0-3]|[0-9])?[./]} [$inst getName] -> unit]} {
+  } elseif {[regexp {^\\?(?:g_channel\\?\[[0-9]\\?\]\.)?(u_[a-z_]+?)(_s[01]_b[0-3]|[0-9])?[./]} [$inst getName] -> unit]} {
     puts $shapes "$unit [box [$inst getBBox]]"
   } else {
     puts $shapes "top [box [$inst getBBox]]"

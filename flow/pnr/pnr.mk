@@ -12,12 +12,15 @@ PNR_TECH_FILES = $(wildcard $(dir $(TECH_SETUP))*.lef $(dir $(TECH_SETUP))*.lib)
 PNR_COMMON = flow/pnr/procs.tcl flow/pnr/pnr.mk $(TECH_SETUP) $(PNR_TECH_FILES) $(wildcard flow/sdc/*.sdc)
 OPENROAD_RUN = $(PNR_ENV) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS)
 
-.PHONY: floorplan place cts grt check-floorplan place-picture pnr-always
+.PHONY: floorplan place cts grt route eco final check-floorplan place-picture pnr-always
 
 floorplan: $(PNR_DIR)/4_scan.odb
 place: $(PNR_DIR)/6_repair.odb
 cts: $(PNR_DIR)/7_cts.odb
 grt: $(PNR_DIR)/8_grt.odb
+route: $(PNR_DIR)/9_route.odb
+eco: $(PNR_DIR)/10_eco.odb
+final: $(PNR_DIR)/final.odb
 
 # STAGES
 # A stage runs again only when the content of its inputs changes. Its stamp holds their checksum
@@ -42,6 +45,13 @@ $(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC)))
 $(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC)))
 $(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC)))
 $(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC)))
+$(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC)))
+$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC)))
+
+# The routed database after the last ECO round is the one that signoff reads.
+$(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb
+	cp $< $@.partial
+	mv $@.partial $@
 
 # CHECKS AND PICTURE
 check-floorplan: $(PNR_DIR)/6_repair.odb

@@ -171,49 +171,18 @@ proc pin_box {inst pin} {
 }
 
 # PINS BY EDGE
-# Map links enter above the write gaps, which carry port 0 data, and above the east channel.
-# Map-in takes the western write gap, and map-out the eastern one and the east channel.
+# The map links enter over the west region, whose height carries them to the band without
+# crossing a macro strip. The AHB pins sit under the west region.
 proc pin_constraints {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set die [$block getDieArea]
-  set write_gaps {}
-  set strip_end [$core xMin]
-  foreach inst [macros] {
-    lassign [sram_position $inst] set bank
-    if {$set != 0} continue
-    set box [$inst getBBox]
-    set strip_end [expr {max($strip_end, [$box xMax])}]
-    set din [pin_box $inst din0\[0\]]
-    if {[$din xMin] > [expr {([$box xMin] + [$box xMax]) / 2}]} {
-      lappend write_gaps [list [$box xMax] [expr {[$box xMax] + [dbu [block_property gap_um]]}]]
-    }
-  }
-  set write_gaps [lsort -integer -index 0 $write_gaps]
-  if {[llength $write_gaps] != 2} {
-    error "expected two write gaps in the north strip, found [llength $write_gaps]"
-  }
   set west_end [expr {[$core xMin] + [dbu [block_property west_um]]}]
-  set mapout_low {}
-  set mapout_high {}
-  foreach port [get_ports mapout_*] {
-    set name [get_full_name $port]
-    if {[regexp {^mapout_data\[([0-9]+)\]$} $name -> bit] && $bit < 32} {
-      lappend mapout_low $port
-    } else {
-      lappend mapout_high $port
-    }
-  }
+  set west_span [um [$core xMin]]-[um $west_end]
 
   set_io_pin_constraint -region left:* -pin_names [get_ports -quiet in_*]
   set_io_pin_constraint -region right:* -pin_names [get_ports -quiet rpt_*]
-  set_io_pin_constraint -region top:[um [lindex $write_gaps 0 0]]-[um [lindex $write_gaps 0 1]] \
-    -pin_names [get_ports -quiet mapin_*]
-  set_io_pin_constraint -region top:[um [lindex $write_gaps 1 0]]-[um [lindex $write_gaps 1 1]] \
-    -pin_names $mapout_low
-  set_io_pin_constraint -region top:[um $strip_end]-[um [$die xMax]] \
-    -pin_names $mapout_high
-  set_io_pin_constraint -region bottom:[um [$core xMin]]-[um $west_end] -pin_names [get_ports -quiet ahb_*]
+  set_io_pin_constraint -region top:$west_span -pin_names [get_ports -quiet {mapin_* mapout_*}]
+  set_io_pin_constraint -region bottom:$west_span -pin_names [get_ports -quiet ahb_*]
   set_io_pin_constraint -region bottom:* -pin_names [get_ports -quiet {clk_core hclk rst_core_n hresetn scan_*}]
 }
 

@@ -1,0 +1,105 @@
+PNR_DIR ?= build/pnr
+TECH_SETUP ?= build/tech/setup.tcl
+PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_ODB ?= $(PNR_DIR)/final.odb
+HANDOFF_GDS ?= $(PNR_DIR)/mtd.gds
+HANDOFF_THREADS ?= 2
+KLAYOUT_TECH ?= $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+# Set to placement only to try the timing views on a database that has no routing yet.
+HANDOFF_PARASITICS ?= extracted
+
+# EXTRACTION RULES
+# The platform's rules file holds one corner, the nominal one, so the kit's max and min rules
+# give the RC extremes.
+RCX_RULES_MAX ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_MIN ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RCX_RULES_NOM ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) TECH_SETUP=$(TECH_SETUP) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+	RC_FILE=$(PNR_RC) $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SDCS = flow/sdc/mtd_func.sdc flow/sdc/mtd_shift.sdc flow/sdc/mtd_crossings.sdc
+handoff_spef = $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/mtd_$(1).spef)
+
+HANDOFF_VIEWS = \
+	$(HANDOFF_DIR)/mtd.gds \
+	$(HANDOFF_DIR)/mtd.lef \
+	$(HANDOFF_DIR)/mtd.v \
+	$(HANDOFF_DIR)/mtd_pg.v \
+	$(HANDOFF_DIR)/mtd_slow.lib \
+	$(HANDOFF_DIR)/mtd_fast.lib \
+	$(HANDOFF_DIR)/mtd_typical.lib \
+	$(HANDOFF_DIR)/mtd_max.spef \
+	$(HANDOFF_DIR)/mtd_min.spef \
+	$(HANDOFF_DIR)/mtd_nom.spef \
+	$(HANDOFF_DIR)/mtd_func.sdc \
+	$(HANDOFF_DIR)/mtd_shift.sdc
+
+.PHONY: gds handoff
+
+gds: $(HANDOFF_GDS)
+
+handoff: $(HANDOFF_VIEWS)
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then exit 1; fi
+	@ls -l $(HANDOFF_VIEWS)
+
+# GDS
+$(HANDOFF_GDS): $(HANDOFF_ODB) flow/handoff/gds.tcl flow/handoff/stream.py $(TECH_SETUP) $(KLAYOUT_TECH) $(CELL_GDS)
+	@mkdir -p $(HANDOFF_LOGS) $(@D)
+	STREAM_DIR=$(HANDOFF_DIR)/stream GDS=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS=$(CELL_GDS) PYTHON_EXE=$(PYTHON_EXE) \
+	  $(HANDOFF_RUN) -log $(HANDOFF_LOGS)/gds.log flow/handoff/gds.tcl
+
+$(HANDOFF_DIR)/mtd.gds: $(HANDOFF_GDS)
+	cp $< $@
+
+# ABSTRACT AND NETLISTS
+$(HANDOFF_DIR)/mtd.lef: $(HANDOFF_ODB) flow/handoff/abstract.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	LEF=$@ $(HANDOFF_RUN) -log $(HANDOFF_LOGS)/abstract.log flow/handoff/abstract.tcl
+
+$(HANDOFF_DIR)/mtd.v $(HANDOFF_DIR)/mtd_pg.v &: $(HANDOFF_ODB) flow/handoff/netlist.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	NETLIST=$(HANDOFF_DIR)/mtd.v PG_NETLIST=$(HANDOFF_DIR)/mtd_pg.v \
+	  $(HANDOFF_RUN) -log $(HANDOFF_LOGS)/netlist.log flow/handoff/netlist.tcl
+
+# PARASITICS
+define handoff_extraction
+$(HANDOFF_DIR)/mtd_$(1).spef: $(HANDOFF_ODB) flow/handoff/extract.tcl $(2)
+	@mkdir -p $(HANDOFF_LOGS)
+	RC_CORNER=$(1) RCX_RULES=$(2) SPEF=$$@ $$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/extract_$(1).log flow/handoff/extract.tcl
+endef
+$(eval $(call handoff_extraction,max,$(RCX_RULES_MAX)))
+$(eval $(call handoff_extraction,min,$(RCX_RULES_MIN)))
+$(eval $(call handoff_extraction,nom,$(RCX_RULES_NOM)))
+
+# TIMING MODELS
+# The models are of the functional mode, each corner with its own RC corner.
+define handoff_model
+$(HANDOFF_DIR)/mtd_$(1).lib: $(HANDOFF_ODB) flow/handoff/timing_model.tcl $(TECH_SETUP) $(HANDOFF_SDCS) $(call handoff_spef,$(2))
+	@mkdir -p $(HANDOFF_LOGS)
+	CORNER=$(1) SPEF=$(HANDOFF_DIR)/mtd_$(2).spef SDC=flow/sdc/mtd_func.sdc WORK_DIR=$(HANDOFF_DIR)/work LIB=$$@ \
+	  $$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/timing_model_$(1).log flow/handoff/timing_model.tcl
+endef
+$(eval $(call handoff_model,slow,max))
+$(eval $(call handoff_model,fast,min))
+$(eval $(call handoff_model,typical,nom))
+
+# CONSTRAINTS
+define handoff_constraints
+$(HANDOFF_DIR)/mtd_$(1).sdc: $(HANDOFF_ODB) flow/handoff/constraints.tcl $(TECH_SETUP) $(HANDOFF_SDCS) $(call handoff_spef,max) $(call handoff_spef,min)
+	@mkdir -p $(HANDOFF_LOGS)
+	SDC=flow/sdc/mtd_$(1).sdc SLOW_SPEF=$(HANDOFF_DIR)/mtd_max.spef FAST_SPEF=$(HANDOFF_DIR)/mtd_min.spef HANDOFF_SDC=$$@ \
+	  $$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/constraints_$(1).log flow/handoff/constraints.tcl
+endef
+$(eval $(call handoff_constraints,func))
+$(eval $(call handoff_constraints,shift))

@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] procs.tcl]
+
+open_stage $pnr_dir/9_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $::env(RC_FILE)
+set block [ord::get_db_block]
+
+proc timing_summary {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set figures [dict create \
+    setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+  write_report ${stage}_summary [list \
+    [format "%-32s %10.3f ns" "setup WNS, slow corner" [dict get $figures setup]] \
+    [format "%-32s %10.3f ns" "setup TNS, slow corner" [dict get $figures setup_total]] \
+    [format "%-32s %10.3f ns" "hold WNS, fast corner" [dict get $figures hold]] \
+    [format "%-32s %10.3f ns" "hold TNS, fast corner" [dict get $figures hold_total]]]
+  return $figures
+}
+
+# The kit's OpenRCX rules, max for the slow corner and min for the fast one.
+proc extract {stage} {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::pnr_dir/${stage}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::pnr_dir/${stage}_$corner.spef
+  }
+}
+
+# EXTRACTED TIMING
+extract 10_eco_before
+set before [timing_summary 10_eco_before]
+
+# ECO ROUND
+# Only the nets whose pins were added, resized or moved lose their wires, so the router
+# reroutes them alone and the rest of the layout stays as it was.
+if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
+  set old_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
+  if {[dict get $before setup] < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  if {[dict get $before hold] < 0} {
+    set hold_barred {}
+    foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
+      if {[get_name $cell] ni $tech_hold_cells} {
+        lappend hold_barred $cell
+      }
+    }
+    set_dont_use $hold_barred
+    repair_timing -hold -hold_margin 0.02
+    unset_dont_use $hold_barred
+    set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
+  }
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -save_guide_updates \
+    -output_drc $report_dir/10_eco_drc.rpt -verbose 1
+
+  set fill_cells [lmap cell [get_lib_cells */sky130_fd_sc_hd__fill_*] {get_name $cell}]
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  extract 10_eco
+  timing_summary 10_eco
+} else {
+  file copy -force $report_dir/10_eco_before_summary.rpt $report_dir/10_eco_summary.rpt
+}
+
+# REPORTS
+tee -quiet -file $report_dir/10_eco_setup.rpt {
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+}
+tee -quiet -file $report_dir/10_eco_hold.rpt {
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3
+}
+tee -quiet -file $report_dir/10_eco_area.rpt {report_design_area}
+tee -quiet -append -file $report_dir/10_eco_area.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_stage 10_eco

@@ -1,0 +1,50 @@
+PNR_DIR ?= build/pnr
+PARASITICS_DIR ?= build/parasitics/$(notdir $(PNR_DIR))
+LAYER_RC ?= flow/tech/layer_rc.tcl
+CORRELATION_SDC ?= flow/sdc/mtd_func.sdc
+CORRELATION_PATHS ?= 1000
+
+# The platform's rules hold the nominal corner only, so the kit's maximum and minimum rules
+# give the slow and the fast corner.
+RCX_RULES_MAX ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_MIN ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+SPEF_MAX = $(PARASITICS_DIR)/final_max.spef
+SPEF_MIN = $(PARASITICS_DIR)/final_min.spef
+PARASITICS_ENV = $(PNR_ENV) PARASITICS_DIR=$(PARASITICS_DIR) SPEF_MAX=$(SPEF_MAX) SPEF_MIN=$(SPEF_MIN) \
+	RCX_RULES_MAX=$(RCX_RULES_MAX) RCX_RULES_MIN=$(RCX_RULES_MIN)
+PARASITICS_SCRIPTS = scripts/parasitics_procs.tcl flow/pnr/procs.tcl
+CORRELATION_ENV = SDC=$(CORRELATION_SDC) CORRELATION_PATHS=$(CORRELATION_PATHS)
+OPENROAD_PARASITICS = $(OPENROAD) -exit -no_init -threads $(PNR_THREADS)
+
+.PHONY: layer-rc correlation stage-margins
+
+# EXTRACTION
+define parasitics_extraction
+$(PARASITICS_DIR)/final_$(1).spef: $(PNR_DIR)/final.odb $(2) scripts/extract_rc.tcl scripts/parasitics_procs.tcl
+	@mkdir -p $(PARASITICS_DIR)
+	RC_CORNER=$(1) RCX_RULES=$(2) SPEF=$$@ $$(PARASITICS_ENV) $$(OPENROAD_PARASITICS) \
+	  -log $(PARASITICS_DIR)/extract_$(1).log scripts/extract_rc.tcl
+endef
+$(eval $(call parasitics_extraction,max,$(RCX_RULES_MAX)))
+$(eval $(call parasitics_extraction,min,$(RCX_RULES_MIN)))
+
+# LAYER RC
+layer-rc: $(SPEF_MAX) $(SPEF_MIN) $(PARASITICS_SCRIPTS) $(TECH_SETUP)
+	$(PARASITICS_ENV) $(OPENROAD_PARASITICS) -log $(PARASITICS_DIR)/fit_layer_rc.log scripts/fit_layer_rc.tcl
+	$(PYTHON_EXE) scripts/fit_layer_rc.py --nets $(PARASITICS_DIR)/layer_rc_nets.tsv \
+	  --out $(LAYER_RC) --report $(PARASITICS_DIR)/layer_rc_fit.rpt
+
+# CORRELATION
+$(PARASITICS_DIR)/correlation_paths.tsv: $(PNR_DIR)/final.odb $(SPEF_MAX) $(SPEF_MIN) $(CORRELATION_SDC) \
+  scripts/correlation.tcl $(PARASITICS_SCRIPTS) $(TECH_SETUP)
+	$(PARASITICS_ENV) $(CORRELATION_ENV) CORRELATION_STEP=extracted $(OPENROAD_PARASITICS) \
+	  -log $(PARASITICS_DIR)/correlation_extracted.log scripts/correlation.tcl
+
+correlation: $(PARASITICS_DIR)/correlation_paths.tsv $(PNR_DIR)/8_grt.odb $(PNR_RC)
+	$(PARASITICS_ENV) $(CORRELATION_ENV) CORRELATION_STEP=estimated $(OPENROAD_PARASITICS) \
+	  -log $(PARASITICS_DIR)/correlation.log scripts/correlation.tcl
+
+# STAGE MARGINS
+stage-margins: $(PNR_DIR)/8_grt.odb $(SPEF_MAX) $(SPEF_MIN) scripts/stage_margins.tcl $(PARASITICS_SCRIPTS)
+	$(PARASITICS_ENV) $(OPENROAD_PARASITICS) -log $(PARASITICS_DIR)/stage_margins.log scripts/stage_margins.tcl

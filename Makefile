@@ -13,7 +13,7 @@ else
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: all tech synth sdc-check model-check function fourstate early ci signoff
+.PHONY: all tech synth sdc-check model-check function fourstate early ci signoff power-sources check-sources
 all: synth
 
 # TECHNOLOGY SET-UP
@@ -61,7 +61,7 @@ model-check:
 	$(PYTHON) model/gen_cases.py --check
 
 function:
-	signoff run signoff/mtd.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run signoff/mtd.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
 
 # Constraints and taps of the placed database, in every mode and corner.
 early: place
@@ -78,10 +78,21 @@ include tests/scan/scan.mk
 include scripts/parasitics.mk
 include scripts/cells.mk
 
+# IR FEED POINTS
+# The feed points follow the power grid, so the committed list is compared with the grid that
+# the flow built.
+power-sources: $(PNR_DIR)/3_pdn.odb
+	SOURCES_DB=$< SOURCES_OUT=signoff/mtd.sources.toml $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+
+check-sources: $(PNR_DIR)/3_pdn.odb
+	mkdir -p build/signoff
+	SOURCES_DB=$< SOURCES_OUT=build/signoff/mtd.sources.toml $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+	diff signoff/mtd.sources.toml build/signoff/mtd.sources.toml
+
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, the signoff command in both modes, then the
 # project's own checks. Every check runs even after one fails, and the target fails if any did.
-OWN_CHECKS = check-floorplan scan-sim check-cells correlation stage-margins fourstate
+OWN_CHECKS = check-sources check-floorplan check-grt scan-sim check-cells correlation stage-margins fourstate
 
 signoff: synth final gds handoff
 	status=0; \

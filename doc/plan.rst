@@ -202,19 +202,39 @@ configuration.
 Die
 ---
 
-The die follows from the measured area. With every flop counted at its scan twin's area
-the cells take 493,500 um². At 48% utilization the free core area is 1,028,100 um², and
-with the macros' 2,276,300 um² the core is 3,304,400 um². The met5 strap pitch (54.02 um)
-fixes the strip positions. The floorplan stage then trades the middle band's height
-against the west region's width, so that neither the west units (264,400 um²) nor the
-band units (158,800 um²) are packed denser than the other. The strips with three 60 um
-gaps are 1846.2 um long, the band is 127.2 um high, the west region is 266.3 um wide and
-the east channel 30.2 um. The core is 2142.68 x 1542.24 um and the die 2153.72 x
-1553.12 um, 1.39:1 wide, and the macros cover 69% of the core. Both unit groups exceed
-their region on their own (64% and 68% before taps), so they spill into the gaps and edge
-channels, and the placed density of every region is held at 60% or less. The floorplan
-stage prints this derivation into its report. These figures are from the placement run
-of commit b8fe2a3, and the outline is fixed only at RTL freeze.
+The outline is fixed at RTL freeze from the frozen netlist's measured area. With every
+flop counted at its scan twin's area the 53,935 cells take 493,500 um². At 48% utilization
+the free core area is 1,028,100 um², and with the macros' 2,276,300 um² the core is
+3,304,400 um². The met5 strap pitch (54.02 um) fixes the strip positions, and the band must
+be at least 199.8 um high for its nets, so it is 211.6 um, the next height on the strap
+pattern. The strips with two 30 um write gaps and one 40 um read gap are 1766.2 um long and
+the east channel is 40.3 um wide, which leaves 228.6 um for the west region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Core
+     - 2035.04
+     - 1623.84
+   * - Die
+     - 2046.08
+     - 1634.72
+
+The die is 1.25:1 wide, not the planned 1.4:1, because the band needs its height (design
+review F-2), and the macros cover 69% of the core. The floorplan stage prints this
+derivation into its report (``reports/1_floorplan.rpt``). These figures are from the
+placement run of commit 66bc802.
+
+RTL freeze
+----------
+
+The RTL is frozen at its state of commit 94751ae, the last RTL change. The placement of the
+frozen netlist met the written placement margin (+1.414 ns against +1.05 ns), so no timing
+change was needed. Any later RTL change needs a reason from a report, a review or a failing
+test, written in its commit, and moves the outline only through a new derivation above.
 
 Stage margins
 -------------

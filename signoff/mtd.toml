@@ -1,4 +1,4 @@
-include = "signoff/mtd.limits.toml"
+include = ["signoff/mtd.limits.toml", "signoff/mtd.sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -22,20 +22,22 @@ proc timing_summary {stage} {
   return $figures
 }
 
-# The kit's OpenRCX rules, max for the slow corner and min for the fast one.
-proc extract {stage} {
+# The kit's OpenRCX rules, max for the slow corner and min for the fast one. Each corner is
+# extracted in a session of its own from the database on disk, as the hand-off views are.
+set extract_script [file join [file dirname [info script]] .. handoff extract.tcl]
+proc extract {stage odb} {
   set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
   foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::pnr_dir/${stage}_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::pnr_dir/${stage}_$corner.spef
+    set spef $::pnr_dir/${stage}_$corner.spef
+    exec env HANDOFF_ODB=$odb RC_CORNER=$rules RCX_RULES=$rules_dir/rules.openrcx.sky130A.$rules.calibre \
+      SPEF=$spef openroad -exit -no_init -threads [sta::thread_count] -log $::pnr_dir/logs/${stage}_$corner.log \
+      $::extract_script >@ stdout 2>@ stderr
+    read_spef -corner $corner $spef
   }
 }
 
 # EXTRACTED TIMING
-extract 10_eco_before
+extract 10_eco_before $pnr_dir/9_route.odb
 set before [timing_summary 10_eco_before]
 
 # ECO ROUND
@@ -48,6 +50,7 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
   }
 
   remove_fillers
+  set_routing_layers -signal met1-met4 -clock met1-met4
   global_route -start_incremental
   set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
   if {[dict get $before setup] < 0} {
@@ -87,7 +90,7 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
   }
   puts "ECO: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -save_guide_updates \
+  detailed_route -droute_end_iter 64 -save_guide_updates \
     -output_drc $report_dir/10_eco_drc.rpt -verbose 1
 
   set fill_cells [lmap cell [get_lib_cells */sky130_fd_sc_hd__fill_*] {get_name $cell}]
@@ -95,7 +98,8 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
   global_connect
   check_placement -verbose
 
-  extract 10_eco
+  write_db $pnr_dir/10_eco.odb.partial
+  extract 10_eco $pnr_dir/10_eco.odb.partial
   timing_summary 10_eco
 } else {
   file copy -force $report_dir/10_eco_before_summary.rpt $report_dir/10_eco_summary.rpt

@@ -223,12 +223,13 @@ foreach layer_name {met1 met2 met3 met4} {
   }
 }
 lappend lines "" [format "%-18s %.0f in %d gcells" "total overflow" $total $gcells]
-write_report 8_grt_congestion $lines
 if {$total > 0} {
   lappend faults [format "global route left an overflow of %.0f tracks" $total]
 }
-if {[llength $faults] > 0} {
-  error "global route congestion:\n[join $faults \n]"
-}
+
+# The database is written in any case, so that the congestion can be read in it. The verdict
+# line is what check-grt reads.
+lappend lines "" [expr {[llength $faults] == 0 ? "CONGESTION PASS" : "CONGESTION FAIL: [join $faults {; }]"}]
+write_report 8_grt_congestion $lines
 
 write_stage 8_grt

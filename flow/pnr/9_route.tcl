@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 set_routing_layers -signal met1-met4 -clock met1-met4
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -save_guide_updates \
+detailed_route -droute_end_iter 64 -save_guide_updates \
   -output_drc $report_dir/9_route_drc.rpt -verbose 1
 
 # ANTENNAS
@@ -19,8 +19,12 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "antenna round $round: $violations nets over the ratio"
   if {$violations == 0} break
   repair_antennas $diode -iterations 5 -ratio_margin 10
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -save_guide_updates \
+  detailed_route -droute_end_iter 64 -save_guide_updates \
     -output_drc $report_dir/9_route_drc.rpt -verbose 1
+}
+
+if {![design_is_routed]} {
+  error "detailed route left nets unrouted"
 }
 
 # FILL

@@ -4,15 +4,16 @@ PNR_SDC ?= flow/sdc/mtd_flow.sdc
 TECH_SETUP ?= build/tech/setup.tcl
 PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 PNR_THREADS ?= 4
+ROUTE_THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
-PNR_ENV = PNR_THREADS=$(PNR_THREADS) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) TECH_SETUP=$(TECH_SETUP) RC_FILE=$(PNR_RC)
+PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) TECH_SETUP=$(TECH_SETUP) RC_FILE=$(PNR_RC)
 PNR_TECH_FILES = $(wildcard $(dir $(TECH_SETUP))*.lef $(dir $(TECH_SETUP))*.lib)
 PNR_COMMON = flow/pnr/procs.tcl flow/pnr/pnr.mk $(TECH_SETUP) $(PNR_TECH_FILES) $(wildcard flow/sdc/*.sdc)
 OPENROAD_RUN = $(PNR_ENV) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS)
 
-.PHONY: floorplan place cts grt route eco final check-floorplan place-picture pnr-always
+.PHONY: floorplan place cts grt route eco final check-floorplan check-grt place-picture pnr-always
 
 floorplan: $(PNR_DIR)/4_scan.odb
 place: $(PNR_DIR)/6_repair.odb
@@ -25,28 +26,28 @@ final: $(PNR_DIR)/final.odb
 # STAGES
 # A stage runs again only when the content of its inputs changes. Its stamp holds their checksum
 # and is rewritten only when that differs, so make then sees a newer stamp. The inputs are made
-# before the stamp is taken.
+# before the stamp is taken. The thread count is part of the stamp, since results can depend on it.
 define pnr_stage
 $(PNR_DIR)/$(1).md5: $(2) pnr-always
 	@mkdir -p $$(@D)
-	@{ echo "$$(PNR_ENV)"; md5sum flow/pnr/$(1).tcl $$(PNR_COMMON) $(2); } | md5sum > $$@.new
+	@{ echo "$$(PNR_ENV) threads $(3)"; md5sum flow/pnr/$(1).tcl $$(PNR_COMMON) $(2); } | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).md5
 	@mkdir -p $(PNR_DIR)/logs
-	$$(OPENROAD_RUN) -log $(PNR_DIR)/logs/$(1).log flow/pnr/$(1).tcl
+	$$(PNR_ENV) $$(OPENROAD) -exit -no_init -threads $(3) -log $(PNR_DIR)/logs/$(1).log flow/pnr/$(1).tcl
 endef
 
-$(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC)))
-$(eval $(call pnr_stage,2_macros,$(PNR_DIR)/1_floorplan.odb))
-$(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_macros.odb))
-$(eval $(call pnr_stage,4_scan,$(PNR_DIR)/3_pdn.odb))
-$(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC)))
-$(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC)))
-$(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC)))
-$(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC)))
-$(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC)))
-$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC)))
+$(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_THREADS)))
+$(eval $(call pnr_stage,2_macros,$(PNR_DIR)/1_floorplan.odb,$(PNR_THREADS)))
+$(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_macros.odb,$(PNR_THREADS)))
+$(eval $(call pnr_stage,4_scan,$(PNR_DIR)/3_pdn.odb,$(PNR_THREADS)))
+$(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
+$(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
+$(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
+$(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
+$(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS)))
+$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS)))
 
 # The routed database after the last ECO round is the one that signoff reads.
 $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb
@@ -54,6 +55,12 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb
 	mv $@.partial $@
 
 # CHECKS AND PICTURE
+# The congestion verdict of global route: overflow and the track budgets of the band's west
+# mouth and the gaps.
+check-grt: $(PNR_DIR)/8_grt.odb
+	@tail -n 1 $(PNR_DIR)/reports/8_grt_congestion.rpt
+	@tail -n 1 $(PNR_DIR)/reports/8_grt_congestion.rpt | grep -q '^CONGESTION PASS$$'
+
 check-floorplan: $(PNR_DIR)/6_repair.odb
 	CHECK_DB=$(PNR_DIR)/6_repair.odb $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) -log $(PNR_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
 

@@ -58,3 +58,43 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      - 
      - ``cts_grt_first.rst``
+   * - Floorplan variants, ten placements judged at global route
+     - 0700d7b to 66bc802
+     - global route, no repair
+     - -0.115 to +1.414
+     - 0
+     - +0.027 to +0.053
+     - 51,052 to 6,701
+     - not routed
+     -
+     - ``floorplan_channels.rst``
+   * - Channels closed, band 212 um, placement
+     - 66bc802
+     - repaired placement
+     - +1.414
+     - 0
+     - +0.040
+     - not routed
+     - not routed
+     - 488,154 netlist cells
+     - ``full_pass.rst``
+   * - Same, clock tree
+     - 66bc802
+     - clock tree, repaired
+     - +0.910 (flow SDC)
+     - 0
+     - +0.046
+     - not routed
+     - not routed
+     -
+     - ``full_pass.rst``
+   * - Same, global route
+     - 47c6faa
+     - global route, repaired
+     - -0.822 (flow SDC)
+     - -8.243
+     - +0.011
+     - 3,654
+     - not routed
+     -
+     - ``full_pass.rst``

@@ -42,8 +42,18 @@ set before [timing_summary 10_eco_before]
 
 # ECO ROUND
 # Only the nets whose pins were added, resized or moved lose their wires, so the router
-# reroutes them alone and the rest of the layout stays as it was.
-if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
+# reroutes them alone and the rest of the layout stays as it was. A route that the router left
+# with violations gets no round, since rerouting then reopens the whole design.
+set route_report [open $report_dir/9_route.rpt]
+regexp {router violations\s+([0-9]+)} [read $route_report] -> route_violations
+close $route_report
+if {![info exists route_violations]} {
+  error "the route stage's report gives no count of router violations"
+}
+if {$route_violations > 0} {
+  puts "ECO: no round, the route has $route_violations router violations"
+  file copy -force $report_dir/10_eco_before_summary.rpt $report_dir/10_eco_summary.rpt
+} elseif {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
   set old_cells [dict create]
   foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -90,7 +100,7 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
   }
   puts "ECO: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -droute_end_iter 64 -save_guide_updates \
+  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
     -output_drc $report_dir/10_eco_drc.rpt -verbose 1
 
   set fill_cells [lmap cell [get_lib_cells */sky130_fd_sc_hd__fill_*] {get_name $cell}]

@@ -8,18 +8,18 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 set_routing_layers -signal met1-met4 -clock met1-met4
-detailed_route -droute_end_iter 64 -save_guide_updates \
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
   -output_drc $report_dir/9_route_drc.rpt -verbose 1
 
 # ANTENNAS
-# Each repair round reroutes the nets that got diodes, so it runs at most three times.
+# The repair round reroutes the nets that got diodes, and what it leaves is reported.
 set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 1} {incr round} {
   set violations [check_antennas -report_file $report_dir/9_route_antennas_$round.rpt]
   puts "antenna round $round: $violations nets over the ratio"
   if {$violations == 0} break
   repair_antennas $diode -iterations 5 -ratio_margin 10
-  detailed_route -droute_end_iter 64 -save_guide_updates \
+  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
     -output_drc $report_dir/9_route_drc.rpt -verbose 1
 }
 

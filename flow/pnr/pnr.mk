@@ -5,6 +5,7 @@ TECH_SETUP ?= build/tech/setup.tcl
 PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 PNR_THREADS ?= 4
 ROUTE_THREADS ?= 8
+ROUTE_ITERATIONS ?= 64
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -30,12 +31,12 @@ final: $(PNR_DIR)/final.odb
 define pnr_stage
 $(PNR_DIR)/$(1).md5: $(2) pnr-always
 	@mkdir -p $$(@D)
-	@{ echo "$$(PNR_ENV) threads $(3)"; md5sum flow/pnr/$(1).tcl $$(PNR_COMMON) $(2); } | md5sum > $$@.new
+	@{ echo "$$(PNR_ENV) $(4) threads $(3)"; md5sum flow/pnr/$(1).tcl $$(PNR_COMMON) $(2); } | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).md5
 	@mkdir -p $(PNR_DIR)/logs
-	$$(PNR_ENV) $$(OPENROAD) -exit -no_init -threads $(3) -log $(PNR_DIR)/logs/$(1).log flow/pnr/$(1).tcl
+	$$(PNR_ENV) $(4) $$(OPENROAD) -exit -no_init -threads $(3) -log $(PNR_DIR)/logs/$(1).log flow/pnr/$(1).tcl
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_THREADS)))
@@ -46,8 +47,8 @@ $(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC),$(PNR
 $(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
-$(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS)))
-$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS)))
+$(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/handoff/extract.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 
 # The routed database after the last ECO round is the one that signoff reads.
 $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb

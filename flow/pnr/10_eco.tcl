@@ -103,7 +103,14 @@ if {$route_violations > 0} {
   detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
     -output_drc $report_dir/10_eco_drc.rpt -verbose 1
 
-  set fill_cells [lmap cell [get_lib_cells */sky130_fd_sc_hd__fill_*] {get_name $cell}]
+  set fill_cells {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+        lappend fill_cells [$master getName]
+      }
+    }
+  }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

@@ -11,13 +11,19 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
   -output_drc $report_dir/9_route_drc.rpt -verbose 1
 
+# The routed database is kept before the later steps, so that a fault there loses no routing.
+write_db $pnr_dir/9_route_wires.odb
+
 # ANTENNAS
-# The repair round reroutes the nets that got diodes, and what it leaves is reported.
+# A repair round reroutes the nets that got diodes. On a route that still has violations the
+# router then reopens the whole design, so the round runs only on a clean route.
+set drc_file [open $report_dir/9_route_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
 set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
-for {set round 1} {$round <= 1} {incr round} {
-  set violations [check_antennas -report_file $report_dir/9_route_antennas_$round.rpt]
-  puts "antenna round $round: $violations nets over the ratio"
-  if {$violations == 0} break
+set violations [check_antennas -report_file $report_dir/9_route_antennas_1.rpt]
+puts "antenna check: $violations nets over the ratio, $drc_count router violations"
+if {$violations > 0 && $drc_count == 0} {
   repair_antennas $diode -iterations 5 -ratio_margin 10
   detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
     -output_drc $report_dir/9_route_drc.rpt -verbose 1
@@ -29,18 +35,26 @@ if {![design_is_routed]} {
 
 # FILL
 # Only plain fill goes in after routing, because decap cells can break spacing to the wires.
-set fill_cells [lmap cell [get_lib_cells */sky130_fd_sc_hd__fill_*] {get_name $cell}]
+# Fill cells have no Liberty view, so they are found among the LEF masters.
+set fill_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+      lappend fill_cells [$master getName]
+    }
+  }
+}
+if {[llength $fill_cells] == 0} {
+  error "no sky130_fd_sc_hd fill cells among the LEF masters"
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 # REPORTS
-set drc_count 0
-if {[file exists $report_dir/9_route_drc.rpt]} {
-  set file [open $report_dir/9_route_drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
+set file [open $report_dir/9_route_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $file]]
+close $file
 set antenna_count [check_antennas -report_file $report_dir/9_route_antennas.rpt]
 write_report 9_route [list \
   [format "%-32s %10d" "router violations" $drc_count] \

@@ -1,4 +1,4 @@
-read_db $::env(PNR_DIR)/6_repair.odb
+read_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "$::env(PNR_DIR)/6_repair.odb"}]
 set block [ord::get_db_block]
 
 proc box {object} {

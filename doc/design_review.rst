@@ -200,4 +200,14 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        before the tree, against 60% in the plan, since the die stays at 48% utilization.
      - Global-route congestion and the floorplan check (runs record
        ``floorplan_channels.rst``).
+   * - F-3
+     - Found at detailed route. At 48% utilization the router left 84,436 violations after
+       three passes, mostly met1 and met2 shorts in the west region and the band, and
+       84,907 after one pass at 44%.
+     - Serious
+     - None yet. The route needs a global-route plan that the router can realize (a met1 and
+       met2 reserve that matches the pins and rails) and less local density, which the 48%
+       outline cannot give with the channels closed.
+     - Detailed route of the full pass (runs record ``full_pass.rst``), open in
+       ``signoff/pending``.
 

@@ -98,3 +98,13 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      -
      - ``full_pass.rst``
+   * - Detailed route, two passes, sign-off groups
+     - 131f50b
+     - routed with violations, GDS
+     - -3.272 (extracted, func SDC)
+     - -106.4
+     - -1.418 (removal, shift)
+     - 3,654
+     - 87,647 router, 17,846 signoff items
+     - 579,203 (signoff placement)
+     - ``full_pass.rst``

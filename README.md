@@ -8,61 +8,86 @@ sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
 ![placed layout](runs/place.png)
 
-The picture is the placed database of the trial netlist (west region with input, windows
-and FFTs; two SRAM strips; middle band with power, log, detect and map control).
+The picture is the repaired placement of commit 66bc802: the west region with input stage,
+windows, FFTs, map links and AHB slave, the two SRAM strips with the macro registers in the
+gaps, and the middle band with power, log, detect and map control.
 
 ## Status
 
-The trial netlist stage is done: full-size RTL, reference model, testbench, constraints
-and the flow through placement. The design is **not signed off**: no routed database or
-GDS exists yet, and only the checks listed below have been run. RTL freeze has not been
-declared.
+RTL freeze is declared: the RTL is that of commit 94751ae, and the outline that 48%
+utilization gives from the frozen netlist is core 2035.04 x 1623.84 um, die 2046.08 x
+1634.72 um (plan, sections Die and RTL freeze). The design is **not signed off** and is
+**not a hand-off**. Floorplan, placement, clock tree and global route are complete, but
+detailed routing of the 48% floorplan does not converge: the router keeps tens of thousands
+of met1 and met2 shorts in the west region and the band. The routed database, GDS and
+sign-off figures below come from a route cut short at two router passes, so that every
+sign-off check and the project's own checks could run on a full-size layout.
 
-The function figures come from commit a0bde7c and the flow figures from the run of
-`.ci/run` on a clean checkout of commit b8fe2a3 (the testbench change between them
-touches no flow input).
+Function figures come from the signoff run of commit 131f50b (RTL unchanged since 94751ae),
+placement and clock tree from commit 66bc802's flow, global route from commit 47c6faa's,
+and the routed figures from `make final ROUTE_ITERATIONS=1` and the sign-off run, both on
+commit 131f50b. The sign-off checks ran in seven groups side by side (`signoff run --only`),
+not as one whole run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per range cell | 16.000 | `signoff --only bench`, workload run (a0bde7c) |
+| Throughput | 16 cycles per range cell | 16.000 | signoff bench, workload run |
 | Latency, last sample to last report | 36 cycles | 32 | same |
 | Cells | about 37,000 (planned) | 53,935 at FFT_WIDTH 16 | `make synth`, runs/synth_width.rst |
-| Utilization (cells over core less macros) | 48% | 47.7% placed | `make check-floorplan` |
-| Region density before clock tree | 60% | 59.6% (band), every region at or below 60% | same |
-| Placed setup WNS at ss_100C_1v60, scan, OCV, uncertainty | -0.625 ns (trial goal) | +0.263 ns (hclk), +0.551 ns (clk_core), ideal clocks, platform RC | runs/trial_place.rst |
-| Placed setup WNS for the final run | +1.05 ns (written stage margins) | +0.263 ns, not met yet | same |
-| Macro area | at least 2,276,000 um² | 2,276,308 um² | floorplan report |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | `signoff --only mutants` (a0bde7c) |
-| Coverage (not yet in CI) | 90% of lines and branches | 99.3%, 98.5% | `signoff --only coverage` (a0bde7c) |
-| Constraints, exceptions, taps | every mode and corner | PASS | `signoff --early` on the placed database |
-| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` (84f0cae) |
-| Setup and hold with extracted parasitics | no negative slack | not run | needs the routed database |
-| Static IR drop | 3% per rail | not run | needs the routed database |
-| Correlation and stage margins | 5%, 250 ps, written margins | not run | needs the routed database |
-| DRC, LVS, antennas | clean | not run | needs GDS |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff mutants |
+| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | signoff coverage |
+| Gate simulation, equivalence, crossings, structure | pass | PASS | signoff gatesim, equiv, crossings, structure |
+| Final netlist against the RTL | proved | FAIL, registers merged by synthesis | signoff rtl |
+| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` |
+| Scan shift through all eight chains | every bit | PASS (9,541 flops) | `make scan-sim` on the routed database |
+| Cells on the approved lists | only those | PASS | `make check-cells` on the routed database |
+| Utilization (cells over core less macros) | 48% | 47.5% placed | `make check-floorplan` |
+| Region density before the clock tree | 72% west and band, 60% elsewhere | 70.0% west, 66.5% band | same |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.414 ns | runs/full_pass.rst |
+| Clock-tree setup WNS | +0.55 ns | +0.910 ns | same |
+| Global-route setup WNS | +0.25 ns | -0.822 ns | same |
+| Global-route overflow | 0 | 3,654 | `make check-grt` |
+| Detailed route | no violation | 87,647 router violations, 17,846 rule items | signoff routing |
+| Setup and hold, extracted, every mode and corner | not negative | setup -3.272 ns (func, ss), removal -1.418 ns (shift, ss) | signoff slack |
+| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 1.37 ns, 0.81 ns | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | 1,980 and 42 pins over | signoff electrical |
+| Antennas | none | 108 nets | signoff antenna |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (145.6 mW) | signoff power, ir |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 7.90%, 2.417 ns | `make correlation` |
+| Stage margins | 0.50, 0.30, 0.25 ns | 0.504, 1.732, 2.417 ns | `make stage-margins` |
+| Macro area | at least 2,276,000 um² | 2,276,308 um² | signoff placement |
+| DRC, LVS | clean | not finished when the work landed | signoff drc, lvs |
 
 ## Open
 
-- Routing, GDS and the whole `signoff run signoff/mtd.toml` in both modes. The clock-tree
-  stage runs (setup WNS -0.214 ns, hold +0.022 ns), but global route overflows by
-  116,695 over the gaps, the band's west mouth and the macros, so the floorplan and
-  placement must change before detailed routing (runs/cts_grt_first.rst).
-- Coverage, gate simulation, equivalence and crossings have not been run.
-- The scan shift simulation, approved-cell, correlation, stage-margin and fitted layer
-  RC scripts are not written yet.
-- The locked `cells` limit misstates the requirements' size (signoff/pending).
-- Hold is not repaired (clock tree not built), and 51 pins are up to 0.04 ns over the
-  1.2 ns slew limit after legalization (runs/trial_place.rst).
-- Mutants that survive the testbench: the guard that stops the configuration sender
-  while the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first
-  stage reset of the core reset synchronizer, the skid flag's reset, the preset fill
-  level's source, and the AHB address-phase term on `hreadyout`. The first is a real
-  hazard that zero-delay simulation at 80 and 50 MHz cannot reach. The others were
-  judged invisible at the ports or equivalent under the specification's minimum reset
-  lengths.
+- Detailed routing of the 48% floorplan (design review F-3). With 0.2 of met1 and met2 kept
+  in reserve the global route plans more met1 and met2 wiring than the router can place, and
+  the west region (70%) and band (67%) are dense. A trial at 44% utilization still left
+  62,095 violations after three passes (runs/full_pass.rst). The next step is a global-route
+  plan that matches the router (a larger met1 and met2 reserve with the overflow solved by
+  placement), and cell padding in the two dense regions.
+- Everything that rests on the unfinished route: slack, slew, antennas, clock-pin slew and
+  the correlation and stage-margin figures. The ECO stage is written but made no round,
+  since it waits for a route without violations.
+- The fitted layer RC (`flow/tech/layer_rc.tcl`, from `make layer-rc` on that route) is
+  committed but not yet used by the stages, which still read the platform's values.
+- The rtl check fails because synthesis merges and renames equal registers. Equivalence to
+  the synthesized netlist and gate simulation of both netlists pass.
+- DRC and LVS had not finished, and no whole `signoff run` has completed, so there is no
+  runs/signoff.csv yet. `make handoff` and `make signoff` have not run end to end; the
+  hand-off scripts were tried on a placed database only.
+- Every miss stands in `signoff/pending` with its figure. The locked `cells` limit also
+  misstates the requirements' size (row `cells_limit`).
+- Mutants that survive the testbench: the guard that stops the configuration sender while
+  the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first stage reset of
+  the core reset synchronizer, the skid flag's reset, the preset fill level's source, and
+  the AHB address-phase term on `hreadyout`. The first is a real hazard that zero-delay
+  simulation at 80 and 50 MHz cannot reach. The others were judged invisible at the ports or
+  equivalent under the specification's minimum reset lengths.
 - The reference model streams a processed column out at once, so it differs from the RTL
   when a restart lands before that column's map-out has started. The cases leave time
   before a restart, so no case shows the difference.
+- The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
 
 ## Layout of the repository
 
@@ -72,8 +97,9 @@ touches no flow input).
 | `tb/` | top-level testbench, twelve runs |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases (stimulus and expected output) |
-| `flow/` | technology set-up, synthesis, SDC by mode, floorplan to placement |
-| `scripts/` | the floorplan and scan check |
+| `tests/fourstate/`, `tests/scan/` | four-state reset simulation, scan shift simulation |
+| `flow/` | technology set-up, synthesis, SDC by mode, floorplan to route and ECO, hand-off views |
+| `scripts/` | own checks: floorplan, approved cells, layer RC fit, correlation, stage margins, IR feed points |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface, integration notes, verification plan, review table |
 | `runs/` | run table and records |
@@ -81,11 +107,15 @@ touches no flow input).
 ## Use
 
 ```
-make ci        # the CI test: model check, signoff lock/design/bench/mutants,
-               # four-state reset simulation, SDC check, placement,
-               # floorplan check, signoff --early
-make synth     # ORFS synthesis into build/synth/mtd.v
-make place     # own stages from floorplan to repaired placement in build/pnr
+make ci          # the CI test: model check, signoff lock/design/bench/mutants/coverage,
+                 # four-state reset simulation, SDC check, placement,
+                 # floorplan check, signoff --early
+make synth       # ORFS synthesis into build/synth/mtd.v
+make place       # own stages from floorplan to repaired placement in build/pnr
+make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the router)
+make gds         # build/pnr/mtd.gds
+make handoff     # GDS, LEF, Liberty by corner, netlists, SPEF, SDC in build/handoff
+make signoff     # all of the above, the signoff command and the project's own checks
 ```
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.

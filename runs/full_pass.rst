@@ -153,8 +153,11 @@ corners and skipped the ECO round. ``make gds`` wrote a 105 MB GDS with every vi
      - PASS: 145.6 mW, 0.85% drop
    * - goals, record
      - FAIL: need a whole run
-   * - drc, lvs
-     - not finished when the work landed
+   * - drc
+     - FAIL: 15,425 markers in 12 rules (m1.2 10,397, m2.2 2,210, m3.2 1,245)
+   * - lvs
+     - FAIL: 1,887 shorts, and 1,482 places where a wire touches an SRAM's inner met1 at
+       its edge
 
 The project's own checks on the same database: scan shift simulation PASS (8 chains,
 9,541 flops), approved cells PASS, IR feed points PASS, floorplan check PASS (on the

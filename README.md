@@ -56,7 +56,8 @@ not as one whole run.
 | Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 7.90%, 2.417 ns | `make correlation` |
 | Stage margins | 0.50, 0.30, 0.25 ns | 0.504, 1.732, 2.417 ns | `make stage-margins` |
 | Macro area | at least 2,276,000 um² | 2,276,308 um² | signoff placement |
-| DRC, LVS | clean | not finished when the work landed | signoff drc, lvs |
+| DRC | clean | 15,425 markers in 12 rules | signoff drc |
+| LVS | clean | 1,887 shorts, 1,482 wires on the SRAMs' inner met1 | signoff lvs |
 
 ## Open
 
@@ -66,16 +67,19 @@ not as one whole run.
   62,095 violations after three passes (runs/full_pass.rst). The next step is a global-route
   plan that matches the router (a larger met1 and met2 reserve with the overflow solved by
   placement), and cell padding in the two dense regions.
-- Everything that rests on the unfinished route: slack, slew, antennas, clock-pin slew and
-  the correlation and stage-margin figures. The ECO stage is written but made no round,
+- Everything that rests on the unfinished route: slack, slew, antennas, clock-pin slew, DRC,
+  LVS and the correlation and stage-margin figures. The ECO stage is written but made no round,
   since it waits for a route without violations.
 - The fitted layer RC (`flow/tech/layer_rc.tcl`, from `make layer-rc` on that route) is
   committed but not yet used by the stages, which still read the platform's values.
 - The rtl check fails because synthesis merges and renames equal registers. Equivalence to
   the synthesized netlist and gate simulation of both netlists pass.
-- DRC and LVS had not finished, and no whole `signoff run` has completed, so there is no
-  runs/signoff.csv yet. `make handoff` and `make signoff` have not run end to end; the
-  hand-off scripts were tried on a placed database only.
+- DRC and LVS fail on the unfinished route. LVS also finds wires touching the SRAMs' inner
+  met1 at their edges, which the macro keep-out of the macro stage must prevent. No whole
+  `signoff run` has completed, so there is no runs/signoff.csv yet.
+- `make handoff` built every view (GDS, LEF, Liberty at three corners, netlists, SPEF at
+  three corners, SDC by mode) from the unfinished route in three minutes. `make signoff`
+  has not run end to end.
 - Every miss stands in `signoff/pending` with its figure. The locked `cells` limit also
   misstates the requirements' size (row `cells_limit`).
 - Mutants that survive the testbench: the guard that stops the configuration sender while

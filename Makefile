@@ -30,12 +30,14 @@ ORFS_REPORTS := build/synth/orfs/reports/sky130hd/mtd/fft$(FFT_WIDTH)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth/config.mk \
 	FFT_WIDTH=$(FFT_WIDTH) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE_DIRS="$(RTL_INCLUDE_DIRS)"
 
-# ORFS follows file dates only, so a new file list or include path clears its results.
+# ORFS follows file dates only, so a new file list, include path or synthesis set-up clears its
+# results.
 SOURCES := build/synth/orfs/sources_fft$(FFT_WIDTH).txt
+SYNTH_SETUP := flow/synth/config.mk flow/synth/register_names.tcl flow/synth/synth.sdc
 
 synth: tech
 	mkdir -p build/synth/orfs
-	echo "$(RTL_FILES) | $(RTL_INCLUDE_DIRS)" > $(SOURCES).new
+	echo "$(RTL_FILES) | $(RTL_INCLUDE_DIRS) | $$(cat $(SYNTH_SETUP) | md5sum)" > $(SOURCES).new
 	if ! cmp -s $(SOURCES).new $(SOURCES); then \
 	  rm -rf build/synth/orfs/{logs,objects,reports,results}/sky130hd/mtd/fft$(FFT_WIDTH); \
 	  mv $(SOURCES).new $(SOURCES); \

@@ -31,6 +31,10 @@ export FAST_LIB_FILES = $(TECH_FAST_LIB_FILES)
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Registers keep their RTL names and encodings, so that the netlist pairs with the RTL
+# register by register.
+export SYNTH_CANONICALIZE_TCL = flow/synth/register_names.tcl
+
 # ORFS looks for the period in SDC_FILE, which names no clock itself.
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 

@@ -60,7 +60,7 @@ if {$route_violations > 0} {
   }
 
   remove_fillers
-  set_routing_layers -signal met1-met4 -clock met1-met4
+  set_routing_layers -signal met1-met4 -clock met3-met4
   global_route -start_incremental
   set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
   if {[dict get $before setup] < 0} {

@@ -157,7 +157,11 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 make_tracks
-set_routing_layers -signal met1-met4 -clock met1-met4
+
+# Clock nets stay on met3 and met4, whose resistance per micron is a fifth of met1's and met2's.
+# Routed on met1 and met2, the leaf nets to the registers in the edge channels reached 1.37 ns of
+# slew at the typical corner.
+set_routing_layers -signal met1-met4 -clock met3-met4
 
 set_block_property west_um $west
 set_block_property east_um $east

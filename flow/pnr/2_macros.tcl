@@ -123,6 +123,20 @@ foreach master [lsort -unique [lmap inst $placed {$inst getMaster}]] {
   }
 }
 
+# EDGE KEEP-OUT
+# The LEF leaves a 0.62 um margin open on met1 and met2 along the macro's edges, but the layout
+# has met1 there, and wires routed in that margin touched it. Both layers are obstructed over the
+# whole macro and a spacing beyond it. Its pins are on met3 and met4.
+set edge_margin [dbu 0.14]
+foreach inst $placed {
+  set box [$inst getBBox]
+  foreach layer_name {met1 met2} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] - $edge_margin}] [expr {[$box yMin] - $edge_margin}] \
+      [expr {[$box xMax] + $edge_margin}] [expr {[$box yMax] + $edge_margin}]
+  }
+}
+
 # PINS
 place_ports
 

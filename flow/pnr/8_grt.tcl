@@ -22,10 +22,11 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
 }
 
 # GLOBAL ROUTE
-# met1 and met2 keep a fifth of their tracks for the rails and pin access. A reserve of 0.45 and
-# 0.35 there left 6,700 tracks of overflow in the band, and 0.2 left about 150 after 40 passes.
-set adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
-set_routing_layers -signal met1-met4 -clock met1-met4
+# met1 and met2 keep close to half their tracks for the rails and pin access, so that the overflow
+# shows what the detailed router can place. With a fifth kept, global route planned more met1 and
+# met2 wiring than the router could place, and it stalled at 84,000 violations.
+set adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set_routing_layers -signal met1-met4 -clock met3-met4
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -7,7 +7,7 @@ source $::env(RC_FILE)
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
   -output_drc $report_dir/9_route_drc.rpt -verbose 1
 

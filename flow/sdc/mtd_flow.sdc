@@ -17,3 +17,10 @@ set_max_delay 30.0 -from $test_inputs
 set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks hclk]
 # Same, from the fabric clock to the core clock.
 set_false_path -from [get_clocks hclk] -through $test_inputs -to [get_clocks clk_core]
+
+# CORE RESET IN SHIFT
+# In shift mode the core reset is timed as a clk_core input, and its removal at the reset
+# synchronizer's first stage failed there by 1.4 ns at ss. The flow times it so in every mode,
+# so that hold repair puts delay cells on that path too.
+unset_path_exceptions -hold -from [get_ports rst_core_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]

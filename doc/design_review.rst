@@ -202,12 +202,16 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        ``floorplan_channels.rst``).
    * - F-3
      - Found at detailed route. At 48% utilization the router left 84,436 violations after
-       three passes, mostly met1 and met2 shorts in the west region and the band, and
-       84,907 after one pass at 44%.
+       three passes, mostly met1 and met2 shorts in the west region and the band. With a
+       realistic reserve on met1 and met2, cuts across the band and the west region carried
+       up to 680 nets, against 622 usable tracks across the band and 540 across the 48%
+       west region. At 42% global route still
+       overflowed by 17,375 and the router left 49,084 violations after three passes.
      - Serious
-     - None yet. The route needs a global-route plan that the router can realize (a met1 and
-       met2 reserve that matches the pins and rails) and less local density, which the 48%
-       outline cannot give with the channels closed.
-     - Detailed route of the full pass (runs record ``full_pass.rst``), open in
-       ``signoff/pending``.
+     - The outline is derived again, after RTL freeze and with the RTL unchanged, at 35%
+       utilization: the band is sized for 680 nets (289 um), the write gaps are 40 um and
+       the read gap and east channel 50 um, and the die grows by 11.4% to 2178.56 x
+       1710.88 um. The requirements' 48% is not met.
+     - Global route, detailed route and the floorplan check (runs record
+       ``route_capacity.rst``).
 

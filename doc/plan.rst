@@ -118,7 +118,10 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area, synthesized with scan flops, over the core area
-less the macro footprints. The die is sized for 48%.
+less the macro footprints. The requirements start the die at 48%. At 48%, and at 42%, the
+band and the west region could not carry their nets on met1 to met4 and detailed routing
+did not converge (design review F-3, run record ``runs/route_capacity.rst``), so the die is
+sized for 35%.
 
 ::
 
@@ -138,8 +141,8 @@ less the macro footprints. The die is sized for 48%.
 - Set 0 is the north strip and set 1 the south strip. Each macro is rotated by 90 degrees
   (416.5 um wide, 683.1 um tall) and mirrored so that the read ports' control pins face
   the middle band and like ports face each other across a gap. The write gaps (w) carry
-  port 0 of two macros and are 30 um wide, the read gap (r) and the east channel carry
-  port 1 and are 40 um wide.
+  port 0 of two macros and are 40 um wide, the read gap (r) and the east channel carry
+  port 1 and are 50 um wide. At 30 and 40 um, global route used every track of them.
 - Every register at a macro pin is placed beside that pin before global placement. The
   gaps, the edge channels and the east channel beside the strips are closed to the placer,
   so they hold only those registers and carry the macro buses to the band. Logic placed
@@ -149,11 +152,11 @@ less the macro footprints. The die is sized for 48%.
 - The west region holds the input stage, both windows and FFTs, the map-link registers and
   the AHB slave at its south end. The middle band carries power, channel sum, log, detect,
   map control and the report buffer from west to east. Its height is set by its east-west
-  nets: a placement crossed at most 470 nets at one cut, and the band gets a quarter more
-  tracks on met1 and met3 than that after the global router's reserve.
+  nets: the global route of the 42% floorplan crossed at most 676 nets at one cut, and the
+  band gets a quarter more tracks on met1 and met3 than that after the global router's
+  reserve (0.45 of met1, 0.1 of met3).
 - The west region and the band hold at most 72% cell density before the clock tree, and
-  every other region at most 60%. With the channels closed, the cells take 68% of the
-  sites left open at 48% utilization.
+  every other region at most 60%. At 35% they hold 51% and 46%.
 
 Power and layers
 ----------------
@@ -202,13 +205,16 @@ configuration.
 Die
 ---
 
-The outline is fixed at RTL freeze from the frozen netlist's measured area. With every
-flop counted at its scan twin's area the 53,935 cells take 493,500 um². At 48% utilization
-the free core area is 1,028,100 um², and with the macros' 2,276,300 um² the core is
-3,304,400 um². The met5 strap pitch (54.02 um) fixes the strip positions, and the band must
-be at least 199.8 um high for its nets, so it is 211.6 um, the next height on the strap
-pattern. The strips with two 30 um write gaps and one 40 um read gap are 1766.2 um long and
-the east channel is 40.3 um wide, which leaves 228.6 um for the west region.
+The outline was fixed at RTL freeze from the frozen netlist's measured area at 48%
+utilization (core 2035.04 x 1623.84 um, die 2046.08 x 1634.72 um). That die did not route
+(design review F-3), and the outline was derived again after the freeze, from the same RTL,
+at 35%. The netlist of commit 893fbf6, which keeps the RTL's register names, has 54,089
+cells, and with every flop counted at its scan twin's area they take 492,850 um². At 35% the
+free core area is 1,408,100 um², and with the macros' 2,276,300 um² the core is
+3,684,500 um². The met5 strap pitch (54.02 um) fixes the strip positions, and the band must
+be at least 289.0 um high for its 680 nets, so it is 289.3 um, the next height on the strap
+pattern. The strips with two 40 um write gaps and one 50 um read gap are 1796.2 um long and
+the east channel is 50.3 um wide, which leaves 321.1 um for the west region.
 
 .. list-table::
    :header-rows: 1
@@ -217,16 +223,16 @@ the east channel is 40.3 um wide, which leaves 228.6 um for the west region.
      - Width (um)
      - Height (um)
    * - Core
-     - 2035.04
-     - 1623.84
+     - 2167.52
+     - 1700.00
    * - Die
-     - 2046.08
-     - 1634.72
+     - 2178.56
+     - 1710.88
 
-The die is 1.25:1 wide, not the planned 1.4:1, because the band needs its height (design
-review F-2), and the macros cover 69% of the core. The floorplan stage prints this
-derivation into its report (``reports/1_floorplan.rpt``). These figures are from the
-placement run of commit 66bc802.
+The die is 1.27:1 wide, not the planned 1.4:1, because the band needs its height, and the
+macros cover 62% of the core. It is 11.4% larger than the 48% die (3.727 against 3.345 mm²).
+The floorplan stage prints this derivation into its report (``reports/1_floorplan.rpt``).
+These figures are from the run of the route-capacity record.
 
 RTL freeze
 ----------
@@ -234,7 +240,8 @@ RTL freeze
 The RTL is frozen at its state of commit 94751ae, the last RTL change. The placement of the
 frozen netlist met the written placement margin (+1.414 ns against +1.05 ns), so no timing
 change was needed. Any later RTL change needs a reason from a report, a review or a failing
-test, written in its commit, and moves the outline only through a new derivation above.
+test, written in its commit, and moves the outline only through a new derivation above. The
+outline was so derived once after the freeze, for routing capacity, with the RTL unchanged.
 
 Stage margins
 -------------

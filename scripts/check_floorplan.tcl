@@ -12,7 +12,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # TARGETS
-set target_utilization 48.0
+set target_utilization 35.0
 set utilization_tolerance 1.0
 set density_limit 60.0
 set logic_density_limit 72.0

@@ -41,9 +41,11 @@ HANDOFF_VIEWS = \
 	$(HANDOFF_DIR)/mtd_func.sdc \
 	$(HANDOFF_DIR)/mtd_shift.sdc
 
-.PHONY: gds handoff
+.PHONY: gds handoff layout-picture
 
 gds: $(HANDOFF_GDS)
+
+layout-picture: $(PNR_DIR)/layout.png
 
 handoff: $(HANDOFF_VIEWS)
 	@missing=0; \
@@ -103,3 +105,9 @@ $(HANDOFF_DIR)/mtd_$(1).sdc: $(HANDOFF_ODB) flow/handoff/constraints.tcl $(TECH_
 endef
 $(eval $(call handoff_constraints,func))
 $(eval $(call handoff_constraints,shift))
+
+# LAYOUT PICTURE
+KLAYOUT_LAYERS ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
+$(PNR_DIR)/layout.png: $(HANDOFF_GDS) flow/handoff/layout_picture.py
+	$(PYTHON_EXE) flow/handoff/layout_picture.py $(HANDOFF_GDS) $(KLAYOUT_LAYERS) $@ 1000

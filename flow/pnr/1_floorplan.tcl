@@ -87,21 +87,25 @@ set strap_pitch [expr {round(2 * $strap_span / $half_pitches * 200) / 200.0}]
 # The target utilization fixes the core area. The band height is traded against the west region's
 # width, among the heights that keep the strap pattern, so that neither unit group is packed
 # denser than the other, once the band is tall enough for its nets.
-set utilization 0.48
+# At 48% and at 42% every cut across the band and the west region carried more nets than the
+# router could place on met1 to met4, and the route stalled above 49,000 violations. 35% gives
+# the band and the west region the tracks that those cuts need.
+set utilization 0.35
 set aspect_range {1.2 1.5}
 set edge 20.0
 
 # Gaps and the east channel hold only the registers at the macro pins, and carry the macro buses
-# to the band. A write gap carries about 50 nets and a read gap or the east channel about 80.
-set write_gap 30.0
-set read_gap 40.0
-set east 40.0
+# to the band. Global route used all 112 tracks of a 30 um write gap and all 135 of a 40 um read
+# gap, where the reserve leaves 70 and 93, so each gets 10 um more.
+set write_gap 40.0
+set read_gap 50.0
+set east 50.0
 set gaps_total [expr {2 * $write_gap + $read_gap}]
 
-# The band carries the east-west nets. The placement of commit 0700d7b's flow with the map links
-# over the west region crossed at most 470 nets at one cut across the band, and the band gets a
-# quarter more tracks than that on met1 and met3 after the global router's reserve.
-set band_nets 470
+# The band carries the east-west nets. The global route of the 42% floorplan crossed at most 676
+# nets at one cut across the band, and the band gets a quarter more tracks than that on met1 and
+# met3 after the global router's reserve.
+set band_nets 680
 set band_tracks_per_um [expr {(1 - 0.45) / 0.34 + (1 - 0.1) / 0.68}]
 set band_min [expr {1.25 * $band_nets / $band_tracks_per_um}]
 set margin_x [expr {12 * 0.46}]

@@ -20,88 +20,12 @@ proc is_clock_cell {master} {
   return [expr {[$master getName] in [concat $::tech_cts_buffers $::tech_cts_inverters]}]
 }
 
-# MACRO CLOCK PINS
-# The tree builder gives the 16 macro clock pins a tree of their own, whose latency came out up to
-# 1.06 ns after the registers' mean. They are taken off the clock net for the build, and each is
-# then hung on the nearest leaf net of the register tree that no clock gate drives.
-set macro_clock_pins {}
-foreach inst [macros] {
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    lappend macro_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
-
 # CLOCK TREES
 # The tree's nets get no non-default rule, because with one the resizer stops on them after the
 # tree (ODB-0445) and the router fails on them in repair (GRT-0183). Dummy loads are left out,
 # since the builder takes them from the plain inverters.
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
-
-# A leaf is a clock buffer that drives register clock pins and reaches the macros' own clock net
-# through clock buffers alone.
-proc ungated_leaf {inst root} {
-  set output [[$inst findITerm X] getNet]
-  if {$output eq "NULL"} {
-    return NULL
-  }
-  set drives_registers 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-      set drives_registers 1
-    }
-  }
-  if {!$drives_registers} {
-    return NULL
-  }
-  set net [[$inst findITerm A] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq $root} {
-      return $output
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $::tech_cts_buffers} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return NULL
-}
-
-set clock_buffers [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] in $tech_cts_buffers ? $inst : [continue]}
-}]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm root
-  set pin [$iterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best NULL
-  set best_distance 0
-  foreach inst $clock_buffers {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best ne "NULL" && $distance >= $best_distance} continue
-    set leaf [ungated_leaf $inst $root]
-    if {$leaf ne "NULL"} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no ungated register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [um $best_distance]]
-}
 
 # CLOCK PORT BUFFERS
 # The tree's root sits among its sinks, far from the port on the south edge, and the port's

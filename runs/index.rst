@@ -108,3 +108,33 @@ row says otherwise. The record of each run is in this folder.
      - 87,647 router, 17,846 signoff items
      - 579,203 (signoff placement)
      - ``full_pass.rst``
+   * - 48% placement, global route with larger reserves
+     - 131f50b
+     - global route, no repair
+     -
+     -
+     -
+     - 14,578 to 57,974
+     - not routed
+     -
+     - ``route_capacity.rst``
+   * - 42%, clocks on met3 and met4, macro keep-out
+     - 19963f8 (variant)
+     - detailed route, three passes
+     - -0.498 (global route)
+     - -1.176
+     - +0.005
+     - 17,375
+     - 49,084 router
+     -
+     - ``route_capacity.rst``
+   * - 35%, band for 680 nets, wider gaps
+     - 1bdbcbb
+     - routed with violations, GDS, whole sign-off run
+     - -1.188 (extracted, func SDC)
+     - -11.34
+     - -0.020 (tt)
+     - 583
+     - 799 router, 393 signoff DRC
+     - 588,678 (signoff placement)
+     - ``route_capacity.rst``

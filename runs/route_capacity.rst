@@ -138,4 +138,95 @@ utilization widens only the west region, so the band stays as full as before, an
 route still stalls above 49,000 violations. A floorplan that routes on met1 to met4 needs a
 band for about 680 nets (about 290 um at this reserve) and a west region for about 670 (about
 285 um), with the gaps widened for their buses. With these macros that is a core near 35%
-utilization, against the requirements' 48%. The record of that trial follows.
+utilization, against the requirements' 48%.
+
+The 35% floorplan
+-----------------
+
+The floorplan stage was given 35% utilization, a band for 680 nets, 40 um write gaps and
+50 um for the read gap and east channel (commit 1bdbcbb), with the netlist of commit 893fbf6:
+core 2167.52 x 1700.00 um, die 2178.56 x 1710.88 um, band 289.26 um, west region 321.08 um.
+It ran to the end with ``make final ROUTE_THREADS=14 ROUTE_ITERATIONS=20`` and the other
+stages on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - Repaired placement, ideal clocks
+     - +1.119
+     - 0
+     - -0.143 (ideal)
+     - west region 50.7%, band 46.2% (floorplan check)
+   * - Clock tree, repaired
+     - +1.001
+     - 0
+     - +0.036
+     - 1,193 delay cells; macros at 4.863 ns against 4.611 ns at ss
+   * - Global route, repaired
+     - -0.759
+     - -3.938
+     - -0.017
+     - overflow 583, against 17,375 at 42%
+   * - Detailed route, extracted
+     - -1.182
+     - -11.095
+     - -0.063
+     - 799 router violations, 120 nets over the antenna ratio
+
+::
+
+   router pass   1       2       3      4      5      6      7     8    9    10
+   violations  37,828  18,688  18,004  4,863  1,624  1,153  1,039  935  886  868
+   router pass  11     12     13     14     15     16     17     18     19     20     21
+   violations  810    798    792    789    789    786    783    967    868    809    799
+
+All 799 markers that remain lie on the edges of the macros, where the router reaches the
+SRAMs' met4 signal pins (``dout0`` and ``dout1`` above all): 533 met4 spacing, 142 met4
+minimum-area (``NS Metal``) and 80 met4 shorts, and 44 on met1 to met3 at one net beside
+``u_sram_s0_b0``. Rotated by 90 degrees, the macros present these 0.38 um pins on their
+west and east edges, between met4 obstructions 0.62 um inside the edge, so the router must
+enter them on met4 across its preferred direction. From the fifth pass on the count stayed
+near 800 while the rest of the design was clean. A met4 strap of the grid also ran 1.84 um
+from the east edges of ``u_sram_s0_b1`` and ``u_sram_s1_b1``. A copy of the flow with the
+met4 strap offset chosen for the largest clearance to the macro edges (7.52 um) was placed and
+globally routed (overflow 705, WNS -0.449 ns) but was stopped before detailed route, since the
+markers lie on every macro edge with pins and not only beside that strap.
+
+The worst setup path after extraction runs from ``u_map_stream/land_high_q[2]`` to
+``u_counters/count[245]``. The ECO stage made no round, since it waits for a route without
+violations.
+
+Sign-off of the 35% route
+-------------------------
+
+One whole ``signoff run signoff/mtd.toml --record`` ran on this database and its GDS: 20
+checks pass, among them bench, equiv, rtl (220 of 29,720 points rest on random runs),
+gatesim, crossings, mutants (90%, 85%), coverage (99.3%, 98.5%), placement, macros, grid,
+power (144.4 mW), IR (0.85% on each rail), sdc, constrained and exceptions. Open:
+
+::
+
+   routing     799 items, all at the macro edges, and 22 shorts
+   drc         m4.1 280, m4.2 105, m1.2 2, m2.2 2, m3.2 4
+   lvs         21 shorts, 180 wires touching the macros' inner met1 and met2
+   antenna     120 nets
+   slack       setup -1.188 ns (func, ss, 36 endpoints), hold -0.020 ns (tt, u_sram_s0_b0/wr_csb_q)
+   clocks      clock-pin slew 900 ps at tt on 88 pins, port skew 0.631 ns at ss
+   electrical  1,139 slew and 13 capacitance pins over at ss
+
+The removal miss of the first pass (-1.418 ns in shift) is gone, and so are the 1,482 wires
+on the macros' inner met1 in the open LEF margin. The 180 that remain belong to one net
+(``net4451``) that the router took across ``u_sram_s0_b0`` at y = 1546 um on met1 to met3.
+The registers at the macros' control pins in the edge channels still hang on leaf buffers in
+the band, which gives the clock-pin slew and the port skew.
+
+The project's own checks on the same database: scan shift (all eight chains) PASS, approved
+cells PASS, floorplan PASS (18 of 18), IR feed points PASS, four-state reset PASS, congestion
+FAIL (583), correlation FAIL (mean error 4.69% within 5%, WNS 0.423 ns apart against 0.25),
+stage margins FAIL (0.118, 1.760, 0.423 ns against 0.50, 0.30, 0.25).
+

@@ -6,80 +6,83 @@ power, and a clutter-map CFAR with notch. The clutter map is averaged scan to sc
 held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block is one flat level in
 sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
-![placed layout](runs/place.png)
+![routed layout](runs/layout.png)
 
-The picture is the repaired placement of commit 66bc802: the west region with input stage,
-windows, FFTs, map links and AHB slave, the two SRAM strips with the macro registers in the
-gaps, and the middle band with power, log, detect and map control.
+The picture is the routed GDS of the 35% floorplan (`make layout-picture`): the west region
+with input stage, windows, FFTs, map links and AHB slave, the two SRAM strips with the macro
+registers in the gaps, and the middle band with power, log, detect and map control.
 
 ## Status
 
-RTL freeze is declared: the RTL is that of commit 94751ae, and the outline that 48%
-utilization gives from the frozen netlist is core 2035.04 x 1623.84 um, die 2046.08 x
-1634.72 um (plan, sections Die and RTL freeze). The design is **not signed off** and is
-**not a hand-off**. Floorplan, placement, clock tree and global route are complete, but
-detailed routing of the 48% floorplan does not converge: the router keeps tens of thousands
-of met1 and met2 shorts in the west region and the band. The routed database, GDS and
-sign-off figures below come from a route cut short at two router passes, so that every
-sign-off check and the project's own checks could run on a full-size layout.
+RTL freeze is declared: the RTL is that of commit 94751ae. The outline fixed at the freeze
+from 48% utilization did not route on met1 to met4, and it was derived again, with the RTL
+unchanged, at 35%: core 2167.52 x 1700.00 um, die 2178.56 x 1710.88 um, 11.4% larger (plan,
+sections Floorplan, Die and RTL freeze; design review F-3; runs/route_capacity.rst). **The
+requirements' 48% utilization is not met.** The design is **not signed off** and is **not a
+hand-off**: the route is complete except for 799 violations where the router reaches the
+SRAMs' met4 pins on their rotated edges, and timing, antennas and clock slew wait for that.
 
-Function figures come from the signoff run of commit 131f50b (RTL unchanged since 94751ae),
-placement and clock tree from commit 66bc802's flow, global route from commit 47c6faa's,
-and the routed figures from `make final ROUTE_ITERATIONS=1` and the sign-off run, both on
-commit 131f50b. The sign-off checks ran in seven groups side by side (`signoff run --only`),
-not as one whole run.
+Figures come from the flow of commit 1bdbcbb (netlist of commit 893fbf6), run as `make final
+ROUTE_THREADS=14 ROUTE_ITERATIONS=20` with the other stages on 4 threads, then `make gds`,
+`make handoff`, the own checks, and one whole `signoff run signoff/mtd.toml --record`
+(20 checks pass; routing, antenna, DRC, LVS, slack, clocks and electrical are open in
+`signoff/pending`; rtl, goals and record failed only because their pending rows had nothing
+left to excuse, and those rows are removed). The run wrote `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 cycles per range cell | 16.000 | signoff bench, workload run |
 | Latency, last sample to last report | 36 cycles | 32 | same |
-| Cells | about 37,000 (planned) | 53,935 at FFT_WIDTH 16 | `make synth`, runs/synth_width.rst |
+| Cells | about 37,000 (planned) | 54,089 at FFT_WIDTH 16 | `make synth` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff mutants |
 | Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | signoff coverage |
 | Gate simulation, equivalence, crossings, structure | pass | PASS | signoff gatesim, equiv, crossings, structure |
-| Final netlist against the RTL | proved | FAIL, registers merged by synthesis | signoff rtl |
+| Final netlist against the RTL | proved | PASS (220 of 29,720 points on random runs) | signoff rtl |
 | Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` |
-| Scan shift through all eight chains | every bit | PASS (9,541 flops) | `make scan-sim` on the routed database |
+| Scan shift through all eight chains | every bit | PASS (9,536 flops) | `make scan-sim` on the routed database |
 | Cells on the approved lists | only those | PASS | `make check-cells` on the routed database |
-| Utilization (cells over core less macros) | 48% | 47.5% placed | `make check-floorplan` |
-| Region density before the clock tree | 72% west and band, 60% elsewhere | 70.0% west, 66.5% band | same |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.414 ns | runs/full_pass.rst |
-| Clock-tree setup WNS | +0.55 ns | +0.910 ns | same |
-| Global-route setup WNS | +0.25 ns | -0.822 ns | same |
-| Global-route overflow | 0 | 3,654 | `make check-grt` |
-| Detailed route | no violation | 87,647 router violations, 17,846 rule items | signoff routing |
-| Setup and hold, extracted, every mode and corner | not negative | setup -3.272 ns (func, ss), removal -1.418 ns (shift, ss) | signoff slack |
-| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 1.37 ns, 0.81 ns | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | 1,980 and 42 pins over | signoff electrical |
-| Antennas | none | 108 nets | signoff antenna |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (145.6 mW) | signoff power, ir |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 7.90%, 2.417 ns | `make correlation` |
-| Stage margins | 0.50, 0.30, 0.25 ns | 0.504, 1.732, 2.417 ns | `make stage-margins` |
-| Macro area | at least 2,276,000 um² | 2,276,308 um² | signoff placement |
-| DRC | clean | 15,425 markers in 12 rules | signoff drc |
-| LVS | clean | 1,887 shorts, 1,482 wires on the SRAMs' inner met1 | signoff lvs |
+| Utilization (cells over core less macros) | 48% | **34.6%, not met** | `make check-floorplan` (plan target 35%) |
+| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | same |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | runs/route_capacity.rst |
+| Clock-tree setup WNS | +0.55 ns | +1.001 ns | same |
+| Global-route setup WNS | +0.25 ns | -0.759 ns | same |
+| Global-route overflow | 0 | 583 | `make check-grt` |
+| Detailed route | no violation | 799 router violations at the SRAM pins | signoff routing |
+| Setup and hold, extracted, every mode and corner | not negative | setup -1.188 ns (func, ss), hold -0.020 ns (tt) | signoff slack |
+| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 900 ps (88 pins), 0.631 ns | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | 1,139 and 13 pins over at ss | signoff electrical |
+| Antennas | none | 120 nets | signoff antenna |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (144.4 mW) | signoff power, ir |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.69%, 0.423 ns | `make correlation` |
+| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.760, 0.423 ns | `make stage-margins` |
+| DRC | clean | 393 markers at the SRAMs' edges (m4.1 280, m4.2 105) | signoff drc |
+| LVS | clean | 21 shorts, 180 wires on the SRAMs' inner met1 and met2 (one net across u_sram_s0_b0) | signoff lvs |
 
 ## Open
 
-- Detailed routing of the 48% floorplan (design review F-3). With 0.2 of met1 and met2 kept
-  in reserve the global route plans more met1 and met2 wiring than the router can place, and
-  the west region (70%) and band (67%) are dense. A trial at 44% utilization still left
-  62,095 violations after three passes (runs/full_pass.rst). The next step is a global-route
-  plan that matches the router (a larger met1 and met2 reserve with the overflow solved by
-  placement), and cell padding in the two dense regions.
-- Everything that rests on the unfinished route: slack, slew, antennas, clock-pin slew, DRC,
-  LVS and the correlation and stage-margin figures. The ECO stage is written but made no round,
-  since it waits for a route without violations.
-- The fitted layer RC (`flow/tech/layer_rc.tcl`, from `make layer-rc` on that route) is
-  committed but not yet used by the stages, which still read the platform's values.
-- The rtl check fails because synthesis merges and renames equal registers. Equivalence to
-  the synthesized netlist and gate simulation of both netlists pass.
-- DRC and LVS fail on the unfinished route. LVS also finds wires touching the SRAMs' inner
-  met1 at their edges, which the macro keep-out of the macro stage must prevent. No whole
-  `signoff run` has completed, so there is no runs/signoff.csv yet.
-- `make handoff` built every view (GDS, LEF, Liberty at three corners, netlists, SPEF at
-  three corners, SDC by mode) from the unfinished route in three minutes. `make signoff`
-  has not run end to end.
+- Detailed route: 799 violations remain where the router enters the SRAMs' met4 signal pins
+  (`dout0`, `dout1` above all), which the 90-degree rotation puts on the macros' west and east
+  edges, so that they must be entered on met4 across its preferred direction; from the fifth
+  pass on the count stayed near 800. One net (`net4451`) also crossed `u_sram_s0_b0` on met1
+  to met3 through an opening in the LEF's met3 obstruction, which gives 21 LVS shorts and 180
+  touches of the macro's inner metal. The next steps are pin access for those edges (room
+  beside the pins, or access settings of the router) and a met3 obstruction over each macro's
+  inside. A copy of the flow with a 5 um macro halo was started for the first and had not
+  reached detailed route when these figures were taken.
+- The requirements' 48% utilization. The 48% and 42% floorplans left every cut across the band
+  and the west region with more nets than met1 to met4 can carry there (runs/route_capacity.rst),
+  so the outline is at 35%, 11.4% larger. Meeting 48% needs a change outside this block's
+  layout: signals on met5, less wiring in the netlist, or a larger die accepted.
+- Everything that waits for a clean route: the ECO round for setup (-1.188 ns, 36 endpoints,
+  `u_map_stream/land_high_q` to `u_counters/count`) and hold (-0.020 ns at
+  `u_sram_s0_b0/wr_csb_q`), the antenna round (120 nets), slew (1,139 pins at ss), and the
+  stage margins (the clock tree to global route loses 1.760 ns against 0.30).
+- Clock-pin slew (900 ps at tt on 88 pins) and port skew (0.631 ns at ss): the registers at the
+  macros' control pins in the edge channels hang on leaf buffers far away in the band.
+- Global route still overflows by 583 in the gap mouths (`make check-grt`), and its WNS is
+  0.423 ns from the extracted one (`make correlation`; the mean path error, 4.69%, passes).
+- The fitted layer RC (`flow/tech/layer_rc.tcl`) comes from the 48% route and is not used by
+  the stages, which read the platform's values.
 - Every miss stands in `signoff/pending` with its figure. The locked `cells` limit also
   misstates the requirements' size (row `cells_limit`).
 - Mutants that survive the testbench: the guard that stops the configuration sender while
@@ -117,6 +120,7 @@ make ci          # the CI test: model check, signoff lock/design/bench/mutants/c
 make synth       # ORFS synthesis into build/synth/mtd.v
 make place       # own stages from floorplan to repaired placement in build/pnr
 make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the router)
+make layout-picture  # build/pnr/layout.png from the GDS
 make gds         # build/pnr/mtd.gds
 make handoff     # GDS, LEF, Liberty by corner, netlists, SPEF, SDC in build/handoff
 make signoff     # all of the above, the signoff command and the project's own checks

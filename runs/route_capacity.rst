@@ -195,7 +195,11 @@ near 800 while the rest of the design was clean. A met4 strap of the grid also r
 from the east edges of ``u_sram_s0_b1`` and ``u_sram_s1_b1``. A copy of the flow with the
 met4 strap offset chosen for the largest clearance to the macro edges (7.52 um) was placed and
 globally routed (overflow 705, WNS -0.449 ns) but was stopped before detailed route, since the
-markers lie on every macro edge with pins and not only beside that strap.
+markers lie on every macro edge with pins and not only beside that strap. A second copy with
+a 5 um macro halo in place of 2 um (global route overflow 463, first router passes
+36,410, 18,267 and 17,112) still had 602 met4 spacing and 139 met4 minimum-area markers in
+its third pass, against 597 and 135 in the third pass above, so room beside the pins is not
+the cure either; it was stopped there.
 
 The worst setup path after extraction runs from ``u_map_stream/land_high_q[2]`` to
 ``u_counters/count[245]``. The ECO stage made no round, since it waits for a route without

@@ -27,7 +27,10 @@ ROUTE_THREADS=14 ROUTE_ITERATIONS=20` with the other stages on 4 threads, then `
 `make handoff`, the own checks, and one whole `signoff run signoff/mtd.toml --record`
 (20 checks pass; routing, antenna, DRC, LVS, slack, clocks and electrical are open in
 `signoff/pending`; rtl, goals and record failed only because their pending rows had nothing
-left to excuse, and those rows are removed). The run wrote `runs/signoff.csv`.
+left to excuse, and those rows are removed). The run wrote `runs/signoff.csv`. `make signoff PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20`
+then ran end to end on commit 5961e69 without redoing a stage: SIGNOFF OPEN (23 checks pass,
+rtl, goals and record among them; every failure is a pending row), and of the own checks
+congestion, correlation and stage margins fail as listed below.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -67,8 +70,9 @@ left to excuse, and those rows are removed). The run wrote `runs/signoff.csv`.
   to met3 through an opening in the LEF's met3 obstruction, which gives 21 LVS shorts and 180
   touches of the macro's inner metal. The next steps are pin access for those edges (room
   beside the pins, or access settings of the router) and a met3 obstruction over each macro's
-  inside. A copy of the flow with a 5 um macro halo was started for the first and had not
-  reached detailed route when these figures were taken.
+  inside. Neither a 5 um macro halo nor a met4 strap offset with 7.5 um clearance to the
+  macro edges is the cure: with the halo the third router pass still had 602 met4 spacing
+  and 139 minimum-area markers, against 597 and 135 without it.
 - The requirements' 48% utilization. The 48% and 42% floorplans left every cut across the band
   and the west region with more nets than met1 to met4 can carry there (runs/route_capacity.rst),
   so the outline is at 35%, 11.4% larger. Meeting 48% needs a change outside this block's

@@ -113,6 +113,13 @@ Clocks and crossings
 - Scan has eight chains: seven on ``clk_core`` and one on ``hclk``, so no chain crosses
   a domain. ``scan_mode`` makes the internal resets follow the reset pins and opens the
   clock gates' test input. ``scan_en`` selects shift.
+- The tree builder moves branch points that fall on a macro into the gaps, so that some
+  leaf buffers sat 500 um and more from their registers in the edge channels. The global
+  router keeps leaf nets on the signal layers, and such a net ran a millimetre of met1 and
+  met2 (900 ps of clock-pin slew at tt in the first 35% route). After the tree is built,
+  sinks more than 350 um from their leaf buffer get a buffer among them, fed by a repeater
+  from the net one level up, so that the long wire is a trunk net on met3 and met4 and the
+  sinks keep their depth in the tree.
 
 Floorplan
 ---------
@@ -157,6 +164,15 @@ sized for 35%.
   reserve (0.45 of met1, 0.1 of met3).
 - The west region and the band hold at most 72% cell density before the clock tree, and
   every other region at most 60%. At 35% they hold 51% and 46%.
+- The macros' met4 signal pins lie on the edges that the rotation turns to the west and
+  east, so the router must leave each pin across met4's preferred direction. The kit's LEF
+  obstructs met3 and met4 from 0.62 um inside those edges, but the macro's layout, read from
+  the kit's GDS, has nothing on met3 or met4 there but the pins up to 1.36 um. With the
+  kit's obstructions the router found no clean way into the pins, and the first 35% route
+  ended with 799 violations at them. The flow's run-time copy of the LEF cuts those
+  obstructions back to 1.36 um, obstructs each pin's continuation up to that line, and
+  obstructs met3 over the whole macro inside it, so that no signal crosses a macro on met3
+  (one net had, through an opening of the kit's met3 obstruction).
 
 Power and layers
 ----------------

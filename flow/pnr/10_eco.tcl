@@ -39,11 +39,14 @@ proc extract {stage odb} {
 # EXTRACTED TIMING
 extract 10_eco_before $pnr_dir/9_route.odb
 set before [timing_summary 10_eco_before]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: $electrical slew and capacitance violations before the round"
 
 # ECO ROUND
-# Only the nets whose pins were added, resized or moved lose their wires, so the router
-# reroutes them alone and the rest of the layout stays as it was. A route that the router left
-# with violations gets no round, since rerouting then reopens the whole design.
+# Slew and capacitance are repaired first, then setup, then hold with delay cells alone. Only the
+# nets whose pins were added, resized or moved lose their wires, so the router reroutes them alone
+# and the rest of the layout stays as it was. A route that the router left with violations gets
+# no round, since rerouting then reopens the whole design.
 set route_report [open $report_dir/9_route.rpt]
 regexp {router violations\s+([0-9]+)} [read $route_report] -> route_violations
 close $route_report
@@ -53,7 +56,7 @@ if {![info exists route_violations]} {
 if {$route_violations > 0} {
   puts "ECO: no round, the route has $route_violations router violations"
   file copy -force $report_dir/10_eco_before_summary.rpt $report_dir/10_eco_summary.rpt
-} elseif {[dict get $before setup] < 0 || [dict get $before hold] < 0} {
+} elseif {[dict get $before setup] < 0 || [dict get $before hold] < 0 || $electrical > 0} {
   set old_cells [dict create]
   foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -63,6 +66,9 @@ if {$route_violations > 0} {
   set_routing_layers -signal met1-met4 -clock met3-met4
   global_route -start_incremental
   set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
+  if {$electrical > 0} {
+    repair_design
+  }
   if {[dict get $before setup] < 0} {
     repair_timing -setup -repair_tns 100
   }
@@ -102,6 +108,21 @@ if {$route_violations > 0} {
   global_route -end_incremental
   detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
     -output_drc $report_dir/10_eco_drc.rpt -verbose 1
+
+  # Rerouted long nets can break the antenna rule again, so the antenna round is repeated while
+  # the route stays clean.
+  set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
+  for {set round 1} {$round <= 3} {incr round} {
+    set drc_file [open $report_dir/10_eco_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+    set antennas [check_antennas -report_file $report_dir/10_eco_antennas_$round.rpt]
+    puts "ECO: antenna round $round, $antennas nets over the ratio, $drc_count router violations"
+    if {$antennas == 0 || $drc_count > 0} break
+    repair_antennas $diode -iterations 5 -ratio_margin 10
+    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
+      -output_drc $report_dir/10_eco_drc.rpt -verbose 1
+  }
 
   set fill_cells {}
   foreach library [[ord::get_db] getLibs] {

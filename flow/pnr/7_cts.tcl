@@ -39,6 +39,170 @@ foreach port {clk_core hclk} {
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
 
+# FAR SINKS
+# The builder moves branch points that fall on a macro into the gaps, and some leaf buffers then
+# sit 500 um and more from their sinks in the edge channels. The global router keeps leaf nets on
+# the signal layers, so such a net ran a millimetre of met1 and met2 and its registers saw up to
+# 900 ps of clock slew (signoff clocks, the 35% run). Sinks more than far_limit from their leaf
+# buffer are grouped by place; at 200 um the tree changed in the band too. The first group of a
+# buffer whose sinks are all far takes the buffer itself, and every other group gets a copy of
+# it, placed among its sinks. Each such buffer is fed by a repeater from the net one level up, so
+# that the long wire is a trunk net, which routes on met3 and met4, and the sinks stay as deep in
+# the tree as before. Trials showed why: hung on a clock gate's output, the copies delayed its
+# registers by 2.5 ns, and hung straight on the upper net, their wires slowed every branch below
+# it by 0.4 ns. A driver left without loads is removed.
+set far_limit [dbu 350.0]
+set group_limit [dbu 100.0]
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc group_center {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_center $iterm] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set far_moved 0
+set far_copies 0
+set far_repeaters 0
+set far_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+      if {![is_clock_cell [[$iterm getInst] getMaster]]} {
+        set leaf 1
+      }
+    }
+  }
+  if {$driver eq "" || !$leaf} continue
+  set buffer [$driver getInst]
+  if {![regexp {__clkbuf_} [[$buffer getMaster] getName]]} continue
+  lassign [pin_center $driver] bx by
+  set far {}
+  foreach sink $sinks {
+    lassign [pin_center $sink] sx sy
+    if {abs($sx - $bx) + abs($sy - $by) > $far_limit} {
+      lappend far $sink
+    }
+  }
+  if {[llength $far] == 0} continue
+  set all_far [expr {[llength $far] == [llength $sinks]}]
+  incr far_sinks [llength $far]
+  set groups {}
+  while {[llength $far] > 0} {
+    lassign [pin_center [lindex $far 0]] gx gy
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign [pin_center $sink] sx sy
+      if {abs($sx - $gx) + abs($sy - $gy) <= $group_limit} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+  # The net one level up, where it is driven by a clock buffer, and the place of the leaf
+  # buffer's driver on it.
+  set input [[$buffer findITerm A] getNet]
+  set feed ""
+  set parent [net_driver $input]
+  if {$parent ne "" && [regexp {__clkbuf_} [[$parent getMaster] getName]]} {
+    set grandparent [net_driver [[$parent findITerm A] getNet]]
+    if {$grandparent ne "" && [regexp {__clkbuf_} [[$grandparent getMaster] getName]]} {
+      set feed [[$parent findITerm A] getNet]
+      lassign [inst_center $parent] px py
+    }
+  }
+  # Each group's buffer is driven from the upper net through a repeater beside the leaf
+  # buffer's driver, so that the upper net carries one more pin and no long wire. Without an
+  # upper net the group's buffer hangs on the leaf buffer's own input.
+  set targets {}
+  if {$all_far} {
+    lappend targets [list $buffer [lindex $groups 0]]
+    set groups [lrange $groups 1 end]
+    incr far_moved
+  }
+  foreach group $groups {
+    set name far_$far_copies
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_$name]
+    set copy_net [odb::dbNet_create $block clknet_$name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    lappend targets [list $copy $group]
+    incr far_copies
+  }
+  foreach target $targets {
+    lassign $target inst group
+    lassign [group_center $group] gx gy
+    $inst setLocation $gx $gy
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] disconnect
+    if {$feed eq ""} {
+      [$inst findITerm A] connect $input
+      continue
+    }
+    set name far_repeater_$far_repeaters
+    set repeater [odb::dbInst_create $block [$buffer getMaster] clkbuf_$name]
+    set repeater_net [odb::dbNet_create $block clknet_$name]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm X] connect $repeater_net
+    [$inst findITerm A] connect $repeater_net
+    $repeater setLocation $px $py
+    $repeater setPlacementStatus PLACED
+    incr far_repeaters
+  }
+}
+set far_removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr far_removed
+}
+puts "far sinks: $far_sinks sinks beyond [um $far_limit] um, $far_moved leaf buffers moved, $far_copies copies added, $far_repeaters repeaters, $far_removed drivers removed"
+
 # LEGALIZATION
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
   if {[regexp {__conb_} [$master getName]]} {

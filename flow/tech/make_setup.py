@@ -14,6 +14,12 @@ TYPICAL_CORNER = "tt_025C_1v80"
 MAX_TRANSITION_NS = 1.2
 SRAM_ANTENNA_GATE_AREA = 0.06
 SRAM_UNLIMITED_BUSES = ("addr0", "wmask0", "addr1")
+# The macro's layout has nothing on met3 or met4 within 1.36 um of its bottom and top edges but the
+# met4 signal pins, which run on inward past their 1.06 um LEF shapes (read from the kit's GDS;
+# the first met3 and met4 of the rings and the ring's vias start at 1.36 um). The kit's LEF
+# obstructs met3 and met4 from 0.62 um, which left the router no clean way into a pin once the
+# macro is turned by 90 degrees.
+SRAM_EDGE_BAND = 1.36
 
 
 def fail(message):
@@ -117,6 +123,86 @@ def sram_lef(text):
     return text, pins
 
 
+def sram_edge_band(text):
+    """Describe the bands along the pin edges as the layout has them, and obstruct met3 inside.
+
+    Obstructions on met3 and met4 are cut back to the band's inner line, each met4 signal pin's
+    continuation between its LEF shape and that line is obstructed, and met3 is obstructed over
+    the whole macro inside the band, so that no signal crosses the macro on met3 through an
+    opening of the kit's obstruction.
+    """
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        fail(f"no SIZE in {SRAM}.lef")
+    width, height = float(size.group(1)), float(size.group(2))
+    band = SRAM_EDGE_BAND
+    grid = 1000
+
+    def um(value):
+        return f"{round(value * grid) / grid:g}"
+
+    # Signal pins on met4, by edge.
+    bottom, top = [], []
+    for name, body in re.findall(r"^[ \t]*PIN[ \t]+(\S+)[ \t]*\n(.*?)^[ \t]*END[ \t]+\1[ \t]*$", text, re.M | re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        layer = None
+        for line in body.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+            if found:
+                layer = found.group(1)
+                continue
+            rect = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+            if rect and layer == "met4":
+                x0, y0, x1, y1 = map(float, rect.groups())
+                if y0 == 0:
+                    bottom.append((x0, x1, y1))
+                elif y1 == height:
+                    top.append((x0, x1, y0))
+                else:
+                    fail(f"met4 pin {name} of {SRAM}.lef lies on neither the bottom nor the top edge")
+    if len(bottom) + len(top) < 100:
+        fail(f"found only {len(bottom) + len(top)} met4 signal pins in {SRAM}.lef")
+    if any(y1 >= band for _, _, y1 in bottom) or any(y0 <= height - band for _, _, y0 in top):
+        fail(f"a met4 pin of {SRAM}.lef reaches past the {band} um band")
+
+    # The obstruction section, cut back and extended.
+    section = re.search(r"^([ \t]*)OBS[ \t]*\n(.*?)^[ \t]*END[ \t]*\n", text, re.M | re.S)
+    if not section:
+        fail(f"no OBS section in {SRAM}.lef")
+    lines = []
+    layer = None
+    cut = dropped = 0
+    for line in section.group(2).splitlines():
+        found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        if found:
+            layer = found.group(1)
+            lines.append(line)
+            continue
+        rect = re.match(r"(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+        if rect and layer in ("met3", "met4"):
+            x0, y0, x1, y1 = map(float, rect.groups()[1:])
+            low, high = max(y0, band), min(y1, height - band)
+            if low >= high:
+                dropped += 1
+                continue
+            if (low, high) != (y0, y1):
+                cut += 1
+            line = f"{rect.group(1)}RECT  {um(x0)} {um(low)} {um(x1)} {um(high)} ;"
+        lines.append(line)
+    indent = section.group(1)
+    added = [f"{indent}LAYER  met4 ;"]
+    added += [f"{indent}   RECT  {um(x0)} {um(y1)} {um(x1)} {um(band)} ;" for x0, x1, y1 in bottom]
+    added += [f"{indent}   RECT  {um(x0)} {um(height - band)} {um(x1)} {um(y0)} ;" for x0, x1, y0 in top]
+    added += [f"{indent}LAYER  met3 ;",
+              f"{indent}   RECT  {um(band)} {um(band)} {um(width - band)} {um(height - band)} ;"]
+    if cut + dropped == 0:
+        fail(f"no met3 or met4 obstruction of {SRAM}.lef reached into the {band} um band")
+    body = "\n".join(lines + added) + "\n"
+    text = text[:section.start(2)] + body + text[section.end(2):]
+    return text, cut, dropped
+
+
 # OUTPUT
 
 def tcl_list(items):
@@ -208,6 +294,9 @@ def main():
     lef_copy = out / f"{SRAM}.lef"
     lib_copy.write_text(sram_liberty(read(lib_source)))
     lef_text, pins = sram_lef(read(lef_source))
+    lef_text, cut, dropped = sram_edge_band(lef_text)
+    print(f"make_setup: {SRAM}.lef: {pins} input pins given a gate area; {cut} met3/met4 "
+          f"obstructions cut back to the {SRAM_EDGE_BAND} um band along the pin edges, {dropped} dropped")
     lef_copy.write_text(lef_text)
 
     # LIBERTY LISTS

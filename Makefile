@@ -62,7 +62,7 @@ model-check:
 	$(PYTHON) model/mtd_model.py --self-test
 	$(PYTHON) model/gen_cases.py --check
 
-function:
+function: tech
 	signoff run signoff/mtd.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
 
 # Constraints and taps of the placed database, in every mode and corner.

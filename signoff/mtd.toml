@@ -15,8 +15,13 @@ sdc = ["flow/sdc/mtd_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/mtd_shift.sdc"]
 
+# The layout is made with the flow's run-time copy of the kit's LEF (flow/tech/make_setup.py):
+# input pins carry a gate area for the antenna repair, and the met3 and met4 obstructions along
+# the two pin edges are cut back to the 1.36 um band in which the kit's GDS holds nothing but the
+# pins, with met3 obstructed over the rest of the macro. The GDS, Liberty and model are the kit's.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

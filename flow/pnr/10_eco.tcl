@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] procs.tcl]
 
-open_stage $pnr_dir/9_route.odb
+# The stage starts from the route. A further ECO stage may set its own name, input, slew-repair
+# options and number of rounds first and source this script; none is in the flow.
+if {![info exists eco_stage]} {
+  set eco_stage 10_eco
+  set eco_input 9_route
+  set eco_design_options {}
+  set eco_rounds 3
+}
+open_stage $pnr_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(RC_FILE)
@@ -37,120 +45,333 @@ proc extract {stage odb} {
 }
 
 # EXTRACTED TIMING
-extract 10_eco_before $pnr_dir/9_route.odb
-set before [timing_summary 10_eco_before]
+extract ${eco_stage}_before $pnr_dir/$eco_input.odb
+set before [timing_summary ${eco_stage}_before]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $electrical slew and capacitance violations before the round"
 
-# ECO ROUND
-# Slew and capacitance are repaired first, then setup, then hold with delay cells alone. Only the
-# nets whose pins were added, resized or moved lose their wires, so the router reroutes them alone
-# and the rest of the layout stays as it was. A route that the router left with violations gets
-# no round, since rerouting then reopens the whole design.
-set route_report [open $report_dir/9_route.rpt]
-regexp {router violations\s+([0-9]+)} [read $route_report] -> route_violations
-close $route_report
-if {![info exists route_violations]} {
-  error "the route stage's report gives no count of router violations"
+# MACRO CROSSINGS
+# Global route may leave a net across a macro when the channels around it are full: it counts the
+# macro's tracks as overflow rather than as a wall. The router then cannot place that net's wires
+# without shorts to the macro. Each such net gets new guides along a path of gcells that avoids
+# the macros, found by a breadth-first search from its driver to each sink in turn, on met1 to
+# met4 in every gcell of the path and on li1 at its pins, and its wires are removed.
+proc gcell_index {edges value} {
+  set index [lsearch -sorted -integer -bisect $edges $value]
+  return [expr {max($index, 0)}]
 }
-if {$route_violations > 0} {
-  puts "ECO: no round, the route has $route_violations router violations"
-  file copy -force $report_dir/10_eco_before_summary.rpt $report_dir/10_eco_summary.rpt
-} elseif {[dict get $before setup] < 0 || [dict get $before hold] < 0 || $electrical > 0} {
-  set old_cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
 
-  remove_fillers
-  set_routing_layers -signal met1-met4 -clock met3-met4
-  global_route -start_incremental
-  set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
-  if {$electrical > 0} {
-    repair_design
+proc macro_crossing_nets {margin} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
   }
-  if {[dict get $before setup] < 0} {
-    repair_timing -setup -repair_tns 100
-  }
-  if {[dict get $before hold] < 0} {
-    set hold_barred {}
-    foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
-      if {[get_name $cell] ni $tech_hold_cells} {
-        lappend hold_barred $cell
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {met1 met2 met3 met4}} continue
+      set box [$guide getBox]
+      set hit 0
+      foreach macro $boxes {
+        lassign $macro x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set hit 1
+          break
+        }
       }
-    }
-    set_dont_use $hold_barred
-    repair_timing -hold -hold_margin 0.02
-    unset_dont_use $hold_barred
-    set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
-  }
-  detailed_placement
-
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+      if {$hit} {
+        lappend crossing $net
+        break
       }
     }
   }
-  dict for {name net} $touched {
+  return $crossing
+}
+
+proc reroute_around_macros {nets} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set nx [llength $xs]
+  set ny [llength $ys]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  # A gcell whose centre lies on a macro is closed.
+  array set closed {}
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    for {set i [gcell_index $xs [$box xMin]]} {$i < $nx && [lindex $xs $i] < [$box xMax]} {incr i} {
+      set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2}]
+      if {$cx <= [$box xMin] || $cx >= [$box xMax]} continue
+      for {set j [gcell_index $ys [$box yMin]]} {$j < $ny && [lindex $ys $j] < [$box yMax]} {incr j} {
+        set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2}]
+        if {$cy > [$box yMin] && $cy < [$box yMax]} {
+          set closed($i,$j) 1
+        }
+      }
+    }
+  }
+  set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+  set li1 [$tech findLayer li1]
+  foreach net $nets {
+    # Pins, driver first.
+    set cells {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set cell [list [gcell_index $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [gcell_index $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      if {[$iterm isOutputSignal]} {
+        set driver $cell
+      } else {
+        lappend cells $cell
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend cells [list [gcell_index $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [gcell_index $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    if {$driver eq ""} {
+      set driver [lindex $cells 0]
+      set cells [lrange $cells 1 end]
+    }
+    array unset tree
+    array set tree [list [join $driver ,] 1]
+    foreach target $cells {
+      set key [join $target ,]
+      if {[info exists tree($key)]} continue
+      # Breadth-first search from every gcell of the tree so far.
+      array unset from
+      set frontier {}
+      foreach cell [array names tree] {
+        set from($cell) ""
+        lappend frontier $cell
+      }
+      set found 0
+      while {[llength $frontier] > 0 && !$found} {
+        set next {}
+        foreach cell $frontier {
+          lassign [split $cell ,] i j
+          foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+            set a [expr {$i + $di}]
+            set b [expr {$j + $dj}]
+            if {$a < 0 || $b < 0 || $a >= $nx || $b >= $ny} continue
+            set neighbour $a,$b
+            if {[info exists from($neighbour)]} continue
+            if {[info exists closed($neighbour)] && $neighbour ne $key} continue
+            set from($neighbour) $cell
+            if {$neighbour eq $key} {
+              set found 1
+              break
+            }
+            lappend next $neighbour
+          }
+          if {$found} break
+        }
+        set frontier $next
+      }
+      if {!$found} {
+        error "no path of open gcells for net [$net getName]"
+      }
+      for {set cell $key} {$cell ne "" && ![info exists tree($cell)]} {set cell $from($cell)} {
+        set tree($cell) 1
+      }
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach cell [array names tree] {
+      lassign [split $cell ,] i j
+      set rect [odb::Rect]
+      $rect init [lindex $xs $i] [lindex $ys $j] [lindex $xs [expr {$i + 1}]] [lindex $ys [expr {$j + 1}]]
+      foreach layer $layers {
+        odb::dbGuide_create $net $layer $layer $rect 0
+      }
+    }
+    foreach cell [concat [list $driver] $cells] {
+      lassign $cell i j
+      set rect [odb::Rect]
+      $rect init [lindex $xs $i] [lindex $ys $j] [lindex $xs [expr {$i + 1}]] [lindex $ys [expr {$j + 1}]]
+      odb::dbGuide_create $net $li1 $li1 $rect 0
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts "macro crossing: [$net getName] rerouted around the macros over [array size tree] gcells"
   }
-  puts "ECO: [dict size $touched] nets rerouted"
-  global_route -end_incremental
-  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-    -output_drc $report_dir/10_eco_drc.rpt -verbose 1
+}
 
-  # Rerouted long nets can break the antenna rule again, so the antenna round is repeated while
-  # the route stays clean.
-  set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
-  for {set round 1} {$round <= 3} {incr round} {
-    set drc_file [open $report_dir/10_eco_drc.rpt]
-    set drc_count [regexp -all -line {^violation type} [read $drc_file]]
-    close $drc_file
-    set antennas [check_antennas -report_file $report_dir/10_eco_antennas_$round.rpt]
-    puts "ECO: antenna round $round, $antennas nets over the ratio, $drc_count router violations"
-    if {$antennas == 0 || $drc_count > 0} break
-    repair_antennas $diode -iterations 5 -ratio_margin 10
-    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-      -output_drc $report_dir/10_eco_drc.rpt -verbose 1
+# ECO ROUND
+# Slew and capacitance are repaired first, then setup, then hold with delay cells alone. Only the
+# nets whose pins were added, resized or moved lose their wires, so the router reroutes them alone
+# and the rest of the layout stays as it was. A route whose violations all lie on nets across a
+# macro gets the round too, with those nets guided around the macros. Any other route with
+# violations gets no round, since rerouting then reopens the whole design.
+if {$eco_input eq "9_route"} {
+  set route_report [open $report_dir/9_route.rpt]
+  set route_text [read $route_report]
+  close $route_report
+  if {![regexp {router violations\s+([0-9]+)} $route_text -> route_violations] ||
+      ![regexp {nets over the antenna ratio\s+([0-9]+)} $route_text -> route_antennas]} {
+    error "the route stage's report gives no count of router violations or antenna nets"
   }
-
-  set fill_cells {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
-        lappend fill_cells [$master getName]
-      }
+} else {
+  set drc_file [open $report_dir/${eco_input}_drc.rpt]
+  set route_violations [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+  set route_antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas_before.rpt]
+}
+set crossing {}
+set others {}
+if {$route_violations > 0} {
+  set named [dict create]
+  set drc_file [open $report_dir/${eco_input}_drc.rpt]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} {
+      error "the router's report names net $name, which the database does not hold"
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set named [$net getName] $net
     }
   }
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-
-  write_db $pnr_dir/10_eco.odb.partial
-  extract 10_eco $pnr_dir/10_eco.odb.partial
-  timing_summary 10_eco
+  close $drc_file
+  foreach net [macro_crossing_nets [dbu 7.0]] {
+    if {[dict exists $named [$net getName]]} {
+      lappend crossing $net
+      dict unset named [$net getName]
+    }
+  }
+  set others [dict keys $named]
+  puts "ECO: $route_violations router violations, on [llength $crossing] nets across a macro and [llength $others] others"
+}
+if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)} {
+  puts "ECO: no round, the route has $route_violations router violations off the macro crossings"
+  file copy -force $report_dir/${eco_stage}_before_summary.rpt $report_dir/${eco_stage}_summary.rpt
 } else {
-  file copy -force $report_dir/10_eco_before_summary.rpt $report_dir/10_eco_summary.rpt
+  # A round's own buffers get estimated wires until the next extraction, so a round is repeated
+  # while something fails, up to three rounds. The first 35% ECO round left a buf_1 repeater on
+  # 0.268 pF (4.9 ns of slew) that only the next extraction showed.
+  # Slew and capacitance alone call for another round only while the last one lowered them.
+  set eco_round 0
+  set last_electrical [expr {$electrical + 1}]
+  file copy -force $report_dir/${eco_stage}_before_summary.rpt $report_dir/${eco_stage}_summary.rpt
+  while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_antennas > 0 || [dict get $before setup] < 0 ||
+         [dict get $before hold] < 0 || ($electrical > 0 && $electrical < $last_electrical))} {
+    incr eco_round
+    set last_electrical $electrical
+    set old_cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    remove_fillers
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    global_route -start_incremental
+    set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
+    if {$electrical > 0} {
+      repair_design {*}$eco_design_options
+    }
+    if {[dict get $before setup] < 0} {
+      repair_timing -setup -repair_tns 100
+    }
+    if {[dict get $before hold] < 0} {
+      set hold_barred {}
+      foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
+        if {[get_name $cell] ni $tech_hold_cells} {
+          lappend hold_barred $cell
+        }
+      }
+      set_dont_use $hold_barred
+      repair_timing -hold -hold_margin 0.02
+      unset_dont_use $hold_barred
+      set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
+    }
+    detailed_placement
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now [list [[$inst getMaster] getName] [$inst getLocation]]
+      if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $now} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+    reroute_around_macros $crossing
+    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
+      -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1
+
+    # Rerouted long nets can break the antenna rule again, so the antenna round is repeated while
+    # the route stays clean.
+    set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
+    for {set round 1} {$round <= 4} {incr round} {
+      set drc_file [open $report_dir/${eco_stage}_drc.rpt]
+      set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+      close $drc_file
+      set antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas_${eco_round}_$round.rpt]
+      puts "ECO: antenna round $round, $antennas nets over the ratio, $drc_count router violations"
+      if {$antennas == 0 || $drc_count > 0 || $round == 4} break
+      repair_antennas $diode -iterations 5 -ratio_margin 10
+      detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
+        -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1
+    }
+
+    set fill_cells {}
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+          lappend fill_cells [$master getName]
+        }
+      }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    write_db $pnr_dir/$eco_stage.odb.partial
+    extract ${eco_stage}_$eco_round $pnr_dir/$eco_stage.odb.partial
+    set before [timing_summary ${eco_stage}_$eco_round]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set route_antennas $antennas
+    set crossing {}
+    puts "ECO: after round $eco_round setup [dict get $before setup] ns, hold [dict get $before hold] ns, $electrical slew and capacitance violations"
+    file copy -force $report_dir/${eco_stage}_${eco_round}_summary.rpt $report_dir/${eco_stage}_summary.rpt
+    if {$drc_count > 0} {
+      puts "ECO: no further round, the router left $drc_count violations"
+      break
+    }
+  }
 }
 
 # REPORTS
-tee -quiet -file $report_dir/10_eco_setup.rpt {
+tee -quiet -file $report_dir/${eco_stage}_setup.rpt {
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
 }
-tee -quiet -file $report_dir/10_eco_hold.rpt {
+tee -quiet -file $report_dir/${eco_stage}_hold.rpt {
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3
 }
-tee -quiet -file $report_dir/10_eco_area.rpt {report_design_area}
-tee -quiet -append -file $report_dir/10_eco_area.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -quiet -file $report_dir/${eco_stage}_area.rpt {report_design_area}
+tee -quiet -append -file $report_dir/${eco_stage}_area.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-write_stage 10_eco
+write_stage $eco_stage

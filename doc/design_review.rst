@@ -214,4 +214,32 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        1710.88 um. The requirements' 48% is not met.
      - Global route, detailed route and the floorplan check (runs record
        ``route_capacity.rst``).
+   * - F-4
+     - Found at detailed route. Rotated by 90 degrees, the SRAMs' met4 signal pins lie on
+       the west and east edges and must be left across met4's preferred direction. The
+       kit's LEF obstructs met3 and met4 from 0.62 um inside those edges, where the
+       layout has nothing but the pins up to 1.36 um, and leaves a met3 opening across
+       the macro. The first 35% route ended with 799 violations at the pins and one net
+       across a macro.
+     - Serious
+     - The flow's run-time LEF cuts the met3 and met4 obstructions back to 1.36 um,
+       obstructs each pin's continuation up to that line and obstructs met3 over the whole
+       macro inside it.
+     - Detailed route; signoff routing, drc and lvs (runs record ``sram_pins.rst``).
+   * - F-5
+     - Found at sign-off. The tree builder moved the leaf buffers of the edge channels'
+       registers into the gaps, 500 to 930 um away, and their leaf nets routed on met1 and
+       met2: 900 ps of clock-pin slew at tt on 88 pins and 0.631 ns of port skew.
+     - Serious
+     - After the tree, sinks beyond 350 um from their leaf buffer get a buffer among them,
+       fed by a repeater from the net one level up.
+     - The tree stage's latency report; signoff clocks (runs record ``sram_pins.rst``).
+   * - F-6
+     - Found at detailed route. With the edge channel full, global route laid a net from
+       the west region to the first write gap across ``u_sram_s0_b0``, counting the
+       macro's gcells as overflow, and the router left 34 violations on it.
+     - Serious
+     - The ECO stage gives each net that the router reports and whose guides cross a
+       macro new guides around the macros and routes it again.
+     - Detailed route of the ECO stage (runs record ``sram_pins.rst``).
 

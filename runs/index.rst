@@ -138,3 +138,13 @@ row says otherwise. The record of each run is in this folder.
      - 799 router, 393 signoff DRC
      - 588,678 (signoff placement)
      - ``route_capacity.rst``
+   * - 35%, SRAM pin band, far clock sinks, ECO rounds
+     - e787183
+     - routed clean, three ECO rounds, GDS, whole sign-off runs
+     - -0.710 (extracted, func SDC)
+     - -3.757
+     - +0.017
+     - 785
+     - 0 router, 0 signoff DRC
+     - 591,072 (signoff placement)
+     - ``sram_pins.rst``

@@ -19,18 +19,18 @@ from 48% utilization did not route on met1 to met4, and it was derived again, wi
 unchanged, at 35%: core 2167.52 x 1700.00 um, die 2178.56 x 1710.88 um, 11.4% larger (plan,
 sections Floorplan, Die and RTL freeze; design review F-3; runs/route_capacity.rst). **The
 requirements' 48% utilization is not met.** The design is **not signed off** and is **not a
-hand-off**: the route is complete except for 799 violations where the router reaches the
-SRAMs' met4 pins on their rotated edges, and timing, antennas and clock slew wait for that.
+hand-off**: the layout is routed without violations and passes DRC, LVS, antenna and the
+router's check, but setup misses by 0.710 ns at ss on 13 endpoints, the clock port skew is
+0.844 ns at ss against 0.5, and 246 pins are over the slew limit at ss.
 
-Figures come from the flow of commit 1bdbcbb (netlist of commit 893fbf6), run as `make final
-ROUTE_THREADS=14 ROUTE_ITERATIONS=20` with the other stages on 4 threads, then `make gds`,
-`make handoff`, the own checks, and one whole `signoff run signoff/mtd.toml --record`
-(20 checks pass; routing, antenna, DRC, LVS, slack, clocks and electrical are open in
-`signoff/pending`; rtl, goals and record failed only because their pending rows had nothing
-left to excuse, and those rows are removed). The run wrote `runs/signoff.csv`. `make signoff PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20`
-then ran end to end on commit 5961e69 without redoing a stage: SIGNOFF OPEN (23 checks pass,
-rtl, goals and record among them; every failure is a pending row), and of the own checks
-congestion, correlation and stage margins fail as listed below.
+Figures come from the flow of commit e787183 (netlist of commit 893fbf6), run as `make final
+PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20`, `make gds`, `make handoff`, one whole
+`signoff run signoff/mtd.toml --record` (it wrote `runs/signoff.csv`), and one whole `signoff
+run signoff/mtd.toml` after the pending rows were renewed: **SIGNOFF OPEN** (27 checks pass;
+slack, clocks and electrical are open in `signoff/pending`; frozen, rebuilt, levels and faults
+have nothing to judge).
+The own checks ran on the same databases; congestion and stage margins fail as listed. The
+record of these runs is `runs/sram_pins.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -40,51 +40,46 @@ congestion, correlation and stage margins fail as listed below.
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff mutants |
 | Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | signoff coverage |
 | Gate simulation, equivalence, crossings, structure | pass | PASS | signoff gatesim, equiv, crossings, structure |
-| Final netlist against the RTL | proved | PASS (220 of 29,720 points on random runs) | signoff rtl |
+| Final netlist against the RTL | proved | PASS (214 of 29,720 points on random runs) | signoff rtl |
 | Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` |
 | Scan shift through all eight chains | every bit | PASS (9,536 flops) | `make scan-sim` on the routed database |
 | Cells on the approved lists | only those | PASS | `make check-cells` on the routed database |
 | Utilization (cells over core less macros) | 48% | **34.6%, not met** | `make check-floorplan` (plan target 35%) |
 | Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | same |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | runs/route_capacity.rst |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | `make stage-margins` |
 | Clock-tree setup WNS | +0.55 ns | +1.001 ns | same |
-| Global-route setup WNS | +0.25 ns | -0.759 ns | same |
-| Global-route overflow | 0 | 583 | `make check-grt` |
-| Detailed route | no violation | 799 router violations at the SRAM pins | signoff routing |
-| Setup and hold, extracted, every mode and corner | not negative | setup -1.188 ns (func, ss), hold -0.020 ns (tt) | signoff slack |
-| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 900 ps (88 pins), 0.631 ns | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | 1,139 and 13 pins over at ss | signoff electrical |
-| Antennas | none | 120 nets | signoff antenna |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (144.4 mW) | signoff power, ir |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.69%, 0.423 ns | `make correlation` |
-| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.760, 0.423 ns | `make stage-margins` |
-| DRC | clean | 393 markers at the SRAMs' edges (m4.1 280, m4.2 105) | signoff drc |
-| LVS | clean | 21 shorts, 180 wires on the SRAMs' inner met1 and met2 (one net across u_sram_s0_b0) | signoff lvs |
+| Global-route setup WNS | +0.25 ns | -0.524 ns | same |
+| Global-route overflow | 0 | 785 | `make check-grt` |
+| Detailed route | no violation | 0 router violations | signoff routing |
+| Setup and hold, extracted, every mode and corner | not negative | setup -0.710 ns (func, ss, 13 endpoints); hold met | signoff slack |
+| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | met; 0.844 ns at ss, 0.505 ns at tt | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | 246 and 4 pins over at ss | signoff electrical |
+| Antennas | none | none | signoff antenna |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (146.7 mW) | signoff power, ir |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.97%, 0.156 ns | `make correlation` |
+| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.525, 0.156 ns | `make stage-margins` |
+| DRC | clean | clean | signoff drc |
+| LVS | clean | clean | signoff lvs |
 
 ## Open
 
-- Detailed route: 799 violations remain where the router enters the SRAMs' met4 signal pins
-  (`dout0`, `dout1` above all), which the 90-degree rotation puts on the macros' west and east
-  edges, so that they must be entered on met4 across its preferred direction; from the fifth
-  pass on the count stayed near 800. One net (`net4451`) also crossed `u_sram_s0_b0` on met1
-  to met3 through an opening in the LEF's met3 obstruction, which gives 21 LVS shorts and 180
-  touches of the macro's inner metal. The next steps are pin access for those edges (room
-  beside the pins, or access settings of the router) and a met3 obstruction over each macro's
-  inside. Neither a 5 um macro halo nor a met4 strap offset with 7.5 um clearance to the
-  macro edges is the cure: with the halo the third router pass still had 602 met4 spacing
-  and 139 minimum-area markers, against 597 and 135 without it.
+- Setup: -0.710 ns at ss on 13 endpoints (`u_map_stream/answers_q[2]` to
+  `u_counters/count[253]`). On that path `u_map_ctrl/net4171`, 667 um between its pins, is
+  routed over 4.1 mm around the band's full west mouth (0.70 pF, 2.8 ns), and the ECO rounds'
+  repairs found nothing to do there. A further round with repeaters on every net over 800 um
+  was started and stopped for time (runs/sram_pins.rst).
+- Port skew: the edge channels' registers now hang on buffers beside them (the clock-pin slew
+  passes), but their repeaters drive 500 um and more of trunk wire, and they arrive up to 0.84
+  ns after the mean at ss.
+- Slew and capacitance: 246 pins at ss, on long nets around the band's west mouth.
+- Global route still overflows by 785, above all at the band's west mouth and the north gaps
+  (`make check-grt`), and the clock tree to global route loses 1.525 ns against a margin of
+  0.30 (`make stage-margins`). One net that global route laid across a macro is guided around
+  it by the ECO stage.
 - The requirements' 48% utilization. The 48% and 42% floorplans left every cut across the band
   and the west region with more nets than met1 to met4 can carry there (runs/route_capacity.rst),
   so the outline is at 35%, 11.4% larger. Meeting 48% needs a change outside this block's
   layout: signals on met5, less wiring in the netlist, or a larger die accepted.
-- Everything that waits for a clean route: the ECO round for setup (-1.188 ns, 36 endpoints,
-  `u_map_stream/land_high_q` to `u_counters/count`) and hold (-0.020 ns at
-  `u_sram_s0_b0/wr_csb_q`), the antenna round (120 nets), slew (1,139 pins at ss), and the
-  stage margins (the clock tree to global route loses 1.760 ns against 0.30).
-- Clock-pin slew (900 ps at tt on 88 pins) and port skew (0.631 ns at ss): the registers at the
-  macros' control pins in the edge channels hang on leaf buffers far away in the band.
-- Global route still overflows by 583 in the gap mouths (`make check-grt`), and its WNS is
-  0.423 ns from the extracted one (`make correlation`; the mean path error, 4.69%, passes).
 - The fitted layer RC (`flow/tech/layer_rc.tcl`) comes from the 48% route and is not used by
   the stages, which read the platform's values.
 - Every miss stands in `signoff/pending` with its figure. The locked `cells` limit also
@@ -99,6 +94,17 @@ congestion, correlation and stage margins fail as listed below.
   when a restart lands before that column's map-out has started. The cases leave time
   before a restart, so no case shows the difference.
 - The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
+
+## Closed in the last runs
+
+- SRAM pin access: the kit's LEF obstructs met3 and met4 from 0.62 um inside the pin edges,
+  where the macro's GDS holds nothing but the pins up to 1.36 um. The flow's run-time LEF cuts
+  those obstructions back to 1.36 um and obstructs met3 over the macro inside it; the 799 router
+  violations at the pins and the net across `u_sram_s0_b0` are gone (design review F-4).
+- Clock-pin slew: far sinks of the clock tree get a buffer among them, fed by a repeater from
+  one level up (F-5).
+- Nets that global route lays across a macro are guided around it in the ECO stage (F-6), and
+  the ECO stage repeats its round while setup, hold, slew, antennas or a crossing fail.
 
 ## Layout of the repository
 

@@ -231,3 +231,7 @@ PASS, ``make check-cells`` PASS, ``make check-sources`` PASS, ``make fourstate``
 -0.524 ns against extracted -0.680 ns), ``make check-grt`` FAIL (overflow 785), ``make
 stage-margins`` FAIL (the clock tree to global route loses 1.525 ns against 0.30).
 
+``make layer-rc`` then fitted the layer RC again from this route's extraction
+(``flow/tech/layer_rc.tcl``; layer capacitance R2 0.990 and layer and via resistance R2 1.000
+at ss over 59,327 nets; met1 and met2 1.67 ohm/um at ss against the platform's 0.89). The
+stages do not read it yet.

@@ -80,8 +80,10 @@ record of these runs is `runs/sram_pins.rst`.
   and the west region with more nets than met1 to met4 can carry there (runs/route_capacity.rst),
   so the outline is at 35%, 11.4% larger. Meeting 48% needs a change outside this block's
   layout: signals on met5, less wiring in the netlist, or a larger die accepted.
-- The fitted layer RC (`flow/tech/layer_rc.tcl`) comes from the 48% route and is not used by
-  the stages, which read the platform's values.
+- The fitted layer RC (`flow/tech/layer_rc.tcl`, `make layer-rc`) now comes from this clean
+  35% route (layer capacitance R2 0.990 at ss; met1 and met2 1.67 ohm/um against the platform's
+  0.89), but the stages still read the platform's values; using it would change every stage's
+  estimates and needs a run of its own.
 - Every miss stands in `signoff/pending` with its figure. The locked `cells` limit also
   misstates the requirements' size (row `cells_limit`).
 - Mutants that survive the testbench: the guard that stops the configuration sender while

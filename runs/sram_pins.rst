@@ -187,7 +187,10 @@ and 246 pins were over the slew limit at ss.
 Recorded runs
 -------------
 
-On the database after round 3 (flow of commit e787183), ``make gds`` and ``make handoff``,
+On the database after round 3 (flow of commit e787183; the ECO script took its stage name,
+input, slew-repair options and round count as settings after this database was made, with the
+run's own behaviour as the default, and its stamp was renewed without a rerun), ``make gds``
+and ``make handoff``,
 then one whole ``signoff run signoff/mtd.toml --record`` (it wrote ``runs/signoff.csv``) and,
 after the pending rows were renewed, one whole ``signoff run signoff/mtd.toml``:
 

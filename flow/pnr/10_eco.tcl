@@ -215,7 +215,7 @@ proc reroute_around_macros {nets} {
 # nets whose pins were added, resized or moved lose their wires, so the router reroutes them alone
 # and the rest of the layout stays as it was. A route whose violations all lie on nets across a
 # macro gets the round too, with those nets guided around the macros. Any other route with
-# violations gets no round, since rerouting then reopens the whole design.
+# violations gets the router's passes again first, and no round if violations remain.
 if {$eco_input eq "9_route"} {
   set route_report [open $report_dir/9_route.rpt]
   set route_text [read $route_report]
@@ -236,7 +236,11 @@ if {$route_violations > 0} {
   set named [dict create]
   set drc_file [open $report_dir/${eco_input}_drc.rpt]
   foreach {- name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
-    set net [$block findNet [string map {\\ ""} $name]]
+    # The database keeps the escapes of a name's brackets; a plain name is looked up without.
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
     if {$net eq "NULL"} {
       error "the router's report names net $name, which the database does not hold"
     }
@@ -253,6 +257,27 @@ if {$route_violations > 0} {
   }
   set others [dict keys $named]
   puts "ECO: $route_violations router violations, on [llength $crossing] nets across a macro and [llength $others] others"
+}
+# A route left with violations off the macro crossings gets one more run of the router's passes
+# on the wiring as it stands, with the crossing nets guided around the macros first. The router
+# keeps the existing wires and works where the markers are. The rounds follow only if that
+# leaves the route clean.
+if {$route_violations > 0 && [llength $others] > 0} {
+  puts "ECO: the router runs again for $route_violations violations, [llength $others] nets off the macro crossings"
+  reroute_around_macros $crossing
+  set crossing {}
+  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
+    -output_drc $report_dir/${eco_stage}_drc_continued.rpt -verbose 1
+  set drc_file [open $report_dir/${eco_stage}_drc_continued.rpt]
+  set route_violations [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+  set others {}
+  if {$route_violations > 0} {
+    set others [list continued]
+  }
+  set route_antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas_continued.rpt]
+  puts "ECO: after the continued route, $route_violations router violations and $route_antennas nets over the antenna ratio"
+  file copy -force $report_dir/${eco_stage}_drc_continued.rpt $report_dir/${eco_stage}_drc.rpt
 }
 if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)} {
   puts "ECO: no round, the route has $route_violations router violations off the macro crossings"

@@ -220,6 +220,97 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# LATE FAR GROUPS
+# A far group's repeater drives its trunk wire and the group's buffer drives the sinks, so the
+# group lies as deep in the tree as the leaves beside it but arrives later by the trunk's delay.
+# At signoff (35% route, ss) the edge channels' write-enable registers and the report buffer's
+# control registers arrived up to 0.84 ns after the port registers' mean, against 0.5. A repeater
+# whose sinks' mean latency at the slow corner lies more than far_late after the mean of all
+# registers is fed instead from the net one level up, beside that level's driver. The move is
+# kept only where it brings the group nearer the mean.
+set far_late 0.30
+proc register_latencies {} {
+  set found [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set found [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {[dict get $corners slow] * 1e9}]
+  }
+  return $found
+}
+proc group_latency {repeater latencies} {
+  set values {}
+  foreach buffer_pin [[[$repeater findITerm X] getNet] getITerms] {
+    if {[$buffer_pin isOutputSignal]} continue
+    foreach sink [[[[$buffer_pin getInst] findITerm X] getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      if {[dict exists $latencies $name]} {
+        lappend values [dict get $latencies $name]
+      }
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set latencies [register_latencies]
+set register_mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set far_lines [list [format "register mean at the slow corner %.3f ns, limit %.2f ns" $register_mean $far_late] \
+  [format "%-28s %5s %9s %9s %s" repeater pass before after verdict]]
+set repeaters {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_far_repeater_* [$inst getName]]} {
+    lappend repeaters $inst
+  }
+}
+# A move shortens the group's path by one buffer but lengthens its trunk, so a group may move up
+# again in a later pass while each move brings it nearer the mean.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moves {}
+  foreach repeater $repeaters {
+    set latency [group_latency $repeater $latencies]
+    if {$latency eq "" || $latency - $register_mean <= $far_late} continue
+    set feed [[$repeater findITerm A] getNet]
+    set driver [net_driver $feed]
+    if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    set upper_driver [net_driver $upper]
+    if {$upper_driver eq "" || ![regexp {__clkbuf_} [[$upper_driver getMaster] getName]]} continue
+    set location [$repeater getLocation]
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm A] connect $upper
+    lassign [inst_center $driver] dx dy
+    $repeater setLocation $dx $dy
+    lappend moves [list $repeater $feed $location $latency]
+  }
+  if {[llength $moves] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+  set undone 0
+  foreach move $moves {
+    lassign $move repeater feed location before
+    set after [group_latency $repeater $latencies]
+    if {abs($after - $register_mean) < abs($before - $register_mean)} {
+      set verdict "fed one level up"
+    } else {
+      [$repeater findITerm A] disconnect
+      [$repeater findITerm A] connect $feed
+      $repeater setLocation {*}$location
+      set verdict "left as it was"
+      incr undone
+    }
+    lappend far_lines [format "%-28s %5d %9.3f %9.3f %s" [$repeater getName] $pass $before $after $verdict]
+  }
+  if {$undone > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    set latencies [register_latencies]
+  }
+}
+write_report 7_cts_far_groups $far_lines
 timing_summary 7_cts_before
 
 # SETUP REPAIR

@@ -30,7 +30,16 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_grt_congestion_initial.rpt -allow_congestion
+# The router is CUGR, and the tenth of the nets with the least slack (placement parasitics,
+# propagated clocks) go first. FastRoute, the default, left an overflow of 785 on the 35%
+# floorplan, laid nets of 667 um between pins over 4 mm around the band's west mouth (-7.085 ns
+# before repair, -0.524 after), and with the same tenth first still 708 (+0.009 ns after repair).
+# CUGR alone left 10 (+0.104 ns), and with the tenth first none (+0.182 ns); runs/cugr.rst.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+global_route -use_cugr -critical_nets_percentage 10 -congestion_iterations 50 \
+  -congestion_report_file $report_dir/8_grt_congestion_initial.rpt -allow_congestion
 
 # PROPAGATED CLOCKS
 estimate_parasitics -global_routing

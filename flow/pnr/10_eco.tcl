@@ -210,6 +210,55 @@ proc reroute_around_macros {nets} {
   }
 }
 
+# ROUTER RUNS
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the round did
+# not touch (seen on u_sram_s1_b1/u_macro/dout1[26] in the first round on the CUGR route). The
+# pins that the log names lose their nets' wires and the router runs again, up to three times.
+proc eco_detailed_route {drc_report} {
+  set block [ord::get_db_block]
+  set log_file $::pnr_dir/logs/$::eco_stage.log
+  set handled {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
+                   -output_drc $drc_report -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error "detailed route stopped: $message"
+    }
+    set file [open $log_file]
+    set text [read $file]
+    close $file
+    set found 0
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {$pin in $handled} continue
+      lappend handled $pin
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "the router names pin $pin, whose instance the database does not hold"
+      }
+      set iterm [$inst findITerm $term_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "the router names pin $pin, which has no net in the database"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO: pin $pin had no access point, net [[$iterm getNet] getName] loses its wires"
+      incr found
+    }
+    if {$found == 0} {
+      error "detailed route stopped with DRT-1231 on pins already handled"
+    }
+  }
+}
+
 # ECO ROUND
 # Slew and capacitance are repaired first, then setup, then hold with delay cells alone. Only the
 # nets whose pins were added, resized or moved lose their wires, so the router reroutes them alone
@@ -266,8 +315,7 @@ if {$route_violations > 0 && [llength $others] > 0} {
   puts "ECO: the router runs again for $route_violations violations, [llength $others] nets off the macro crossings"
   reroute_around_macros $crossing
   set crossing {}
-  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-    -output_drc $report_dir/${eco_stage}_drc_continued.rpt -verbose 1
+  eco_detailed_route $report_dir/${eco_stage}_drc_continued.rpt
   set drc_file [open $report_dir/${eco_stage}_drc_continued.rpt]
   set route_violations [regexp -all -line {^violation type} [read $drc_file]]
   close $drc_file
@@ -321,7 +369,23 @@ if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)
       unset_dont_use $hold_barred
       set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
     }
+    # Cells that the repairs left as they were are locked while the new and resized cells are
+    # legalized, so that only those move and only their nets are rerouted. Without the lock the
+    # first round on the CUGR route moved enough neighbours to reroute 826 nets, and the router
+    # still had 848 violations after eight passes.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells $name] &&
+          [dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
 
     set touched [dict create]
     foreach inst [$block getInsts] {
@@ -344,8 +408,7 @@ if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)
     puts "ECO: [dict size $touched] nets rerouted"
     global_route -end_incremental
     reroute_around_macros $crossing
-    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-      -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1
+    eco_detailed_route $report_dir/${eco_stage}_drc.rpt
 
     # Rerouted long nets can break the antenna rule again, so the antenna round is repeated while
     # the route stays clean.
@@ -358,8 +421,7 @@ if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)
       puts "ECO: antenna round $round, $antennas nets over the ratio, $drc_count router violations"
       if {$antennas == 0 || $drc_count > 0 || $round == 4} break
       repair_antennas $diode -iterations 5 -ratio_margin 10
-      detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-        -output_drc $report_dir/${eco_stage}_drc.rpt -verbose 1
+      eco_detailed_route $report_dir/${eco_stage}_drc.rpt
     }
 
     set fill_cells {}

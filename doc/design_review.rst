@@ -232,8 +232,12 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        met2: 900 ps of clock-pin slew at tt on 88 pins and 0.631 ns of port skew.
      - Serious
      - After the tree, sinks beyond 350 um from their leaf buffer get a buffer among them,
-       fed by a repeater from the net one level up.
-     - The tree stage's latency report; signoff clocks (runs record ``sram_pins.rst``).
+       fed by a repeater from the net one level up. Those groups then arrived up to 0.84 ns
+       after the port registers' mean at ss, behind their trunk wires, so a group more than
+       0.30 ns after the register mean is fed from a higher level, as long as that brings it
+       nearer the mean.
+     - The tree stage's latency and far-group reports; signoff clocks (runs records
+       ``sram_pins.rst``, ``cugr.rst``).
    * - F-6
      - Found at detailed route. With the edge channel full, global route laid a net from
        the west region to the first write gap across ``u_sram_s0_b0``, counting the
@@ -242,4 +246,14 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - The ECO stage gives each net that the router reports and whose guides cross a
        macro new guides around the macros and routes it again.
      - Detailed route of the ECO stage (runs record ``sram_pins.rst``).
-
+   * - F-7
+     - Found at sign-off. FastRoute, the flow's global router, laid nets of 500 to 700 um
+       between pins four to five times that long around the band's west mouth and along its
+       north edge, where it overflowed. The worst setup path ran through one (0.70 pF, 2.8
+       ns), and so did the worst slews at ss (``u_map_ctrl/net4171``,
+       ``u_map_stream/net4364``).
+     - Serious
+     - Global route runs CUGR with the tenth of the nets with the least slack first:
+       overflow 0 against 785, setup WNS +0.182 ns after the stage's repair against -0.524.
+     - Global route's congestion check and stage summary; signoff slack and electrical
+       (runs record ``cugr.rst``).

@@ -148,3 +148,14 @@ row says otherwise. The record of each run is in this folder.
      - 0 router, 0 signoff DRC
      - 591,072 (signoff placement)
      - ``sram_pins.rst``
+   * - 35%, CUGR global route, far clock groups nearer the mean
+     - d9af175, 2055c89 and after
+     - detailed route (7 violations, 0 after the ECO stage's further passes); ECO rounds not
+       finished
+     - -0.460 (extracted, flow SDC, before the ECO rounds); +0.182 at global route
+     - -2.432
+     - -0.077
+     - 0
+     - 7 router
+     -
+     - ``cugr.rst``

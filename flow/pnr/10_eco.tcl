@@ -1,12 +1,16 @@
 source [file join [file dirname [info script]] procs.tcl]
 
 # The stage starts from the route. A further ECO stage may set its own name, input, slew-repair
-# options and number of rounds first and source this script; none is in the flow.
+# options and number of rounds first and source this script; none is in the flow. The number of
+# rounds is otherwise ECO_ROUNDS (pnr.mk, 3 unless given).
 if {![info exists eco_stage]} {
   set eco_stage 10_eco
   set eco_input 9_route
   set eco_design_options {}
-  set eco_rounds 3
+  set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+}
+if {![string is integer -strict $eco_rounds] || $eco_rounds < 1} {
+  error "ECO_ROUNDS is a whole number of rounds from 1, not $eco_rounds"
 }
 open_stage $pnr_dir/$eco_input.odb
 set ::clock_tree_built 1
@@ -213,22 +217,20 @@ proc reroute_around_macros {nets} {
 # ROUTER RUNS
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the round did
 # not touch (seen on u_sram_s1_b1/u_macro/dout1[26] in the first round on the CUGR route). The
-# pins that the log names lose their nets' wires and the router runs again, up to three times.
+# pins that its messages name lose their nets' wires and the router runs again, up to three times.
 proc eco_detailed_route {drc_report} {
   set block [ord::get_db_block]
-  set log_file $::pnr_dir/logs/$::eco_stage.log
   set handled {}
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-                   -output_drc $drc_report -verbose 1} message]} {
+    # The router's messages are kept, since the log file is not yet written when it stops.
+    set text ""
+    if {![catch {tee -variable text [list detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
+                   -save_guide_updates -output_drc $drc_report -verbose 1]} message]} {
       return
     }
     if {![string match *DRT-1231* $message] || $attempt == 3} {
       error "detailed route stopped: $message"
     }
-    set file [open $log_file]
-    set text [read $file]
-    close $file
     set found 0
     foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       if {$pin in $handled} continue

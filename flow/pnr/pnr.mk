@@ -6,6 +6,8 @@ PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 PNR_THREADS ?= 4
 ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
+# Most ECO rounds; a round is repeated only while something fails.
+ECO_ROUNDS ?= 3
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -48,7 +50,7 @@ $(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC),$(P
 $(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/handoff/extract.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/handoff/extract.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)))
 
 # The routed database after the last ECO round is the one that signoff reads.
 $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb

@@ -32,6 +32,22 @@ have nothing to judge).
 The own checks ran on the same databases; congestion and stage margins fail as listed. The
 record of these runs is `runs/sram_pins.rst`.
 
+**The flow has changed since, and its new run has not reached the end** (`runs/cugr.rst`).
+Commits d9af175 and 2055c89 and the ECO fix after them route globally with CUGR, the tenth
+of the nets with the least slack first (FastRoute had laid 500 to 700 um nets four to five
+times their length around the band's west mouth); feed late far clock groups from higher in
+the tree; and let the ECO stage run the router again on an unclean route, lock unchanged
+cells while it legalizes, and reroute a net whose macro pin lost its access point. That run
+(`make final PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20`) gave: clock tree setup WNS
++0.980 ns; global route overflow 0 (`make check-grt` PASS) and setup WNS +0.182 ns after
+the stage's repair (-0.524 ns before the change); detailed route 7 violations after 20
+passes, 0 after the ECO stage's further passes; extracted setup WNS -0.460 ns and hold -0.077
+ns before the ECO rounds (-1.341 and +0.008 on the route of e787183). The ECO rounds on that
+route stopped twice on faults of the stage, now mended, and did not finish within the
+session. The layout, the hand-off views and the sign-off figures in the table are therefore
+still those of e787183; `make signoff` at the current commit rebuilds everything with the new
+flow, which has not yet been run to the end.
+
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 16 cycles per range cell | 16.000 | signoff bench, workload run |
@@ -47,9 +63,9 @@ record of these runs is `runs/sram_pins.rst`.
 | Utilization (cells over core less macros) | 48% | **34.6%, not met** | `make check-floorplan` (plan target 35%) |
 | Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | same |
 | Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | +1.001 ns | same |
-| Global-route setup WNS | +0.25 ns | -0.524 ns | same |
-| Global-route overflow | 0 | 785 | `make check-grt` |
+| Clock-tree setup WNS | +0.55 ns | +1.001 ns; +0.980 ns with the current flow | same; the tree stage's summary for the current flow |
+| Global-route setup WNS | +0.25 ns | -0.524 ns; +0.182 ns with the current flow | same; the global route stage's summary for the current flow |
+| Global-route overflow | 0 | 785; **0 with the current flow** | `make check-grt` (PASS on the current flow's global route) |
 | Detailed route | no violation | 0 router violations | signoff routing |
 | Setup and hold, extracted, every mode and corner | not negative | setup -0.710 ns (func, ss, 13 endpoints); hold met | signoff slack |
 | Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | met; 0.844 ns at ss, 0.505 ns at tt | signoff clocks |
@@ -63,19 +79,24 @@ record of these runs is `runs/sram_pins.rst`.
 
 ## Open
 
-- Setup: -0.710 ns at ss on 13 endpoints (`u_map_stream/answers_q[2]` to
-  `u_counters/count[253]`). On that path `u_map_ctrl/net4171`, 667 um between its pins, is
-  routed over 4.1 mm around the band's full west mouth (0.70 pF, 2.8 ns), and the ECO rounds'
-  repairs found nothing to do there. A further round with repeaters on every net over 800 um
-  was started and stopped for time (runs/sram_pins.rst).
-- Port skew: the edge channels' registers now hang on buffers beside them (the clock-pin slew
-  passes), but their repeaters drive 500 um and more of trunk wire, and they arrive up to 0.84
-  ns after the mean at ss.
-- Slew and capacitance: 246 pins at ss, on long nets around the band's west mouth.
-- Global route still overflows by 785, above all at the band's west mouth and the north gaps
-  (`make check-grt`), and the clock tree to global route loses 1.525 ns against a margin of
-  0.30 (`make stage-margins`). One net that global route laid across a macro is guided around
-  it by the ECO stage.
+- The current flow's run to the end: ECO rounds, GDS, hand-off views, a whole sign-off run
+  and the own checks on it. Its ECO rounds are slow on the CUGR route: the router's passes
+  over a round's few hundred rerouted nets take 4 to 7 minutes each (runs/cugr.rst).
+- Setup: -0.710 ns at ss on 13 endpoints in the last sign-off (e787183; `u_map_stream/answers_q[2]`
+  to `u_counters/count[253]`), where `u_map_ctrl/net4171`, 667 um between its pins, was
+  routed over 4.1 mm around the band's west mouth (0.70 pF, 2.8 ns). On the current flow's
+  route, extracted before the ECO rounds, setup is -0.460 ns and hold -0.077 ns, for the
+  rounds to repair.
+- Port skew: 0.844 ns at ss in the last sign-off, from far clock groups arriving late behind
+  their trunk repeaters. The current flow's tree brings every far group to within 0.29 ns of
+  the register mean (placement parasitics); not yet judged by sign-off.
+- Slew and capacitance: 246 pins at ss in the last sign-off. On the current flow's route,
+  extracted before the ECO rounds, 322 pins at ss (macro pins and antenna diodes aside), on
+  long nets between the gaps' registers and to placement buffers; the ECO stage's slew repair
+  reads extracted parasitics, so the buffers it adds get no wire until the next extraction.
+- Stage margin from the clock tree to global route: 1.525 ns against 0.30 in the last
+  complete run; 0.798 ns on the current flow by the stages' own summaries (+0.980 to +0.182),
+  where `make stage-margins` has not run.
 - The requirements' 48% utilization. The 48% and 42% floorplans left every cut across the band
   and the west region with more nets than met1 to met4 can carry there (runs/route_capacity.rst),
   so the outline is at 35%, 11.4% larger. Meeting 48% needs a change outside this block's
@@ -98,6 +119,11 @@ record of these runs is `runs/sram_pins.rst`.
 - The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
 
 ## Closed in the last runs
+
+- Global-route overflow and detours: global route runs CUGR with the least-slack tenth of the
+  nets first; overflow 0 against 785, and `make check-grt` passes on the current flow's
+  global route (design review F-7, runs/cugr.rst). Its detailed route needs 1 h 45 min
+  against about 40 minutes and leaves a few violations for the ECO stage's further passes.
 
 - SRAM pin access: the kit's LEF obstructs met3 and met4 from 0.62 um inside the pin edges,
   where the macro's GDS holds nothing but the pins up to 1.36 um. The flow's run-time LEF cuts

@@ -235,7 +235,8 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        fed by a repeater from the net one level up. Those groups then arrived up to 0.84 ns
        after the port registers' mean at ss, behind their trunk wires, so a group more than
        0.30 ns after the register mean is fed from a higher level, as long as that brings it
-       nearer the mean.
+       nearer the mean. That pulled the port registers' mean earlier, and a probe of the
+       clocks check on the next route read 0.943 ns: still open.
      - The tree stage's latency and far-group reports; signoff clocks (runs records
        ``sram_pins.rst``, ``cugr.rst``).
    * - F-6
@@ -255,5 +256,6 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - Serious
      - Global route runs CUGR with the tenth of the nets with the least slack first:
        overflow 0 against 785, setup WNS +0.182 ns after the stage's repair against -0.524.
-     - Global route's congestion check and stage summary; signoff slack and electrical
-       (runs record ``cugr.rst``).
+     - Global route's congestion check (``make check-grt`` passes) and stage summary. The
+       detailed route takes 1 h 45 min, and the ECO round after it has not yet converged,
+       so signoff slack and electrical have not judged it (runs record ``cugr.rst``).

@@ -33,7 +33,7 @@ The own checks ran on the same databases; congestion and stage margins fail as l
 record of these runs is `runs/sram_pins.rst`.
 
 **The flow has changed since, and its new run has not reached the end** (`runs/cugr.rst`).
-Commits d9af175 and 2055c89 and the ECO fix after them route globally with CUGR, the tenth
+Commits d9af175, 2055c89 and 5e5f517 route globally with CUGR, the tenth
 of the nets with the least slack first (FastRoute had laid 500 to 700 um nets four to five
 times their length around the band's west mouth); feed late far clock groups from higher in
 the tree; and let the ECO stage run the router again on an unclean route, lock unchanged
@@ -42,9 +42,11 @@ cells while it legalizes, and reroute a net whose macro pin lost its access poin
 +0.980 ns; global route overflow 0 (`make check-grt` PASS) and setup WNS +0.182 ns after
 the stage's repair (-0.524 ns before the change); detailed route 7 violations after 20
 passes, 0 after the ECO stage's further passes; extracted setup WNS -0.460 ns and hold -0.077
-ns before the ECO rounds (-1.341 and +0.008 on the route of e787183). The ECO rounds on that
-route stopped twice on faults of the stage, now mended, and did not finish within the
-session. The layout, the hand-off views and the sign-off figures in the table are therefore
+ns before the ECO rounds (-1.341 and +0.008 on the route of e787183). The ECO stage's first
+round on that route did not finish: the first attempt rerouted 826 nets and was stopped with
+848 router violations left after eight passes; the second stopped on a pin without an access
+point (DRT-1231), which the stage now handles; the third, with `ECO_ROUNDS=1`, was still in
+the router's passes, no longer converging (4,045 violations after ten), when it was stopped. The layout, the hand-off views and the sign-off figures in the table are therefore
 still those of e787183; `make signoff` at the current commit rebuilds everything with the new
 flow, which has not yet been run to the end.
 
@@ -80,8 +82,11 @@ flow, which has not yet been run to the end.
 ## Open
 
 - The current flow's run to the end: ECO rounds, GDS, hand-off views, a whole sign-off run
-  and the own checks on it. Its ECO rounds are slow on the CUGR route: the router's passes
-  over a round's few hundred rerouted nets take 4 to 7 minutes each (runs/cugr.rst).
+  and the own checks on it. Its first ECO round does not converge on the CUGR route: after
+  379 nets were rerouted the router stalled near 4,000 violations in passes of 2 to 5 minutes
+  (runs/cugr.rst, with the ideas for the next run). Until that is mended the current flow's
+  final database would keep the router's violations, so `make signoff` at this commit is not
+  expected to give a clean layout.
 - Setup: -0.710 ns at ss on 13 endpoints in the last sign-off (e787183; `u_map_stream/answers_q[2]`
   to `u_counters/count[253]`), where `u_map_ctrl/net4171`, 667 um between its pins, was
   routed over 4.1 mm around the band's west mouth (0.70 pF, 2.8 ns). On the current flow's
@@ -89,9 +94,13 @@ flow, which has not yet been run to the end.
   rounds to repair.
 - Port skew: 0.844 ns at ss in the last sign-off, from far clock groups arriving late behind
   their trunk repeaters. The current flow's tree brings every far group to within 0.29 ns of
-  the register mean (placement parasitics); not yet judged by sign-off.
+  the register mean (placement parasitics), but a probe of sign-off's clocks check on its
+  route database (not a sign-off run) reads 0.943 ns at ss and 0.552 at tt: the moved groups
+  pulled the port registers' mean 0.33 ns earlier, and the input stage's and map stream's
+  port registers are now late against it (runs/cugr.rst). The tree change did not cure it.
 - Slew and capacitance: 246 pins at ss in the last sign-off. On the current flow's route,
-  extracted before the ECO rounds, 322 pins at ss (macro pins and antenna diodes aside), on
+  extracted before the ECO rounds, 322 pins at ss by OpenSTA (macro pins and antenna diodes
+  aside; 1,022 by sign-off's probe, diodes included), on
   long nets between the gaps' registers and to placement buffers; the ECO stage's slew repair
   reads extracted parasitics, so the buffers it adds get no wire until the next extraction.
 - Stage margin from the clock tree to global route: 1.525 ns against 0.30 in the last
@@ -157,7 +166,8 @@ make ci          # the CI test: model check, signoff lock/design/bench/mutants/c
                  # floorplan check, signoff --early
 make synth       # ORFS synthesis into build/synth/mtd.v
 make place       # own stages from floorplan to repaired placement in build/pnr
-make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the router)
+make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the
+                 # router's passes, ECO_ROUNDS the ECO rounds, 3 unless given)
 make layout-picture  # build/pnr/layout.png from the GDS
 make gds         # build/pnr/mtd.gds
 make handoff     # GDS, LEF, Liberty by corner, netlists, SPEF, SDC in build/handoff

@@ -163,10 +163,14 @@ scratch session on the routed database (one buffer inserted on ``u_map_stream/ne
 ``global_route -start_incremental -use_cugr`` was accepted, and ``global_route
 -end_incremental -use_cugr`` crashed with a segmentation fault in
 ``grt::CUGR::updateDbCongestion``. Which of the two changes to the round made the third attempt stall is not known: the first
-attempt, without the lock, was still converging (848 violations after eight passes) when it
-was stopped, and the third restarted the router after it had stopped with an error in the
-middle of a pass. Ideas for the next run, not tried yet: the round without the lock, and with
-the pin's net freed before the router starts; more reserve on met1
+attempt, without the lock, was still converging when it was stopped, and the third restarted
+the router after it had stopped with an error in the middle of a pass. A scratch run of the
+current stage without the lock (one round, the stage's own extraction files reused, 12
+threads) repeated the first attempt's passes exactly and went on: 14,961, 5,764, 4,654,
+2,727, 1,956, 1,299, 1,153, 985, 848 and 609 violations after ten passes, about 4.5 minutes
+each, with no stop on a pin; it was stopped there so that the session could end with nothing
+running. Ideas for the next run, not tried yet: the round without the lock, with the pin's net
+freed before the router starts if the stop comes back; more reserve on met1
 and met2 in global route; fewer touched nets by repairing slew before routing, with the
 fitted layer RC (met1 and met2 at 1.67 ohm/um against the platform's 0.89, which makes the
 stages' slew estimates optimistic) and a slew margin in the repairs.

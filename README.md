@@ -82,9 +82,10 @@ flow, which has not yet been run to the end.
 ## Open
 
 - The current flow's run to the end: ECO rounds, GDS, hand-off views, a whole sign-off run
-  and the own checks on it. Its first ECO round does not converge on the CUGR route: after
-  379 nets were rerouted the router stalled near 4,000 violations in passes of 2 to 5 minutes
-  (runs/cugr.rst, with the ideas for the next run). Until that is mended the current flow's
+  and the own checks on it. Its first ECO round does not converge on the CUGR route: with
+  unchanged cells locked, 379 nets were rerouted and the router stalled near 4,000 violations;
+  a scratch run without the lock (826 nets) was still falling, 609 after ten passes of about
+  4.5 minutes, when it was stopped (runs/cugr.rst, with the ideas for the next run). Until that is mended the current flow's
   final database would keep the router's violations, so `make signoff` at this commit is not
   expected to give a clean layout.
 - Setup: -0.710 ns at ss on 13 endpoints in the last sign-off (e787183; `u_map_stream/answers_q[2]`

@@ -2,12 +2,12 @@ source [file join [file dirname [info script]] procs.tcl]
 
 # The stage starts from the route. A further ECO stage may set its own name, input, slew-repair
 # options and number of rounds first and source this script; none is in the flow. The number of
-# rounds is otherwise ECO_ROUNDS (pnr.mk, 3 unless given).
+# rounds is otherwise ECO_ROUNDS (pnr.mk, 2 unless given).
 if {![info exists eco_stage]} {
   set eco_stage 10_eco
   set eco_input 9_route
   set eco_design_options {}
-  set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+  set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 }
 if {![string is integer -strict $eco_rounds] || $eco_rounds < 1} {
   error "ECO_ROUNDS is a whole number of rounds from 1, not $eco_rounds"
@@ -334,7 +334,7 @@ if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)
   file copy -force $report_dir/${eco_stage}_before_summary.rpt $report_dir/${eco_stage}_summary.rpt
 } else {
   # A round's own buffers get estimated wires until the next extraction, so a round is repeated
-  # while something fails, up to three rounds. The first 35% ECO round left a buf_1 repeater on
+  # while something fails, up to ECO_ROUNDS rounds. The first 35% ECO round left a buf_1 repeater on
   # 0.268 pF (4.9 ns of slew) that only the next extraction showed.
   # Slew and capacitance alone call for another round only while the last one lowered them.
   set eco_round 0
@@ -371,23 +371,11 @@ if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)
       unset_dont_use $hold_barred
       set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
     }
-    # Cells that the repairs left as they were are locked while the new and resized cells are
-    # legalized, so that only those move and only their nets are rerouted. Without the lock the
-    # first round on the CUGR route moved enough neighbours to reroute 826 nets, and the router
-    # still had 848 violations after eight passes.
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells $name] &&
-          [dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
+    # The new and resized cells are legalized with their neighbours free to move. A round that
+    # locked the unchanged cells on the CUGR route placed 153 cells up to 160 um from where the
+    # repairs put them, and its router stalled near 4,000 violations; the same round without the
+    # lock rerouted 826 nets and its router violations kept falling (609 after ten passes).
     detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
 
     set touched [dict create]
     foreach inst [$block getInsts] {
@@ -411,6 +399,15 @@ if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)
     global_route -end_incremental
     reroute_around_macros $crossing
     eco_detailed_route $report_dir/${eco_stage}_drc.rpt
+    # Violations left after the passes get the router's passes once more on the wiring as it
+    # stands, as the route stage's last violations did before the rounds.
+    set drc_file [open $report_dir/${eco_stage}_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+    if {$drc_count > 0} {
+      puts "ECO: round $eco_round, the router runs again for $drc_count violations"
+      eco_detailed_route $report_dir/${eco_stage}_drc.rpt
+    }
 
     # Rerouted long nets can break the antenna rule again, so the antenna round is repeated while
     # the route stays clean.

@@ -7,7 +7,7 @@ PNR_THREADS ?= 4
 ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
 # Most ECO rounds; a round is repeated only while something fails.
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 2
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 

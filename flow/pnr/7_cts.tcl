@@ -73,6 +73,43 @@ proc net_driver {net} {
   return ""
 }
 
+# Pins grouped by place: each group takes the first pin left and every other pin left within
+# limit of it.
+proc groups_by_place {pins limit} {
+  set groups {}
+  while {[llength $pins] > 0} {
+    lassign [pin_center [lindex $pins 0]] gx gy
+    set group {}
+    set rest {}
+    foreach pin $pins {
+      lassign [pin_center $pin] px py
+      if {abs($px - $gx) + abs($py - $gy) <= $limit} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    lappend groups $group
+    set pins $rest
+  }
+  return $groups
+}
+
+# A clock buffer clkbuf_NAME of the given master that drives a new clock net clknet_NAME, to
+# which the sinks are moved; its input is left for the caller.
+proc clock_leaf {master name sinks} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  return $inst
+}
+
 proc group_center {iterms} {
   set x 0
   set y 0
@@ -117,22 +154,7 @@ foreach net [$block getNets] {
   if {[llength $far] == 0} continue
   set all_far [expr {[llength $far] == [llength $sinks]}]
   incr far_sinks [llength $far]
-  set groups {}
-  while {[llength $far] > 0} {
-    lassign [pin_center [lindex $far 0]] gx gy
-    set group {}
-    set rest {}
-    foreach sink $far {
-      lassign [pin_center $sink] sx sy
-      if {abs($sx - $gx) + abs($sy - $gy) <= $group_limit} {
-        lappend group $sink
-      } else {
-        lappend rest $sink
-      }
-    }
-    lappend groups $group
-    set far $rest
-  }
+  set groups [groups_by_place $far $group_limit]
   # The net one level up, where it is driven by a clock buffer, and the place of the leaf
   # buffer's driver on it.
   set input [[$buffer findITerm A] getNet]
@@ -155,15 +177,7 @@ foreach net [$block getNets] {
     incr far_moved
   }
   foreach group $groups {
-    set name far_$far_copies
-    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_$name]
-    set copy_net [odb::dbNet_create $block clknet_$name]
-    $copy_net setSigType CLOCK
-    [$copy findITerm X] connect $copy_net
-    foreach sink $group {
-      $sink disconnect
-      $sink connect $copy_net
-    }
+    set copy [clock_leaf [$buffer getMaster] far_$far_copies $group]
     lappend targets [list $copy $group]
     incr far_copies
   }
@@ -311,6 +325,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 write_report 7_cts_far_groups $far_lines
+
+# PORT REGISTERS
+# Port registers far from their own mean clock arrival can get leaf buffers of their own, fed
+# from higher in the tree (port_groups.tcl). That is off unless PORT_GROUPS is 1 (pnr.mk): its
+# one run so far narrowed the port registers' spread on the route from 0.90 to 0.48 ns by the
+# project's own timing, but its route did not reach sign-off (runs record eco_round.rst).
+if {![info exists ::env(PORT_GROUPS)] || $::env(PORT_GROUPS) ni {0 1}} {
+  error "PORT_GROUPS is 0 or 1 (pnr.mk)"
+}
+if {$::env(PORT_GROUPS)} {
+  source [file join [file dirname [info script]] port_groups.tcl]
+}
 timing_summary 7_cts_before
 
 # SETUP REPAIR

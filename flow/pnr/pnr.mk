@@ -8,6 +8,8 @@ ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
 # Most ECO rounds; a round is repeated only while something fails.
 ECO_ROUNDS ?= 2
+# Leaf buffers of their own for port registers far from their mean clock arrival (7_cts.tcl).
+PORT_GROUPS ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -47,7 +49,7 @@ $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_macros.odb,$(PNR_THREADS)))
 $(eval $(call pnr_stage,4_scan,$(PNR_DIR)/3_pdn.odb,$(PNR_THREADS)))
 $(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
-$(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
+$(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC) flow/pnr/port_groups.tcl,$(PNR_THREADS),PORT_GROUPS=$(PORT_GROUPS)))
 $(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/handoff/extract.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)))

@@ -235,10 +235,13 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        fed by a repeater from the net one level up. Those groups then arrived up to 0.84 ns
        after the port registers' mean at ss, behind their trunk wires, so a group more than
        0.30 ns after the register mean is fed from a higher level, as long as that brings it
-       nearer the mean. That pulled the port registers' mean earlier, and a probe of the
-       clocks check on the next route read 0.943 ns: still open.
-     - The tree stage's latency and far-group reports; signoff clocks (runs records
-       ``sram_pins.rst``, ``cugr.rst``).
+       nearer the mean. The sign-off run of that flow read 0.963 ns: the input stage's and
+       map stream's port registers sit on a late subtree of the west region. A tree step that
+       gives late port registers leaf buffers fed from higher up (``PORT_GROUPS=1``, off)
+       narrowed their spread on its route to 0.48 ns by the project's own timing; not yet
+       judged by sign-off. Still open.
+     - The tree stage's latency, far-group and port-register reports; signoff clocks (runs
+       records ``sram_pins.rst``, ``cugr.rst``, ``eco_round.rst``).
    * - F-6
      - Found at detailed route. With the edge channel full, global route laid a net from
        the west region to the first write gap across ``u_sram_s0_b0``, counting the
@@ -257,5 +260,20 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - Global route runs CUGR with the tenth of the nets with the least slack first:
        overflow 0 against 785, setup WNS +0.182 ns after the stage's repair against -0.524.
      - Global route's congestion check (``make check-grt`` passes) and stage summary. The
-       detailed route takes 1 h 45 min, and the ECO round after it has not yet converged,
-       so signoff slack and electrical have not judged it (runs record ``cugr.rst``).
+       detailed route takes 1 h 45 min. Sign-off judged the flow once, after an ECO round
+       whose router did not finish (F-8): setup -0.999 ns, 200 slew pins at ss (runs records
+       ``cugr.rst``, ``eco_round.rst``).
+   * - F-8
+     - Found at the ECO stage's detailed route. The south-west corner of ``u_sram_s0_b0``,
+       where the nets entering the middle band along the macro's south edge meet those
+       running north along its west edge, is saturated on met1 and met2. The route stage's
+       last violations lay there, and the first ECO round on the CUGR route, which rerouted
+       826 nets, left 54 router markers there that forty further passes did not clear; sign-off
+       read one short (``u_in_stage/_0240_`` with ``u_in_stage/_0435_``), and the ECO stage,
+       whose route was not clean, repaired no antennas (129 nets).
+     - Serious
+     - None yet. Rerouting the named nets, rerouting every net near the markers and guiding
+       them away from the macro edges each raised the count in a trial. Relief at the corner
+       before detailed routing, and rounds that touch fewer nets, are next.
+     - Detailed route of the ECO stage; signoff routing, lvs and antenna (runs record
+       ``eco_round.rst``).

@@ -159,3 +159,24 @@ row says otherwise. The record of each run is in this folder.
      - 7 router
      -
      - ``cugr.rst``
+   * - 35%, CUGR, ECO round without the cell lock (run A)
+     - be50e47
+     - routed, one ECO round, GDS, whole sign-off run (SIGNOFF FAIL: routing, antenna, lvs,
+       record)
+     - -0.999 (extracted, func SDC)
+     - -1.938
+     - -0.004
+     - 0
+     - 54 router, 1 signoff short
+     - 593,520 (signoff placement)
+     - ``eco_round.rst``
+   * - 35%, CUGR, port-register clock groups (run B, ``PORT_GROUPS=1``)
+     - be50e47 with the trial tree stage
+     - detailed route (6 violations), no ECO round
+     - -0.819 (extracted, flow SDC); +0.047 at global route
+     - -2.845
+     - -0.057
+     - 0
+     - 6 router
+     -
+     - ``eco_round.rst``

@@ -8,7 +8,8 @@ sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed GDS of the 35% floorplan (`make layout-picture`): the west region
+The picture is the routed GDS of the 35% floorplan from the flow of e787183 (`make
+layout-picture`; run A of the current flow is `runs/layout_eco_round.png`): the west region
 with input stage, windows, FFTs, map links and AHB slave, the two SRAM strips with the macro
 registers in the gaps, and the middle band with power, log, detect and map control.
 
@@ -19,102 +20,99 @@ from 48% utilization did not route on met1 to met4, and it was derived again, wi
 unchanged, at 35%: core 2167.52 x 1700.00 um, die 2178.56 x 1710.88 um, 11.4% larger (plan,
 sections Floorplan, Die and RTL freeze; design review F-3; runs/route_capacity.rst). **The
 requirements' 48% utilization is not met.** The design is **not signed off** and is **not a
-hand-off**: the layout is routed without violations and passes DRC, LVS, antenna and the
-router's check, but setup misses by 0.710 ns at ss on 13 endpoints, the clock port skew is
-0.844 ns at ss against 0.5, and 246 pins are over the slew limit at ss.
+hand-off**.
 
-Figures come from the flow of commit e787183 (netlist of commit 893fbf6), run as `make final
-PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20`, `make gds`, `make handoff`, one whole
-`signoff run signoff/mtd.toml --record` (it wrote `runs/signoff.csv`), and one whole `signoff
-run signoff/mtd.toml` after the pending rows were renewed: **SIGNOFF OPEN** (27 checks pass;
-slack, clocks and electrical are open in `signoff/pending`; frozen, rebuilt, levels and faults
-have nothing to judge).
-The own checks ran on the same databases; congestion and stage margins fail as listed. The
-record of these runs is `runs/sram_pins.rst`.
+Two layouts stand:
 
-**The flow has changed since, and its new run has not reached the end** (`runs/cugr.rst`).
-Commits d9af175, 2055c89 and 5e5f517 route globally with CUGR, the tenth
-of the nets with the least slack first (FastRoute had laid 500 to 700 um nets four to five
-times their length around the band's west mouth); feed late far clock groups from higher in
-the tree; and let the ECO stage run the router again on an unclean route, lock unchanged
-cells while it legalizes, and reroute a net whose macro pin lost its access point. That run
-(`make final PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20`) gave: clock tree setup WNS
-+0.980 ns; global route overflow 0 (`make check-grt` PASS) and setup WNS +0.182 ns after
-the stage's repair (-0.524 ns before the change); detailed route 7 violations after 20
-passes, 0 after the ECO stage's further passes; extracted setup WNS -0.460 ns and hold -0.077
-ns before the ECO rounds (-1.341 and +0.008 on the route of e787183). The ECO stage's first
-round on that route did not finish: the first attempt rerouted 826 nets and was stopped with
-848 router violations left after eight passes; the second stopped on a pin without an access
-point (DRT-1231), which the stage now handles; the third, with `ECO_ROUNDS=1`, was still in
-the router's passes, no longer converging (4,045 violations after ten), when it was stopped. The layout, the hand-off views and the sign-off figures in the table are therefore
-still those of e787183; `make signoff` at the current commit rebuilds everything with the new
-flow, which has not yet been run to the end.
+- **The last clean route**, of the flow of commit e787183 (netlist of commit 893fbf6): routed
+  without violations, DRC, LVS, antenna and the router's check pass; setup misses by 0.710 ns
+  at ss on 13 endpoints, port skew is 0.844 ns at ss against 0.5, and 246 pins are over the
+  slew limit at ss. Its whole sign-off run after the pending rows were renewed read **SIGNOFF
+  OPEN** (27 checks pass); `runs/signoff.csv` is its record, and the layout picture above and
+  `runs/sram_pins.rst` are of it.
+- **Run A of the current flow** (commit be50e47, same netlist; `runs/eco_round.rst`): CUGR
+  global route with overflow 0, far clock groups fed from higher in the tree, and an ECO
+  stage that legalizes without the cell lock. Its ECO round's router left 54 markers at the
+  south-west corner of `u_sram_s0_b0` that further passes did not clear, so the stage repaired
+  no antennas and ran no second round. One whole sign-off run of it, in both modes, read
+  **SIGNOFF FAIL** (23 checks pass; failed: routing and lvs, one short at that corner;
+  antenna, 129 nets; record, setup 0.29 ns worse than recorded; open: slack -0.999 ns, clocks
+  0.963 ns port skew, electrical 200 slew pins at ss). With the pending rows renewed for those
+  misses, a second whole run on the same databases read **SIGNOFF OPEN** (23 checks pass;
+  open: routing, antenna, lvs, slack, clocks, electrical, record). It is not recorded, since
+  it is worse than e787183 on every count but slew.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Throughput | 16 cycles per range cell | 16.000 | signoff bench, workload run |
-| Latency, last sample to last report | 36 cycles | 32 | same |
-| Cells | about 37,000 (planned) | 54,089 at FFT_WIDTH 16 | `make synth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff mutants |
-| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | signoff coverage |
-| Gate simulation, equivalence, crossings, structure | pass | PASS | signoff gatesim, equiv, crossings, structure |
-| Final netlist against the RTL | proved | PASS (214 of 29,720 points on random runs) | signoff rtl |
-| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` |
-| Scan shift through all eight chains | every bit | PASS (9,536 flops) | `make scan-sim` on the routed database |
-| Cells on the approved lists | only those | PASS | `make check-cells` on the routed database |
-| Utilization (cells over core less macros) | 48% | **34.6%, not met** | `make check-floorplan` (plan target 35%) |
-| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | same |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | +1.001 ns; +0.980 ns with the current flow | same; the tree stage's summary for the current flow |
-| Global-route setup WNS | +0.25 ns | -0.524 ns; +0.182 ns with the current flow | same; the global route stage's summary for the current flow |
-| Global-route overflow | 0 | 785; **0 with the current flow** | `make check-grt` (PASS on the current flow's global route) |
-| Detailed route | no violation | 0 router violations | signoff routing |
-| Setup and hold, extracted, every mode and corner | not negative | setup -0.710 ns (func, ss, 13 endpoints); hold met | signoff slack |
-| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | met; 0.844 ns at ss, 0.505 ns at tt | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | 246 and 4 pins over at ss | signoff electrical |
-| Antennas | none | none | signoff antenna |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (146.7 mW) | signoff power, ir |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.97%, 0.156 ns | `make correlation` |
-| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.525, 0.156 ns | `make stage-margins` |
-| DRC | clean | clean | signoff drc |
-| LVS | clean | clean | signoff lvs |
+`make signoff` at this commit (9c7549c and the records after it) rebuilds run A's flow:
+`make final PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20` gave the run, and the defaults
+are 4, 8 and 64. The stamps of the stages were carried over from run A's commit where only
+comments, a refactoring or a switch left off changed, after a scratch run showed the same
+stage reports. The tree stage's port-register groups (`PORT_GROUPS=1`, off) narrowed the port
+registers' spread on their route from 0.90 to 0.48 ns by the project's own timing
+(run B), but that route did not reach sign-off.
+
+Figures by layout: the last clean route (flow of e787183) and run A of the current flow
+(be50e47); both from the netlist of commit 893fbf6. Bench, mutants, coverage, gate simulation,
+equivalence, crossings and structure passed in both sign-off runs.
+
+| Target | Limit | e787183 | Run A, be50e47 | Source |
+| --- | --- | --- | --- | --- |
+| Throughput | 16 cycles per range cell | 16.000 | 16 | signoff bench, workload run |
+| Latency, last sample to last report | 36 cycles | 32 | 32 | same |
+| Cells | about 37,000 (planned) | 54,089 at FFT_WIDTH 16 | same netlist | `make synth` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | pass | signoff mutants |
+| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | pass | signoff coverage |
+| Final netlist against the RTL | proved | PASS (214 of 29,720 points on random runs) | PASS (219 of 29,720 on random runs) | signoff rtl |
+| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | PASS | `make fourstate` |
+| Scan shift through all eight chains | every bit | PASS (9,536 flops) | PASS | `make scan-sim` on the routed database |
+| Cells on the approved lists | only those | PASS | PASS | `make check-cells` on the routed database |
+| Utilization (cells over core less macros) | 48% | **34.6%, not met** | 34.6% | `make check-floorplan` (plan target 35%) |
+| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | same | same |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | +1.119 ns | `make stage-margins` |
+| Clock-tree setup WNS | +0.55 ns | +1.001 ns | +0.980 ns | same |
+| Global-route setup WNS | +0.25 ns | -0.524 ns | +0.182 ns | same |
+| Global-route overflow | 0 | 785 | **0** | `make check-grt` |
+| Detailed route | no violation | 0 | **1 short** (54 router markers) | signoff routing |
+| Setup and hold, extracted, every mode and corner | not negative | setup -0.710 ns (13 endpoints); hold met | setup **-0.999 ns** (2 endpoints); hold -0.004 ns | signoff slack |
+| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | met; 0.844 ns at ss, 0.505 at tt | met; **0.963 ns** at ss, 0.565 at tt | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | 246 and 4 pins over at ss | 200 and 3 pins over at ss | signoff electrical |
+| Antennas | none | none | **129 nets** | signoff antenna |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (146.7 mW) | pass (147.5 mW) | signoff power, ir |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.97%, 0.156 ns | **6.22%, 1.045 ns** | `make correlation` |
+| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.525, 0.156 ns | 0.139, **0.798, 1.181** ns | `make stage-margins` |
+| DRC | clean | clean | clean | signoff drc |
+| LVS | clean | clean | **1 short** | signoff lvs |
 
 ## Open
 
-- The current flow's run to the end: ECO rounds, GDS, hand-off views, a whole sign-off run
-  and the own checks on it. Its first ECO round does not converge on the CUGR route: with
-  unchanged cells locked, 379 nets were rerouted and the router stalled near 4,000 violations;
-  a scratch run without the lock (826 nets) was still falling, 609 after ten passes of about
-  4.5 minutes, when it was stopped (runs/cugr.rst, with the ideas for the next run). Until that is mended the current flow's
-  final database would keep the router's violations, so `make signoff` at this commit is not
-  expected to give a clean layout.
-- Setup: -0.710 ns at ss on 13 endpoints in the last sign-off (e787183; `u_map_stream/answers_q[2]`
-  to `u_counters/count[253]`), where `u_map_ctrl/net4171`, 667 um between its pins, was
-  routed over 4.1 mm around the band's west mouth (0.70 pF, 2.8 ns). On the current flow's
-  route, extracted before the ECO rounds, setup is -0.460 ns and hold -0.077 ns, for the
-  rounds to repair.
-- Port skew: 0.844 ns at ss in the last sign-off, from far clock groups arriving late behind
-  their trunk repeaters. The current flow's tree brings every far group to within 0.29 ns of
-  the register mean (placement parasitics), but a probe of sign-off's clocks check on its
-  route database (not a sign-off run) reads 0.943 ns at ss and 0.552 at tt: the moved groups
-  pulled the port registers' mean 0.33 ns earlier, and the input stage's and map stream's
-  port registers are now late against it (runs/cugr.rst). The tree change did not cure it.
-- Slew and capacitance: 246 pins at ss in the last sign-off. On the current flow's route,
-  extracted before the ECO rounds, 322 pins at ss by OpenSTA (macro pins and antenna diodes
-  aside; 1,022 by sign-off's probe, diodes included), on
-  long nets between the gaps' registers and to placement buffers; the ECO stage's slew repair
+- The ECO round on the current flow's route. Its router cannot finish at the south-west corner
+  of `u_sram_s0_b0`, where the nets entering the middle band along the macro's south edge meet
+  those running north along its west edge (run A: 54 markers left, one real short; the route
+  stage's own last violations lay there too). Rerouting the named nets, or every net near the
+  markers, or guiding them away from the macro edges, each made it worse in a trial
+  (runs/eco_round.rst). Next: relief at that corner before detailed routing (a keep-out for
+  cells or a track budget on met1 and met2), and fewer nets touched by a round, judged at
+  global route and in the router's first passes.
+- Antennas: 129 nets on run A, since the ECO stage repairs antennas only on a clean route.
+- Setup: -0.999 ns on run A, through a `buf_1` that the round's slew repair placed without
+  seeing its wire (no second round ran); -0.710 ns on e787183.
+- Port skew: 0.963 ns at ss on run A, from the input stage's and map stream's port registers
+  on a late subtree of the west region. The tree stage's port-register groups
+  (`flow/pnr/port_groups.tcl`, `PORT_GROUPS=1`) brought that spread to 0.48 ns on their own
+  route by the project's own timing (run B); that route then gave setup -0.819 ns before any
+  ECO round and kept 6 router violations near the same corner, so it has not been signed off.
+- Slew and capacitance: 200 pins at ss on run A, 246 on e787183. The ECO stage's slew repair
   reads extracted parasitics, so the buffers it adds get no wire until the next extraction.
-- Stage margin from the clock tree to global route: 1.525 ns against 0.30 in the last
-  complete run; 0.798 ns on the current flow by the stages' own summaries (+0.980 to +0.182),
-  where `make stage-margins` has not run.
+- Stage margins and correlation on run A: the clock tree to global route loses 0.798 ns
+  (margin 0.30) and global route to extracted 1.181 ns (margin 0.25); the mean path-delay
+  error is 6.22% (limit 5%).
 - The requirements' 48% utilization. The 48% and 42% floorplans left every cut across the band
   and the west region with more nets than met1 to met4 can carry there (runs/route_capacity.rst),
   so the outline is at 35%, 11.4% larger. Meeting 48% needs a change outside this block's
   layout: signals on met5, less wiring in the netlist, or a larger die accepted.
-- The fitted layer RC (`flow/tech/layer_rc.tcl`, `make layer-rc`) now comes from this clean
-  35% route (layer capacitance R2 0.990 at ss; met1 and met2 1.67 ohm/um against the platform's
-  0.89), but the stages still read the platform's values; using it would change every stage's
-  estimates and needs a run of its own.
+- The fitted layer RC (`flow/tech/layer_rc.tcl`, `make layer-rc`) comes from the clean 35%
+  route of e787183 (layer capacitance R2 0.990 at ss; met1 and met2 1.67 ohm/um against the
+  platform's 0.89), but the stages still read the platform's values; using it would change
+  every stage's estimates and needs a run of its own.
 - Every miss stands in `signoff/pending` with its figure. The locked `cells` limit also
   misstates the requirements' size (row `cells_limit`).
 - Mutants that survive the testbench: the guard that stops the configuration sender while
@@ -131,9 +129,9 @@ flow, which has not yet been run to the end.
 ## Closed in the last runs
 
 - Global-route overflow and detours: global route runs CUGR with the least-slack tenth of the
-  nets first; overflow 0 against 785, and `make check-grt` passes on the current flow's
-  global route (design review F-7, runs/cugr.rst). Its detailed route needs 1 h 45 min
-  against about 40 minutes and leaves a few violations for the ECO stage's further passes.
+  nets first; overflow 0 against 785, and `make check-grt` passes (design review F-7,
+  runs/cugr.rst, run A of runs/eco_round.rst). Its detailed route needs 1 h 45 min against
+  about 40 minutes and leaves a few violations for the ECO stage's further passes.
 
 - SRAM pin access: the kit's LEF obstructs met3 and met4 from 0.62 um inside the pin edges,
   where the macro's GDS holds nothing but the pins up to 1.36 um. The flow's run-time LEF cuts
@@ -168,7 +166,8 @@ make ci          # the CI test: model check, signoff lock/design/bench/mutants/c
 make synth       # ORFS synthesis into build/synth/mtd.v
 make place       # own stages from floorplan to repaired placement in build/pnr
 make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the
-                 # router's passes, ECO_ROUNDS the ECO rounds, 3 unless given)
+                 # router's passes, ECO_ROUNDS the ECO rounds, 2 unless given; PORT_GROUPS=1
+                 # gives late port registers leaf buffers of their own in the tree stage)
 make layout-picture  # build/pnr/layout.png from the GDS
 make gds         # build/pnr/mtd.gds
 make handoff     # GDS, LEF, Liberty by corner, netlists, SPEF, SDC in build/handoff

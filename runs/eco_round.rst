@@ -90,7 +90,8 @@ same databases read:
 
    SIGNOFF OPEN mtd (not signed off): 23 passed; open: routing, antenna, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
 
-The routed GDS of run A is ``layout_eco_round.png`` (``make layout-picture``).
+The routed GDS of run A is ``layout_eco_round.png`` (``make layout-picture``), and the worst
+setup and hold paths of the second run are in ``eco_round_paths.txt``.
 
 The project's own checks on the same databases: ``check-sources``, ``check-floorplan``
 (34.6%), ``check-grt`` (overflow 0), ``check-cells``, ``scan-sim`` and ``fourstate`` pass;

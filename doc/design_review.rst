@@ -260,9 +260,9 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - Global route runs CUGR with the tenth of the nets with the least slack first:
        overflow 0 against 785, setup WNS +0.182 ns after the stage's repair against -0.524.
      - Global route's congestion check (``make check-grt`` passes) and stage summary. The
-       detailed route takes 1 h 45 min. Sign-off judged the flow once, after an ECO round
-       whose router did not finish (F-8): setup -0.999 ns, 200 slew pins at ss (runs records
-       ``cugr.rst``, ``eco_round.rst``).
+       detailed route takes 1 h 45 min. Sign-off has judged the flow's layout only after an
+       ECO round whose router did not finish (F-8): setup -0.999 ns, 200 slew pins at ss
+       (runs records ``cugr.rst``, ``eco_round.rst``).
    * - F-8
      - Found at the ECO stage's detailed route. The south-west corner of ``u_sram_s0_b0``,
        where the nets entering the middle band along the macro's south edge meet those

@@ -492,16 +492,23 @@ header-only column with next tag T', loads the answer, and then swaps. This is c
 
 A map restart happens when ENABLE is applied after having been low, and when a ``COMMIT``
 with RESTART is applied. ENABLE is low in the core after a core reset until a
-configuration arrives. A restart command
-first lets the range cells in the pipeline finish (input is held), completes a map-out
-column whose header has been sent, and takes in and discards the answers to outstanding
-requests. A processed column whose map-out has not started, and the active column, are
-discarded. Then
-both sets are empty and the committed column length is applied. The block waits for the
-first sample offered, takes its tag T, and either loads column T into set 0 (a header-only
-column with next tag T) or, with PRESET, writes ``PRESET_LEVEL`` into every bin of set 0.
-Then it accepts the sample, and requests column T + 1 for set 1 with a header-only column.
-Map-out sends no data column until a processed column exists.
+configuration arrives. A restart command first lets the range cells in the pipeline
+finish (input is held), and takes in and discards the answers to outstanding requests.
+The active column is discarded.
+
+A map-out column that has started is always sent complete. One that has not started when
+the restart (or ENABLE low) is applied is dropped together with its header, so the request
+that the header carries is never made and the DRAM keeps what it stored under that tag.
+This decides the fate of the processed column of the last swap, whose map-out starts only
+once the old burst's last range cell has written its update. While a range cell of the
+old burst is stopped before detect, for example by report backpressure, that column is
+always dropped.
+
+Then both sets are empty and the committed column length is applied. The block waits for
+the first sample offered, takes its tag T, and either loads column T into set 0 (a
+header-only column with next tag T) or, with PRESET, writes ``PRESET_LEVEL`` into every
+bin of set 0. Then it accepts the sample, and requests column T + 1 for set 1 with a
+header-only column. Map-out sends no data column until a processed column exists.
 
 Configuration banks
 -------------------
@@ -590,3 +597,6 @@ Requests that meet
    * - Pipeline stop during a level read
      - An issued SRAM read always completes into its capture register. No word is lost
        or taken twice.
+   * - Restart or ENABLE low and the map-out of the last swap's processed column
+     - The column is sent complete if its map-out had started when the restart was
+       applied, and dropped with its header otherwise (Columns, sets and map restarts).

@@ -179,8 +179,8 @@ class Case:
         self.columns = []
         self.faults = []
 
-    def phase(self, *groups):
-        self.config.append((model.ADDR_PHASE, len(self.samples)))
+    def phase(self, *groups, held=False):
+        self.config.append((model.ADDR_HELD_PHASE if held else model.ADDR_PHASE, len(self.samples)))
         for writes in groups:
             self.config.extend(writes)
 
@@ -409,6 +409,30 @@ def build_restart():
     return case
 
 
+def build_restart_held():
+    case = Case("restart_held", 2, 0x0E10)
+    scene = Scene(101, 500, [Target(20, 12, 5.5, 4000)], [Clutter(40, 10, 7000, 0.05)])
+    noise = noise_level(500, HANN, BLACKMAN)
+    case.phase(settings(col_len=2, weight=96, clutter=0xFFFF, offset=0, noise=thresholds(0),
+                        window0=HANN, window1=BLACKMAN, control=1), commit())
+    for cell in range(0, 64, 2):
+        case.cell(case.tag(0), cell, scene.cell(0, cell))
+
+    # The restart lands while the last range cells of tag 0 hold the pipeline, after the
+    # swap to tag 1, so the column of tag 0 and its request for tag 2 are dropped.
+    case.cell(case.tag(1), 0, scene.cell(1, 0))
+    case.phase(settings(clutter=noise + 4000, offset=1024, noise=thresholds(noise + 2500)), commit(restart=True),
+               held=True)
+
+    for index, offset in enumerate((2, 3)):
+        for cell in range(index, 64, 3):
+            case.cell(case.tag(offset), cell, scene.cell(2 + index, cell))
+
+    rng = random.Random(102)
+    case.columns = [random_column(rng, 2, noise - 1000, noise + 6000) for _ in range(5)]
+    return case
+
+
 CASES = [
     ("workload", build_workload),
     ("short_l1", build_short_l1),
@@ -419,6 +443,7 @@ CASES = [
     ("preset", build_preset),
     ("config", build_config),
     ("restart", build_restart),
+    ("restart_held", build_restart_held),
 ]
 
 # cases whose content must show a property
@@ -431,7 +456,17 @@ EXPECTS = {
     "short_l1": lambda case, result: result.counters[model.CNT_BURSTS] == 6,
     "config": lambda case, result: result.counters[model.CNT_DROPPED] == 4,
     "restart": lambda case, result: result.counters[model.CNT_BURSTS] == 3,
+    "restart_held": lambda case, result: result.stats.get("discarded", 0) == 1 and held_reports_left(case, result) >= 6,
 }
+
+
+# Reports of the old burst's last range cell before a held phase. The testbench holds
+# rpt_ready low before they reach the port and needs more than the report buffer and the
+# port register hold (five).
+def held_reports_left(case, result):
+    start = next(data for address, data in case.config if address == model.ADDR_HELD_PHASE)
+    burst, cell, _ = case.samples[start - 17]
+    return sum(1 for word in result.reports if word >> 48 == burst and (word >> 24) & 0x1FFF == cell)
 
 
 # OUTPUT

@@ -24,6 +24,7 @@ ADDR_NOISE_THR = 0x040
 ADDR_WIN0 = 0x080
 ADDR_WIN1 = 0x0C0
 ADDR_PHASE = 0xFFF
+ADDR_HELD_PHASE = 0xFFE
 
 REGISTERS = {
     ADDR_CTRL: (0x3, 0),
@@ -355,6 +356,8 @@ class Block:
         self.reports = []
         self.mapout = []
         self.stats = {}
+        self.outgoing = None
+        self.held = False
 
     # registers and commit
     def write(self, address, data):
@@ -378,6 +381,16 @@ class Block:
         self.preset = bool(control & 2)
         self.col_len = self.registers[ADDR_COL_LEN]
         self.preset_level = self.registers[ADDR_PRESET_LEVEL]
+
+        # A stop while the old burst's range cells hold the pipeline finds the processed
+        # column's map-out not started, so the column and its request are dropped.
+        stop = not self.enable or restart or not was_enabled
+        if stop and self.outgoing is not None:
+            if self.held:
+                self.outgoing = None
+                self.stats["discarded"] = self.stats.get("discarded", 0) + 1
+            else:
+                self.start_mapout()
         if self.enable and (restart or not was_enabled):
             self.restart()
 
@@ -437,6 +450,12 @@ class Block:
                 return
             self.send(header_word(tag, 0, False, self.length), True)
 
+    def start_mapout(self):
+        if self.outgoing is not None:
+            index, next_tag = self.outgoing
+            self.outgoing = None
+            self.send_column(index, next_tag)
+
     def send_column(self, index, next_tag):
         column = self.sets[index]
         self.send(header_word(next_tag, column.tag, True, self.length), False)
@@ -458,7 +477,11 @@ class Block:
         self.count(CNT_BURSTS)
         self.request(1, (tag + 1) & TAG_MASK)
 
+    # The old column's map-out starts once the old burst's range cells have left the
+    # pipeline. It is sent at the next point where it must have started, so that a stop
+    # inside a held phase can still drop it.
     def new_burst(self, tag):
+        self.start_mapout()
         self.close_visit()
         idle = 1 - self.active
         if self.sets[idle].tag != tag:
@@ -467,7 +490,7 @@ class Block:
         old = self.active
         self.active = idle
         self.count(CNT_BURSTS)
-        self.send_column(old, (tag + 1) & TAG_MASK)
+        self.outgoing = (old, (tag + 1) & TAG_MASK)
         self.start_burst()
 
     # samples
@@ -563,30 +586,46 @@ class CaseResult:
         self.stats = block.stats
 
 
+def check_held_phase(samples, start):
+    first = start - SAMPLES_PER_CELL
+    if first < 1 or start > len(samples):
+        raise CaseError(f"held phase at sample {start} has no range cell before it")
+    key = samples[first][:2]
+    if any(sample[:2] != key for sample in samples[first:start]) or samples[first - 1][0] == key[0]:
+        raise CaseError(f"held phase at sample {start} does not end the first range cell of a burst")
+
+
 def run_case(config, samples, first_tag, length, columns, faults=(), width=DEFAULT_WIDTH):
     if not config or config[0] != (ADDR_PHASE, 0):
         raise CaseError("config must start with the phase directive for sample 0")
     phases = []
     for address, data in config:
-        if address == ADDR_PHASE:
+        if address in (ADDR_PHASE, ADDR_HELD_PHASE):
             if phases and data <= phases[-1][0]:
                 raise CaseError(f"phase at sample {data} does not follow sample {phases[-1][0]}")
             if data > len(samples):
                 raise CaseError(f"phase at sample {data} is beyond the last sample")
-            phases.append((data, []))
+            held = address == ADDR_HELD_PHASE
+            if held:
+                check_held_phase(samples, data)
+            phases.append((data, held, []))
         else:
-            phases[-1][1].append((address, data))
+            phases[-1][2].append((address, data))
 
     controller = Controller(first_tag, length, columns, faults)
     block = Block(controller, width)
     position = 0
-    for start, writes in phases + [(len(samples), None)]:
+    for start, held, writes in phases + [(len(samples), False, None)]:
         for burst, cell, word in samples[position:start]:
             block.sample(burst, cell, word)
         position = start
         block.check_idle(f"sample {start}")
+        if not held:
+            block.start_mapout()
+        block.held = held
         for address, data in writes or ():
             block.write(address, data)
+        block.held = False
     controller.check_done()
     return CaseResult(block, controller.answer_count)
 

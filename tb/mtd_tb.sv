@@ -31,6 +31,7 @@ module mtd_tb;
   localparam logic [11:0] A_SNAPSHOT     = 12'h100;
   localparam logic [11:0] A_CNT          = 12'h104;
   localparam logic [11:0] A_PHASE        = 12'hFFF;   // case files only, never sent on the bus
+  localparam logic [11:0] A_HELD_PHASE   = 12'hFFE;   // case files only, never sent on the bus
   localparam logic [31:0] ID_VALUE       = 32'h4D54_4401;
 
   localparam int ST_COMMIT_BUSY     = 0;
@@ -283,8 +284,13 @@ module mtd_tb;
     return {word[63:48], word[36:24]};
   endfunction
 
+  // Both kinds of phase directive read as A_PHASE here.
   function automatic logic [11:0] config_addr(int i);
-    return config_w[i][43:32];
+    return (config_w[i][43:32] == A_HELD_PHASE) ? A_PHASE : config_w[i][43:32];
+  endfunction
+
+  function automatic bit phase_held(int i);
+    return config_w[i][43:32] == A_HELD_PHASE;
   endfunction
 
   function automatic logic [31:0] config_data(int i);
@@ -1563,22 +1569,56 @@ module mtd_tb;
     last_progress = core_cycle;
   endtask
 
+  // Reports still to come from the last range cell before the new burst of a held phase.
+  function automatic int old_reports_left(int at);
+    int left;
+    left = 0;
+    for (int i = rep_idx; i < n_reports; i++)
+      if (report_key(reports[i][63:0]) == sample_key(at - 17)) left++;
+    return left;
+  endfunction
+
+  // A held phase ends the first range cell of a new burst. Its third sample is taken after
+  // the frame boundary of the set swap, and rpt_ready is held low from then until the
+  // writes are done. The report buffer and the port register hold five reports, so with six
+  // or more still to come the old burst's last range cell has not passed detect, its update
+  // is not written and the old column's map-out has not started.
+  task automatic hold_old_burst(int at);
+    longint start;
+    wait_samples(at - 14);
+    rpt_hold_low = 1'b1;
+    start = core_cycle;
+    while (in_stall_run < 16 && core_cycle - start < 400) @(posedge clk_core);
+    if (old_reports_left(at) < 6)
+      fail($sformatf("held phase at sample %0d: %0d reports of the old burst's last range cell still to come, the test needs 6",
+                     at, old_reports_left(at)));
+    $display("held phase at sample %0d: %0d reports of the old burst's last range cell held back, input %s",
+             at, old_reports_left(at), in_stall_run >= 16 ? "stopped" : "running");
+  endtask
+
   task automatic run_phases();
     int next;
     int at;
     while (phase_idx < n_config) begin
       at = int'(config_data(phase_idx));
-      wait_samples(at);
+      if (!phase_held(phase_idx)) wait_samples(at);
       if (phase_idx == hook_stop_phase) begin
         rpt_hold_low = 1'b1;
         core_wait(8);
       end else if (phase_idx == hook_hold_phase) begin
         core_wait(300);
         if (release_commits == 0) fail("map link hold ended before the restart");
+      end else if (phase_held(phase_idx)) begin
+        hold_old_burst(at);
       end else begin
         wait_idle();
       end
       config_writes(phase_idx + 1, phase_idx, next);
+      if (phase_held(phase_idx)) begin
+        if (old_reports_left(at) < 6)
+          fail($sformatf("held phase at sample %0d: the old burst's last range cell passed detect before the writes were done", at));
+        rpt_hold_low = 1'b0;
+      end
       if (phase_idx == hook_stop_phase) begin
         hook_stopped = e_rpt_valid;
         core_wait(100);
@@ -1990,6 +2030,48 @@ module mtd_tb;
     check_prefix_counters(cells);
   endtask
 
+  // rst_core_n at every hclk cycle of the first two word handshakes of a configuration
+  // transfer. Both banks hold the complement of the case's configuration when the reset
+  // lands, so a word that the reload loses shows in the reports.
+  task automatic reset_word_sweep(int cells);
+    int period;
+    int points;
+    int id;
+    longint start;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+
+    // hclk cycles of one word, from a whole transfer of 55 words
+    ahb_write(A_COMMIT, 32'h1);
+    start = hclk_cycle;
+    forever begin
+      read_status(rdata);
+      if (!rdata[ST_COMMIT_BUSY]) break;
+      if (hclk_cycle - start > 100000) fail("STATUS.COMMIT_BUSY stayed set for 100000 hclk cycles");
+    end
+    period = (int'(hclk_cycle - start) + 54) / 55;
+    if (period < 4) fail($sformatf("a configuration transfer took %0d hclk cycles, too few for 55 handshakes", hclk_cycle - start));
+
+    points = 0;
+    for (int offset = 0; offset <= 2 * period; offset++) begin
+      commit_decoy();
+      for (int i = 1; i < n_config && config_addr(i) != A_PHASE; i++)
+        if (config_addr(i) != A_COMMIT) ahb_write(config_addr(i), config_data(i));
+      ahb_write(A_COMMIT, 32'h1);
+      hclk_wait(offset);
+      #(real'(urange(0, 999)) * 0.02);
+
+      // The committed copy waits to be sent again, so a COMMIT in the reset is refused.
+      ahb_post(A_COMMIT, 32'h1, 1'b1, 3'd2, TRANS_NONSEQ, 1'b1, RESP_ERROR, id);
+      reset_sweep_point(cells);
+      ahb_wait(id, rdata, error, aborted);
+      points++;
+    end
+    $display("rst_core_n asserted in each of %0d hclk cycles after a COMMIT, %0d per word, with decoys in both banks",
+             points, period);
+  endtask
+
   task automatic run_reset_sweep();
     real delay;
     int cells;
@@ -2058,6 +2140,7 @@ module mtd_tb;
       points++;
     end
     $display("rst_core_n asserted at %0d points of configuration and snapshot handshakes", points);
+    reset_word_sweep(cells);
     assert_core_reset();
     while (!rst_core_n) @(posedge clk_core);
     restart_on_core_reset = 1'b0;
@@ -2127,6 +2210,13 @@ module mtd_tb;
     ans_hold = 1;
     ans_pause = 2;
     case_start("restart");
+    case_finish();
+
+    // a restart before the old column's map-out has started
+    power_on();
+    default_modes();
+    stall_expect = 1;
+    case_start("restart_held");
     case_finish();
   endtask
 

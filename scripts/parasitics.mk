@@ -30,7 +30,7 @@ $(eval $(call parasitics_extraction,max,$(RCX_RULES_MAX)))
 $(eval $(call parasitics_extraction,min,$(RCX_RULES_MIN)))
 
 # LAYER RC
-layer-rc: $(SPEF_MAX) $(SPEF_MIN) $(PARASITICS_SCRIPTS) $(TECH_SETUP)
+layer-rc: $(PNR_DIR)/8_grt.odb $(SPEF_MAX) $(SPEF_MIN) $(PARASITICS_SCRIPTS) $(TECH_SETUP)
 	$(PARASITICS_ENV) $(OPENROAD_PARASITICS) -log $(PARASITICS_DIR)/fit_layer_rc.log scripts/fit_layer_rc.tcl
 	$(PYTHON_EXE) scripts/fit_layer_rc.py --nets $(PARASITICS_DIR)/layer_rc_nets.tsv \
 	  --out $(LAYER_RC) --report $(PARASITICS_DIR)/layer_rc_fit.rpt

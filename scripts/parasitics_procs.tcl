@@ -33,3 +33,33 @@ proc read_extracted {database} {
     }
   }
 }
+
+# The resistance of each cut layer of the database, in ohms, as a technology LEF states it.
+proc lef_cut_resistances {lef} {
+  set file [open $lef]
+  set stated [dict create]
+  set layer ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set stated $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $file
+  set resistances [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "CUT"} continue
+    set name [$layer getName]
+    if {![dict exists $stated $name]} {
+      error "$lef gives no resistance for the cut layer $name"
+    }
+    dict set resistances $name [dict get $stated $name]
+  }
+  return $resistances
+}

@@ -1,5 +1,14 @@
+source [file join [file dirname [info script]] .. .. scripts parasitics_procs.tcl]
+
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]
+
+# OpenRCX takes each via's resistance from the database, where the stages' RC file may have left
+# other values, so the kit's are set again before extraction.
+set cut_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+dict for {name ohms} [lef_cut_resistances $cut_lef] {
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 $::env(RC_CORNER)

@@ -79,6 +79,8 @@ include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include scripts/parasitics.mk
 include scripts/cells.mk
+include scripts/clock_tree.mk
+include scripts/census.mk
 
 # IR FEED POINTS
 # The feed points follow the power grid, so the committed list is compared with the grid that
@@ -94,7 +96,7 @@ check-sources: $(PNR_DIR)/3_pdn.odb
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, the signoff command in both modes, then the
 # project's own checks. Every check runs even after one fails, and the target fails if any did.
-OWN_CHECKS = check-sources check-floorplan check-grt scan-sim check-cells correlation stage-margins fourstate
+OWN_CHECKS = check-sources check-floorplan check-grt scan-sim check-cells correlation stage-margins check-clock-tree fourstate
 
 signoff: synth final gds handoff
 	status=0; \

@@ -121,6 +121,208 @@ Clocks and crossings
   from the net one level up, so that the long wire is a trunk net on met3 and met4 and the
   sinks keep their depth in the tree.
 
+Clock tree
+----------
+
+Both clock pins sit on the south edge. The tree stage builds each clock's tree with the
+OpenROAD tree builder from ``clkbuf_1`` to ``clkbuf_16`` cells, with ``clkbuf_16`` at the
+root and at the leaves, and then reworks it where the layout needs it. The trees are built
+today as follows:
+
+- A ``clkbuf_16`` beside each clock pin drives the long wire to the root, which sits among
+  the sinks.
+- The builder splits each clock into an H-tree over the clock-gate and macro clock pins
+  (``clk_core``: 170 gates and 16 macro pins, four levels), an H-tree over the ungated
+  registers (``clk_core``: 1,002 registers, seven levels) and a tree of two or three levels
+  behind each gate. ``hclk`` has 50 gates and 153 ungated registers.
+- The builder balances the trees against each other with delay buffers (``clkbuf_16``). On
+  each clock the root of the ungated registers' tree sits behind five of them in series,
+  2.0 ns at ss on ``clk_core``.
+- Sinks more than 350 um from their leaf buffer get a buffer among them, fed by a repeater
+  from one level up (see Clocks and crossings). A group that then arrives more than 0.30 ns
+  after the registers' mean at ss is fed from a level higher still.
+- Late port registers can get leaf buffers of their own behind ``PORT_GROUPS``, which is off.
+- The stage fails when a tree holds any cell other than clock buffers, clock inverters and
+  gates, or when a macro clock pin lies more than 0.75 ns from the registers' mean at either
+  corner.
+
+On the final layout of run A (run record "ECO round on the CUGR route"), with extracted
+parasitics, the trees arrive as below. Cells are counted from the clock pin and include the
+port buffer, the delay buffers and the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Cells
+     - Mean at ss (ns)
+     - Latest at ss (ns)
+   * - ``clk_core`` gated registers
+     - 6,714
+     - 10 to 14
+     - 4.61
+     - 5.13
+   * - ``clk_core`` ungated registers
+     - 1,002
+     - 11 to 13
+     - 5.48
+     - 5.73
+   * - ``clk_core`` macro clock pins
+     - 16
+     - 12 to 15
+     - 4.84
+     - 5.28
+   * - ``hclk`` gated registers
+     - 1,667
+     - 7 to 10
+     - 2.63
+     - 2.92
+   * - ``hclk`` ungated registers
+     - 153
+     - 9
+     - 2.69
+     - 2.73
+
+The delay buffers overshoot, so the ungated registers of ``clk_core`` arrive 0.9 ns after the
+gated ones on average. The worst setup path of that run's sign-off (-1.0 ns) starts at an
+ungated register whose clock arrives at 5.87 ns, almost half the period, and ends at a gated
+register whose clock arrives at 3.86 ns (both with the derates).
+
+We hold the trees to the targets below. Insertion delay is the latest clock arrival at a
+register or macro clock pin, and skew is the latest less the earliest arrival in a group.
+Arrivals are taken midway between early and late, so the derates cancel. The port registers
+of an interface are the flops whose D comes from its inputs, or whose Q reaches its outputs,
+through logic alone. ``make check-clock-tree`` measures the final layout with the extracted
+parasitics of each corner and the functional constraints, and fails when a target is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sinks
+     - Corners
+     - Limit (ns)
+   * - Insertion delay
+     - Register and macro clock pins, each clock
+     - ss
+     - 4.5
+   * - Skew
+     - Register and macro clock pins, ``clk_core``
+     - ss, ff
+     - 1.0
+   * - Skew
+     - Register and macro clock pins, ``hclk``
+     - ss, ff
+     - 1.2
+   * - Skew
+     - Macro clock pins, and the clock-gate clock pins of each clock
+     - ss, ff
+     - 0.5
+   * - Skew
+     - Port registers of each ``clk_core`` interface (burst input, map links, reports, scan)
+     - ss, ff
+     - 0.5
+   * - Skew
+     - Port registers of the AHB and of the ``hclk`` scan chain
+     - ss, ff
+     - 0.6
+
+- A path between the gated and the ungated registers parts at the port buffer's output,
+  0.75 ns after the pin at ss, and the 5% late and early derates take 10% of the clock paths
+  below that point from its slack. At 4.5 ns that is 0.375 ns, the setup uncertainty, and at
+  today's latest arrival it is 0.5 ns. A gated register sits about ten cells from the pin (port buffer,
+  root, four levels, gate, two leaf levels), and such registers arrive at 4.1 to 4.7 ns at ss
+  today, so the target leaves no room for chains of delay buffers. ``hclk`` is held to the
+  same figure, which its tree meets with room.
+- With the mean in the middle of the range, a skew of 1.0 ns (1.2 ns on ``hclk``) keeps every
+  register within the port-skew limit of the mean, so that any register can take a port path.
+- The gates and the macro clock pins are the leaves of one H-tree per clock. A gate's error
+  passes to all of its registers, and the macros of a set take address and control from the
+  same registers, so both groups are held to 0.5 ns.
+- The specification limits every port register to 0.5 ns from the mean of its clock's
+  registers (0.6 ns on ``hclk``, 3% of its period), and sign-off measures that. We hold each
+  interface's port registers to the same figure as a spread, so that an interface centred on
+  the mean keeps half the limit in hand.
+- ss is the binding corner for skew. ff is checked too, because hold is timed there.
+
+Run A misses every ``clk_core`` target and the ``hclk`` gates at ss, and meets every target
+at ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Figure
+     - Limit (ns)
+     - ss (ns)
+     - ff (ns)
+   * - ``clk_core`` all
+     - Insertion delay
+     - 4.5
+     - 5.73
+     - 2.13
+   * - ``clk_core`` all
+     - Skew
+     - 1.0
+     - 1.67
+     - 0.64
+   * - ``clk_core`` macro clock pins
+     - Skew
+     - 0.5
+     - 0.81
+     - 0.30
+   * - ``clk_core`` gates
+     - Skew
+     - 0.5
+     - 1.20
+     - 0.45
+   * - Burst input
+     - Skew
+     - 0.5
+     - 0.78
+     - 0.31
+   * - Map links
+     - Skew
+     - 0.5
+     - 0.70
+     - 0.28
+   * - Reports
+     - Skew
+     - 0.5
+     - 1.17
+     - 0.44
+   * - ``clk_core`` scan ports
+     - Skew
+     - 0.5
+     - 1.19
+     - 0.45
+   * - ``hclk`` all
+     - Insertion delay
+     - 4.5
+     - 2.92
+     - 1.08
+   * - ``hclk`` all
+     - Skew
+     - 1.2
+     - 0.45
+     - 0.16
+   * - ``hclk`` gates
+     - Skew
+     - 0.5
+     - 0.94
+     - 0.36
+   * - AHB
+     - Skew
+     - 0.6
+     - 0.40
+     - 0.15
+   * - ``hclk`` scan ports
+     - Skew
+     - 0.6
+     - 0.05
+     - 0.02
+
 Floorplan
 ---------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 74000                  # ceiling, twice the 37,000 cells planned
+cells = 74000                  # twice the 37,000 cells estimated; synthesis may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0
@@ -102,3 +102,9 @@ max = 36.0
 [[goal]]
 figure = "macro_area_um2"
 min = 2276000.0
+
+# Outline at RTL freeze: 48% utilization of the frozen netlist (492,850 um2 of cells with
+# scan flops, 2,276,300 um2 of macros, core 3,303,100 um2, 5.5 um from core to die edge)
+[[goal]]
+figure = "die_area_um2"
+max = 3345000.0

@@ -1,6 +1,6 @@
 PNR_DIR ?= build/pnr
 TECH_SETUP ?= build/tech/setup.tcl
-PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+PNR_RC ?= flow/tech/layer_rc.tcl
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -76,7 +76,7 @@ $(HANDOFF_DIR)/mtd.v $(HANDOFF_DIR)/mtd_pg.v &: $(HANDOFF_ODB) flow/handoff/netl
 
 # PARASITICS
 define handoff_extraction
-$(HANDOFF_DIR)/mtd_$(1).spef: $(HANDOFF_ODB) flow/handoff/extract.tcl $(2)
+$(HANDOFF_DIR)/mtd_$(1).spef: $(HANDOFF_ODB) flow/handoff/extract.tcl scripts/parasitics_procs.tcl $(2)
 	@mkdir -p $(HANDOFF_LOGS)
 	RC_CORNER=$(1) RCX_RULES=$(2) SPEF=$$@ $$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/extract_$(1).log flow/handoff/extract.tcl
 endef

@@ -45,6 +45,7 @@ proc extract {stage odb} {
       SPEF=$spef openroad -exit -no_init -threads [sta::thread_count] -log $::pnr_dir/logs/${stage}_$corner.log \
       $::extract_script >@ stdout 2>@ stderr
     read_spef -corner $corner $spef
+    set ::last_spef($corner) $spef
   }
 }
 
@@ -266,7 +267,7 @@ proc eco_detailed_route {drc_report} {
 # nets whose pins were added, resized or moved lose their wires, so the router reroutes them alone
 # and the rest of the layout stays as it was. A route whose violations all lie on nets across a
 # macro gets the round too, with those nets guided around the macros. Any other route with
-# violations gets the router's passes again first, and no round if violations remain.
+# violations gets the router's passes again first.
 if {$eco_input eq "9_route"} {
   set route_report [open $report_dir/9_route.rpt]
   set route_text [read $route_report]
@@ -311,8 +312,7 @@ if {$route_violations > 0} {
 }
 # A route left with violations off the macro crossings gets one more run of the router's passes
 # on the wiring as it stands, with the crossing nets guided around the macros first. The router
-# keeps the existing wires and works where the markers are. The rounds follow only if that
-# leaves the route clean.
+# keeps the existing wires and works where the markers are.
 if {$route_violations > 0 && [llength $others] > 0} {
   puts "ECO: the router runs again for $route_violations violations, [llength $others] nets off the macro crossings"
   reroute_around_macros $crossing
@@ -321,132 +321,131 @@ if {$route_violations > 0 && [llength $others] > 0} {
   set drc_file [open $report_dir/${eco_stage}_drc_continued.rpt]
   set route_violations [regexp -all -line {^violation type} [read $drc_file]]
   close $drc_file
-  set others {}
-  if {$route_violations > 0} {
-    set others [list continued]
-  }
   set route_antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas_continued.rpt]
   puts "ECO: after the continued route, $route_violations router violations and $route_antennas nets over the antenna ratio"
   file copy -force $report_dir/${eco_stage}_drc_continued.rpt $report_dir/${eco_stage}_drc.rpt
 }
-if {$route_violations > 0 && ([llength $others] > 0 || [llength $crossing] == 0)} {
-  puts "ECO: no round, the route has $route_violations router violations off the macro crossings"
-  file copy -force $report_dir/${eco_stage}_before_summary.rpt $report_dir/${eco_stage}_summary.rpt
-} else {
-  # A round's own buffers get estimated wires until the next extraction, so a round is repeated
-  # while something fails, up to ECO_ROUNDS rounds. The first 35% ECO round left a buf_1 repeater on
-  # 0.268 pF (4.9 ns of slew) that only the next extraction showed.
-  # Slew and capacitance alone call for another round only while the last one lowered them.
-  set eco_round 0
-  set last_electrical [expr {$electrical + 1}]
-  file copy -force $report_dir/${eco_stage}_before_summary.rpt $report_dir/${eco_stage}_summary.rpt
-  while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_antennas > 0 || [dict get $before setup] < 0 ||
-         [dict get $before hold] < 0 || ($electrical > 0 && $electrical < $last_electrical))} {
-    incr eco_round
-    set last_electrical $electrical
-    set old_cells [dict create]
-    foreach inst [$block getInsts] {
-      dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+# The rounds follow in any case: a round's own router passes, with the repairs and antenna diodes,
+# are also the next try at violations left by the route. Run A stopped here with 54 violations at
+# one macro corner, so neither its timing nor its 129 antenna nets were repaired.
+file copy -force $report_dir/${eco_stage}_before_summary.rpt $report_dir/${eco_stage}_summary.rpt
+set eco_round 0
+set last_electrical [expr {$electrical + 1}]
+while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations > 0 || $route_antennas > 0 || [dict get $before setup] < 0 ||
+       [dict get $before hold] < 0 || ($electrical > 0 && $electrical < $last_electrical))} {
+  incr eco_round
+  set last_electrical $electrical
+  set old_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
-    remove_fillers
-    set_routing_layers -signal met1-met4 -clock met3-met4
-    global_route -start_incremental
+  # Repairs see every wire. The nets that a repair adds or changes get estimates from their
+  # placement, and the others keep their extracted parasitics. On extracted parasitics alone,
+  # the first round's slew repair put a buf_1 on a 0.166 pF net without seeing its wire, which
+  # left 3.05 ns of slew and the worst setup path of run A.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $last_spef($corner)
+  }
+
+  remove_fillers
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  global_route -start_incremental
+  set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
+  if {$electrical > 0} {
+    repair_design {*}$eco_design_options
+  }
+  if {[dict get $before setup] < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  if {[dict get $before hold] < 0} {
+    set hold_barred {}
+    foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
+      if {[get_name $cell] ni $tech_hold_cells} {
+        lappend hold_barred $cell
+      }
+    }
+    set_dont_use $hold_barred
+    repair_timing -hold -hold_margin 0.02
+    unset_dont_use $hold_barred
     set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
-    if {$electrical > 0} {
-      repair_design {*}$eco_design_options
-    }
-    if {[dict get $before setup] < 0} {
-      repair_timing -setup -repair_tns 100
-    }
-    if {[dict get $before hold] < 0} {
-      set hold_barred {}
-      foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
-        if {[get_name $cell] ni $tech_hold_cells} {
-          lappend hold_barred $cell
-        }
-      }
-      set_dont_use $hold_barred
-      repair_timing -hold -hold_margin 0.02
-      unset_dont_use $hold_barred
-      set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
-    }
-    # The new and resized cells are legalized with their neighbours free to move. A round that
-    # locked the unchanged cells on the CUGR route placed 153 cells up to 160 um from where the
-    # repairs put them, and its router stalled near 4,000 violations; the same round without the
-    # lock rerouted 826 nets and its router violations kept falling (609 after ten passes).
-    detailed_placement
+  }
+  # The new and resized cells are legalized with their neighbours free to move. A round that
+  # locked the unchanged cells on the CUGR route placed 153 cells up to 160 um from where the
+  # repairs put them, and its router stalled near 4,000 violations; the same round without the
+  # lock rerouted 826 nets and its router violations kept falling (609 after ten passes).
+  detailed_placement
 
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      set now [list [[$inst getMaster] getName] [$inst getLocation]]
-      if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $now} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
-    dict for {name net} $touched {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    puts "ECO: [dict size $touched] nets rerouted"
-    global_route -end_incremental
-    reroute_around_macros $crossing
+  }
+  puts "ECO: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  reroute_around_macros $crossing
+  eco_detailed_route $report_dir/${eco_stage}_drc.rpt
+  # Violations left after the passes get the router's passes once more on the wiring as it
+  # stands, as the route stage's last violations did before the rounds.
+  set drc_file [open $report_dir/${eco_stage}_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+  if {$drc_count > 0} {
+    puts "ECO: round $eco_round, the router runs again for $drc_count violations"
     eco_detailed_route $report_dir/${eco_stage}_drc.rpt
-    # Violations left after the passes get the router's passes once more on the wiring as it
-    # stands, as the route stage's last violations did before the rounds.
+  }
+
+  # Rerouted long nets can break the antenna rule again, so antennas are repaired in every
+  # round, also where the router left violations, and the repair is repeated while nets remain.
+  set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
+  for {set round 1} {$round <= 4} {incr round} {
     set drc_file [open $report_dir/${eco_stage}_drc.rpt]
     set drc_count [regexp -all -line {^violation type} [read $drc_file]]
     close $drc_file
-    if {$drc_count > 0} {
-      puts "ECO: round $eco_round, the router runs again for $drc_count violations"
-      eco_detailed_route $report_dir/${eco_stage}_drc.rpt
-    }
+    set antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas_${eco_round}_$round.rpt]
+    puts "ECO: antenna round $round, $antennas nets over the ratio, $drc_count router violations"
+    if {$antennas == 0 || $round == 4} break
+    repair_antennas $diode -iterations 5 -ratio_margin 10
+    eco_detailed_route $report_dir/${eco_stage}_drc.rpt
+  }
 
-    # Rerouted long nets can break the antenna rule again, so the antenna round is repeated while
-    # the route stays clean.
-    set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
-    for {set round 1} {$round <= 4} {incr round} {
-      set drc_file [open $report_dir/${eco_stage}_drc.rpt]
-      set drc_count [regexp -all -line {^violation type} [read $drc_file]]
-      close $drc_file
-      set antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas_${eco_round}_$round.rpt]
-      puts "ECO: antenna round $round, $antennas nets over the ratio, $drc_count router violations"
-      if {$antennas == 0 || $drc_count > 0 || $round == 4} break
-      repair_antennas $diode -iterations 5 -ratio_margin 10
-      eco_detailed_route $report_dir/${eco_stage}_drc.rpt
-    }
-
-    set fill_cells {}
-    foreach library [[ord::get_db] getLibs] {
-      foreach master [$library getMasters] {
-        if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
-          lappend fill_cells [$master getName]
-        }
+  set fill_cells {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+        lappend fill_cells [$master getName]
       }
     }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
 
-    write_db $pnr_dir/$eco_stage.odb.partial
-    extract ${eco_stage}_$eco_round $pnr_dir/$eco_stage.odb.partial
-    set before [timing_summary ${eco_stage}_$eco_round]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    set route_antennas $antennas
-    set crossing {}
-    puts "ECO: after round $eco_round setup [dict get $before setup] ns, hold [dict get $before hold] ns, $electrical slew and capacitance violations"
-    file copy -force $report_dir/${eco_stage}_${eco_round}_summary.rpt $report_dir/${eco_stage}_summary.rpt
-    if {$drc_count > 0} {
-      puts "ECO: no further round, the router left $drc_count violations"
-      break
-    }
+  write_db $pnr_dir/$eco_stage.odb.partial
+  extract ${eco_stage}_$eco_round $pnr_dir/$eco_stage.odb.partial
+  set before [timing_summary ${eco_stage}_$eco_round]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set route_antennas $antennas
+  set crossing {}
+  puts "ECO: after round $eco_round setup [dict get $before setup] ns, hold [dict get $before hold] ns, $electrical slew and capacitance violations"
+  file copy -force $report_dir/${eco_stage}_${eco_round}_summary.rpt $report_dir/${eco_stage}_summary.rpt
+  set route_violations $drc_count
+  if {$drc_count > 0} {
+    puts "ECO: the router left $drc_count violations after round $eco_round"
   }
 }
 

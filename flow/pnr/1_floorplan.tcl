@@ -18,6 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set flop_count 0
 set region_area [dict create west 0.0 band 0.0 other 0.0]
+set unit_area [dict create]
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -35,6 +36,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   set region [region_of [$inst getName]]
   dict set region_area $region [expr {[dict get $region_area $region] + $area}]
+  set unit [unit_of [$inst getName]]
+  dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
 }
 if {[llength $srams] != 8} {
   error "expected eight SRAM macros, found [llength $srams]"
@@ -90,9 +93,20 @@ set strap_pitch [expr {round(2 * $strap_span / $half_pitches * 200) / 200.0}]
 # At 48% and at 42% every cut across the band and the west region carried more nets than the
 # router could place on met1 to met4, and the route stalled above 49,000 violations. 35% gives
 # the band and the west region the tracks that those cuts need.
-set utilization 0.35
-set aspect_range {1.2 1.5}
+# Floorplan trials set the utilization, the topology and the band's net count from make.
+set utilization [setting UTILIZATION 0.35]
+set aspect_range [list [setting ASPECT_MIN 1.2] [setting ASPECT_MAX 1.5]]
 set edge 20.0
+
+# TOPOLOGY
+# In the strips, the logic sits in the west region and the middle band. In the cross, the read
+# gap widens into a column from the north edge to the south edge, which takes the west region's
+# units, so that the band's two arms meet it halfway and the west region shrinks to a channel.
+set topology [setting FLOORPLAN strips]
+if {$topology ni {strips cross}} {
+  error "unknown floorplan topology $topology"
+}
+set cross_west 50.0
 
 # Gaps and the east channel hold only the registers at the macro pins, and carry the macro buses
 # to the band. Global route used all 112 tracks of a 30 um write gap and all 135 of a 40 um read
@@ -105,7 +119,7 @@ set gaps_total [expr {2 * $write_gap + $read_gap}]
 # The band carries the east-west nets. The global route of the 42% floorplan crossed at most 676
 # nets at one cut across the band, and the band gets a quarter more tracks than that on met1 and
 # met3 after the global router's reserve.
-set band_nets 680
+set band_nets [setting BAND_NETS 680]
 set band_tracks_per_um [expr {(1 - 0.45) / 0.34 + (1 - 0.1) / 0.68}]
 set band_min [expr {1.25 * $band_nets / $band_tracks_per_um}]
 set margin_x [expr {12 * 0.46}]
@@ -114,6 +128,19 @@ set core_area [expr {$cell_area / $utilization + $macro_area}]
 set strip_length [expr {4 * $macro_width + $gaps_total}]
 set west_area [dict get $region_area west]
 set band_area [dict get $region_area band]
+
+# The cross's column holds the AHB slave, the configuration, the counters, both FFTs and the map
+# stream. Its west arm holds the input stage, the windows, power and log, the east arm the rest.
+if {$topology eq "cross"} {
+  set west_area 0.0
+  foreach unit {u_ahb_regs u_cfg_cdc u_counters u_fft0 u_fft1 u_map_stream} {
+    set west_area [expr {$west_area + [dict get $unit_area $unit]}]
+  }
+  set band_area 0.0
+  foreach unit {u_in_stage u_window0 u_window1 u_power0 u_power1 u_log u_map_ctrl u_detect u_rpt_out} {
+    set band_area [expr {$band_area + [dict get $unit_area $unit]}]
+  }
+}
 
 # The south strip either repeats the north strip's strap pattern a whole number of pitches lower,
 # or takes the other pairing (power low, ground high), which is the ground span plus pitches lower.
@@ -132,17 +159,31 @@ for {set pitches 0} {$pitches * $strap_pitch < 2 * $macro_height} {incr pitches}
     set core_height [expr {ceil(($north_y + $macro_height + $edge - $margin_y) / 2.72) * 2.72}]
 
     set core_width [expr {$core_area / $core_height}]
-    set west [expr {floor(($core_width - $strip_length - $east) / 0.46) * 0.46}]
-    if {$west <= 0} continue
-    set core_width [expr {ceil(($west + $strip_length + $east) / 0.46) * 0.46}]
+    if {$topology eq "strips"} {
+      set west [expr {floor(($core_width - $strip_length - $east) / 0.46) * 0.46}]
+      if {$west <= 0} continue
+      set column $read_gap
+      set core_width [expr {ceil(($west + $strip_length + $east) / 0.46) * 0.46}]
+    } else {
+      set west $cross_west
+      set column [expr {floor(($core_width - $strip_length + $read_gap - $west - $east) / 0.46) * 0.46}]
+      if {$column <= $read_gap} continue
+      set core_width [expr {ceil(($west + $strip_length - $read_gap + $column + $east) / 0.46) * 0.46}]
+    }
     set die_aspect [expr {($core_width + 2 * $margin_x) / ($core_height + 2 * $margin_y)}]
     if {$die_aspect < [lindex $aspect_range 0] || $die_aspect > [lindex $aspect_range 1]} continue
 
-    set west_density [expr {$west_area / ($west * $core_height)}]
-    set band_density [expr {$band_area / ($band * $strip_length)}]
+    # In the cross, the column takes the west region's units and the band keeps its own.
+    set band_length [expr {$strip_length - $read_gap}]
+    if {$topology eq "strips"} {
+      set west_density [expr {$west_area / ($west * $core_height)}]
+    } else {
+      set west_density [expr {$west_area / ($column * $core_height)}]
+    }
+    set band_density [expr {$band_area / ($band * $band_length)}]
     set worst [expr {max($west_density, $band_density)}]
     if {$best eq "" || $worst < [dict get $best worst]} {
-      set best [dict create worst $worst band $band west $west south_y $south_y north_y $north_y \
+      set best [dict create worst $worst band $band west $west column $column south_y $south_y north_y $north_y \
         core_width $core_width core_height $core_height west_density $west_density band_density $band_density]
     }
   }
@@ -151,6 +192,8 @@ if {$best eq ""} {
   error "no band height gives a die aspect within $aspect_range"
 }
 dict with best {}
+set read_gap $column
+set strip_length [expr {4 * $macro_width + 2 * $write_gap + $read_gap}]
 set east [expr {$core_width - $west - $strip_length}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -176,6 +219,18 @@ set_block_property north_y_um $north_y
 set_block_property south_y_um $south_y
 set_block_property strap_pitch_um $strap_pitch
 
+# The map links and the AHB pins sit over the west region, or over the cross's column.
+if {$topology eq "strips"} {
+  set link_from $margin_x
+  set link_to [expr {$margin_x + $west}]
+} else {
+  set link_from [expr {$margin_x + $west + 2 * $macro_width + $write_gap}]
+  set link_to [expr {$link_from + $read_gap}]
+}
+set_block_property cross [expr {$topology eq "cross"}]
+set_block_property link_pins_from_um $link_from
+set_block_property link_pins_to_um $link_to
+
 # DERIVATION REPORT
 set lines {}
 lappend lines [format "%-48s %12d" "standard cells" [expr {[llength [$block getInsts]] - [llength $srams]}]]
@@ -185,6 +240,7 @@ dict for {region area} $region_area {
   lappend lines [format "%-48s %12.0f um2" "  of which $region units" $area]
 }
 lappend lines [format "%-48s %12.0f um2" "macro area, 8 x [format %.2f $macro_width] x [format %.2f $macro_height]" $macro_area]
+lappend lines [format "%-48s %12s" "topology" $topology]
 lappend lines [format "%-48s %12.2f" "target utilization" $utilization]
 lappend lines [format "%-48s %12.0f um2" "core area, cells / utilization + macros" $core_area]
 lappend lines [format "%-48s %12.3f um" "met5 strap pitch, [format %.2f $strap_span] um in $half_pitches half pitches" $strap_pitch]
@@ -199,7 +255,7 @@ lappend lines [format "%-48s %9.2f x %.2f um" "core" $core_width $core_height]
 lappend lines [format "%-48s %9.2f x %.2f um" "die" $die_width $die_height]
 lappend lines [format "%-48s %12.3f" "die aspect" [expr {$die_width / $die_height}]]
 lappend lines [format "%-48s %12.1f %%" "utilization, cells / (core - macros)" [expr {100 * $cell_area / $core_free}]]
-lappend lines [format "%-48s %12.1f %%" "west units over the west region, before taps" [expr {100 * $west_density}]]
+lappend lines [format "%-48s %12.1f %%" "west units over the [expr {$topology eq "strips" ? "west region" : "column"}], before taps" [expr {100 * $west_density}]]
 lappend lines [format "%-48s %12.1f %%" "band units over the band, before taps" [expr {100 * $band_density}]]
 lappend lines [format "%-48s %12.1f %%" "macros in the core" [expr {100 * $macro_area / ($core_width * $core_height)}]]
 write_report 1_floorplan $lines

@@ -86,21 +86,35 @@ set strips [dict create]
 foreach inst [macros] {
   dict lappend strips [[$inst getBBox] yMin] [$inst getBBox]
 }
+# The cross's column stays open: it is where the logic goes.
+set cross [expr {[block_property cross] > 0.5}]
+set read_gap [dbu [block_property read_gap_um]]
 dict for {row boxes} $strips {
   set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  set spans {}
+  set span_start [[lindex $boxes 0] xMin]
   foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    if {$cross && [$right xMin] - [$left xMax] == $read_gap} {
+      lappend spans [list $span_start [$left xMax]]
+      set span_start [$right xMin]
+      continue
+    }
     lappend gap_blockages [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
   }
   set first [lindex $boxes 0]
   set last [lindex $boxes end]
-  if {[$first yMin] > ([$core yMin] + [$core yMax]) / 2} {
-    set low [$first yMin]
-    set high [$core yMax]
-    lappend gap_blockages [odb::dbBlockage_create $block [$first xMin] [expr {[$first yMax] + $halo}] [$last xMax] $high]
-  } else {
-    set low [$core yMin]
-    set high [$first yMax]
-    lappend gap_blockages [odb::dbBlockage_create $block [$first xMin] $low [$last xMax] [expr {[$first yMin] - $halo}]]
+  lappend spans [list $span_start [$last xMax]]
+  foreach span $spans {
+    lassign $span x0 x1
+    if {[$first yMin] > ([$core yMin] + [$core yMax]) / 2} {
+      set low [$first yMin]
+      set high [$core yMax]
+      lappend gap_blockages [odb::dbBlockage_create $block $x0 [expr {[$first yMax] + $halo}] $x1 $high]
+    } else {
+      set low [$core yMin]
+      set high [$first yMax]
+      lappend gap_blockages [odb::dbBlockage_create $block $x0 $low $x1 [expr {[$first yMin] - $halo}]]
+    }
   }
   lappend gap_blockages [odb::dbBlockage_create $block [expr {[$last xMax] + $halo}] $low [$core xMax] $high]
 }
@@ -127,8 +141,14 @@ puts [format "cells take %.1f%% of the open sites, target density %.2f" [expr {1
 
 # A first pass without the ports lets the pin placer see where their cells want to be.
 global_placement -skip_io -density $density
-place_ports
-global_placement -timing_driven -density $density
+if {[setting UNIT_BOUNDS 0]} {
+  source [file join [file dirname [info script]] unit_bounds.tcl]
+  place_ports
+  global_placement -skip_initial_place -init_density_penalty 0.001 -timing_driven -density $density
+} else {
+  place_ports
+  global_placement -timing_driven -density $density
+}
 
 foreach blockage $gap_blockages {
   odb::dbBlockage_destroy $blockage

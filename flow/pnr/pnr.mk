@@ -2,7 +2,7 @@ PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/synth/mtd.v
 PNR_SDC ?= flow/sdc/mtd_flow.sdc
 TECH_SETUP ?= build/tech/setup.tcl
-PNR_RC ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+PNR_RC ?= flow/tech/layer_rc.tcl
 PNR_THREADS ?= 4
 ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
@@ -10,10 +10,20 @@ ROUTE_ITERATIONS ?= 64
 ECO_ROUNDS ?= 2
 # Leaf buffers of their own for port registers far from their mean clock arrival (7_cts.tcl).
 PORT_GROUPS ?= 0
+# Floorplan: topology (strips or cross), utilization, nets that the band must carry, die aspect
+# range, and unit bounds in placement.
+FLOORPLAN ?= strips
+UTILIZATION ?= 0.35
+BAND_NETS ?= 680
+ASPECT_MIN ?= 1.2
+ASPECT_MAX ?= 1.5
+UNIT_BOUNDS ?= 0
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
-PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) TECH_SETUP=$(TECH_SETUP) RC_FILE=$(PNR_RC)
+PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) TECH_SETUP=$(TECH_SETUP) RC_FILE=$(PNR_RC) \
+	FLOORPLAN=$(FLOORPLAN) UTILIZATION=$(UTILIZATION) BAND_NETS=$(BAND_NETS) ASPECT_MIN=$(ASPECT_MIN) \
+	ASPECT_MAX=$(ASPECT_MAX) UNIT_BOUNDS=$(UNIT_BOUNDS)
 PNR_TECH_FILES = $(wildcard $(dir $(TECH_SETUP))*.lef $(dir $(TECH_SETUP))*.lib)
 PNR_COMMON = flow/pnr/procs.tcl flow/pnr/pnr.mk $(TECH_SETUP) $(PNR_TECH_FILES) $(wildcard flow/sdc/*.sdc)
 OPENROAD_RUN = $(PNR_ENV) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS)
@@ -47,12 +57,12 @@ $(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,2_macros,$(PNR_DIR)/1_floorplan.odb,$(PNR_THREADS)))
 $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_macros.odb,$(PNR_THREADS)))
 $(eval $(call pnr_stage,4_scan,$(PNR_DIR)/3_pdn.odb,$(PNR_THREADS)))
-$(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
+$(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC) flow/pnr/unit_bounds.tcl,$(PNR_THREADS)))
 $(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC) flow/pnr/port_groups.tcl,$(PNR_THREADS),PORT_GROUPS=$(PORT_GROUPS)))
 $(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 $(eval $(call pnr_stage,9_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/handoff/extract.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)))
+$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/handoff/extract.tcl scripts/parasitics_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)))
 
 # The routed database after the last ECO round is the one that signoff reads.
 $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb

@@ -10,6 +10,14 @@ foreach name {tech_lef tech_cell_lef tech_sram_lef tech_slow_libs tech_fast_libs
   }
 }
 set site unithd
+
+# A setting of the floorplan trials, from the environment.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # UNITS BY REGION
@@ -171,13 +179,12 @@ proc pin_box {inst pin} {
 }
 
 # PINS BY EDGE
-# The map links enter over the west region, whose height carries them to the band without
-# crossing a macro strip. The AHB pins sit under the west region.
+# The map links enter, and the AHB pins sit, over the logic that reaches from the north edge to
+# the south edge without crossing a macro strip: the west region, or the central column.
 proc pin_constraints {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set west_end [expr {[$core xMin] + [dbu [block_property west_um]]}]
-  set west_span [um [$core xMin]]-[um $west_end]
+  set west_span [format %.3f-%.3f [block_property link_pins_from_um] [block_property link_pins_to_um]]
 
   set_io_pin_constraint -region left:* -pin_names [get_ports -quiet in_*]
   set_io_pin_constraint -region right:* -pin_names [get_ports -quiet rpt_*]

@@ -73,27 +73,6 @@ foreach inst $placed {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# CORNER KEEP-OUTS
-# Where the nets that run along one macro edge turn round its corner, they meet the nets along
-# the other edge, and cells there add their pins to the same met1 and met2 tracks. Run A's ECO
-# router stalled at the south-west corner of u_sram_s0_b0 with 54 violations. Each macro corner
-# gets a square beyond its halo where no cell is placed.
-set corner [dbu 10.0]
-foreach inst $placed {
-  set box [$inst getBBox]
-  foreach x [list [expr {[$box xMin] - $halo - $corner}] [expr {[$box xMax] + $halo}]] {
-    foreach y [list [expr {[$box yMin] - $halo - $corner}] [expr {[$box yMax] + $halo}]] {
-      set x0 [expr {max($x, [$core xMin])}]
-      set y0 [expr {max($y, [$core yMin])}]
-      set x1 [expr {min($x + $corner, [$core xMax])}]
-      set y1 [expr {min($y + $corner, [$core yMax])}]
-      if {$x1 > $x0 && $y1 > $y0} {
-        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-      }
-    }
-  }
-}
-
 # EDGE CHANNELS
 # The channels along the north and south edges carry the port 0 control pins and the map links. A
 # soft blockage lowers the placer's density target there by 15% to leave routing room, and

@@ -119,6 +119,28 @@ dict for {row boxes} $strips {
   lappend gap_blockages [odb::dbBlockage_create $block [expr {[$last xMax] + $halo}] $low [$core xMax] $high]
 }
 
+# CORNER KEEP-OUTS
+# Where the nets that run along one macro edge turn round its corner, they meet the nets along
+# the other edge, and cells there add their pins to the same met1 and met2 tracks. Run A's ECO
+# router stalled at the south-west corner of u_sram_s0_b0 with 54 violations. The placer keeps
+# each macro corner's square beyond the halo free. The square holds taps, so it is blocked
+# only while the cells are spread, since a hard blockage over a tap fails the placement check.
+set corner [dbu 10.0]
+foreach inst [macros] {
+  set box [$inst getBBox]
+  foreach x [list [expr {[$box xMin] - $halo - $corner}] [expr {[$box xMax] + $halo}]] {
+    foreach y [list [expr {[$box yMin] - $halo - $corner}] [expr {[$box yMax] + $halo}]] {
+      set x0 [expr {max($x, [$core xMin])}]
+      set y0 [expr {max($y, [$core yMin])}]
+      set x1 [expr {min($x + $corner, [$core xMax])}]
+      set y1 [expr {min($y + $corner, [$core yMax])}]
+      if {$x1 > $x0 && $y1 > $y0} {
+        lappend gap_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 # The target density is set a little above the cells' share of the sites left open, since a
 # target below that share cannot be met.

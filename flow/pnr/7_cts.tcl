@@ -27,6 +27,68 @@ proc is_clock_cell {master} {
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# WIRE REPEATERS
+# The long-wire repair inside the builder drives a long root net through plain buffers (wire*,
+# buf_16 on the 48% floorplan, where clk_core enters at the south-west corner). Each is swapped
+# for the clock buffer of the same drive, so that the tree holds clock cells only and the far
+# sinks below do not take the repeater for a register.
+set swapped 0
+foreach port {clk_core hclk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(.*__)buf_([0-9]+)$} $name -> prefix drive]} {
+        set clock_master ${prefix}clkbuf_$drive
+        if {$clock_master ni $tech_cts_buffers} {
+          set clock_master $tech_cts_root_buffer
+        }
+        $inst swapMaster [[ord::get_db] findMaster $clock_master]
+        incr swapped
+      }
+      set output NULL
+      if {[is_clock_cell [$inst getMaster]]} {
+        set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      } elseif {[regexp {__s?dlclkp_} $name]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "wire repeaters swapped for clock buffers: $swapped"
+
+# DELAY BUFFERS
+# The builder pads every branch with chains of delay buffers up to its latest branch, which it
+# estimates before the far sinks, the port buffers and legalization move the tree. On the 35%
+# layout (run A) that put five clkbuf_16 ahead of the ungated registers, 2.0 ns at ss, and the
+# ungated registers then arrived 0.9 ns after the gated ones. The chains are taken out here, and
+# the branches are brought to the registers' mean below (BRANCH BALANCE).
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+# The builder names them delaybuf_N_CLOCK, inside the module of the net that they drive.
+set delay_buffers [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {(^|/)delaybuf_[0-9]+_}]
+foreach name $delay_buffers {
+  bypass_buffer [$block findInst $name]
+}
+puts "delay buffers removed: [llength $delay_buffers]"
+
 # CLOCK PORT BUFFERS
 # The tree's root sits among its sinks, far from the port on the south edge, and the port's
 # driver alone cannot drive that wire within the slew limit. A root-size clock buffer beside
@@ -325,6 +387,184 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 write_report 7_cts_far_groups $far_lines
+
+# BRANCH BALANCE
+# Each branch below the two H-trees is brought to the mean of its clock's registers at ss with
+# whole clock buffers: the ungated registers' tree in front of its root, each gate's registers
+# behind the gate, so that the gates' own clock pins stay balanced, and the macro clock pins of
+# each leaf net in front of the pins. A branch more than balance_limit before the mean gets one
+# buffer a pass, placed beside the branch's driver, and keeps it only where it ends nearer the
+# mean. A branch after the mean is left as it is. The mean is the one taken before the first
+# pass: measured again after each pass, it rose with every raised branch and pulled the others
+# after it (a trial on the unrepaired placement inserted 257 buffers in four passes).
+set balance_limit 0.15
+set balance_count 0
+
+proc clock_sink_latencies {} {
+  set found [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set found $clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return $found
+}
+
+# Register and macro clock pins reached from the given input pins through clock buffers,
+# inverters and gates.
+proc sinks_below {iterms} {
+  set found {}
+  while {[llength $iterms] > 0} {
+    set iterm [lindex $iterms end]
+    set iterms [lreplace $iterms end end]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output ""
+    if {[is_clock_cell $master]} {
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+    } elseif {[regexp {__s?dlclkp_} [$master getName]]} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output eq ""} {
+      lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      continue
+    }
+    if {[$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend iterms $load
+      }
+    }
+  }
+  return $found
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Branches as {label loads}: the loads are the pins that a new buffer takes over.
+proc clock_branches {} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      lappend branches [list "register tree [$inst getName]" [list [$inst findITerm A]]]
+    } elseif {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+      lappend branches [list "gate [$inst getName]" [net_loads [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  set macro_nets [dict create]
+  foreach inst [macros] {
+    foreach pin {clk0 clk1} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        dict lappend macro_nets [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  dict for {net pins} $macro_nets {
+    lappend branches [list "macro pins on $net" $pins]
+  }
+  return $branches
+}
+
+set macro_pins [dict create]
+foreach inst [macros] {
+  foreach pin {clk0 clk1} {
+    dict set macro_pins [$inst getName]/$pin 1
+  }
+}
+
+# The mean of each clock's registers, and of each branch's sinks with its clock.
+proc register_means {latencies} {
+  set means [dict create]
+  dict for {clock values} $latencies {
+    set registers {}
+    dict for {name value} $values {
+      if {![dict exists $::macro_pins $name]} {
+        lappend registers $value
+      }
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  }
+  return $means
+}
+proc branch_mean {loads latencies} {
+  set sinks [sinks_below $loads]
+  dict for {clock values} $latencies {
+    set found {}
+    foreach sink $sinks {
+      if {[dict exists $values $sink]} {
+        lappend found [dict get $values $sink]
+      }
+    }
+    if {[llength $found] > 0} {
+      return [list $clock [expr {[tcl::mathop::+ {*}$found] / [llength $found]}] [llength $found]]
+    }
+  }
+  return ""
+}
+
+set latencies [clock_sink_latencies]
+set means [register_means $latencies]
+set balance_lines [list [format "register means at the slow corner before: %s, limit %.2f ns" \
+  [join [lmap {clock mean} $means {format "%s %.3f ns" $clock $mean}] ", "] $balance_limit] \
+  [format "%-56s %-8s %5s %6s %9s %9s %9s %s" branch clock sinks pass mean before after verdict]]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set inserted {}
+  foreach branch [clock_branches] {
+    lassign $branch label loads
+    if {[llength $loads] == 0} continue
+    set found [branch_mean $loads $latencies]
+    if {$found eq ""} continue
+    lassign $found clock before count
+    if {[dict get $means $clock] - $before <= $balance_limit} continue
+    set net [[lindex $loads 0] getNet]
+    set driver [net_driver $net]
+    set buffer [clock_leaf [[ord::get_db] findMaster $tech_cts_root_buffer] balance_$balance_count $loads]
+    incr balance_count
+    [$buffer findITerm A] connect $net
+    lassign [inst_center [expr {$driver eq "" ? [[lindex $loads 0] getInst] : $driver}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inserted [list $buffer $label $loads $clock $before $count]
+  }
+  if {[llength $inserted] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  set latencies [clock_sink_latencies]
+  set undone 0
+  foreach entry $inserted {
+    lassign $entry buffer label loads clock before count
+    set after [lindex [branch_mean $loads $latencies] 1]
+    set mean [dict get $means $clock]
+    if {abs($after - $mean) < abs($before - $mean)} {
+      set verdict "kept [$buffer getName]"
+    } else {
+      bypass_buffer $buffer
+      set verdict "removed again"
+      incr undone
+    }
+    lappend balance_lines [format "%-56s %-8s %5d %6d %9.3f %9.3f %9.3f %s" $label $clock $count $pass $mean \
+      $before $after $verdict]
+  }
+  if {$undone > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    set latencies [clock_sink_latencies]
+  }
+}
+lappend balance_lines [format "register means at the slow corner after: %s" \
+  [join [lmap {clock mean} [register_means $latencies] {format "%s %.3f ns" $clock $mean}] ", "]]
+write_report 7_cts_balance $balance_lines
 
 # PORT REGISTERS
 # Port registers far from their own mean clock arrival can get leaf buffers of their own, fed

@@ -279,6 +279,70 @@ foreach inst [$block getInsts] {
 }
 puts "far sinks: $far_sinks sinks beyond [um $far_limit] um, $far_moved leaf buffers moved, $far_copies copies added, $far_repeaters repeaters, $far_removed drivers removed"
 
+# MACRO CLOCK PINS
+# The builder puts the macro clock pins on the gates' H-tree, a gate and two levels above the
+# registers, so without its delay buffers they arrived 1.1 ns before the registers' mean, and
+# chains of four or five buffers in front of each pin were needed to bring them back. Each macro
+# clock pin moves instead to the nearest leaf net of the ungated registers' tree, which lies at
+# the registers' depth, and the macro tree's buffers left without loads are removed.
+set register_leaves {}
+foreach root [$block getInsts] {
+  if {![string match clkbuf_regs_*_clk_core [$root getName]]} continue
+  set pending [list [[$root findITerm X] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_clock_cell [[$iterm getInst] getMaster]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend register_leaves $net
+    }
+  }
+}
+set macro_lines {}
+foreach inst [macros] {
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lassign [pin_center $iterm] px py
+    set best ""
+    foreach net $register_leaves {
+      lassign [pin_center [[net_driver $net] findITerm X]] dx dy
+      set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    lassign $best net distance
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+    lappend macro_lines [format "%-40s from %-28s to %-28s %6.1f um" [$inst getName]/$pin $old [$net getName] [um $distance]]
+  }
+}
+set emptied 1
+while {$emptied > 0} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_cell [$inst getMaster]] || [$inst findITerm X] eq "NULL"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr emptied
+  }
+}
+write_report 7_cts_macro_pins $macro_lines
+
 # LEGALIZATION
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
   if {[regexp {__conb_} [$master getName]]} {
@@ -390,9 +454,9 @@ write_report 7_cts_far_groups $far_lines
 
 # BRANCH BALANCE
 # Each branch below the two H-trees is brought to the mean of its clock's registers at ss with
-# whole clock buffers: the ungated registers' tree in front of its root, each gate's registers
-# behind the gate, so that the gates' own clock pins stay balanced, and the macro clock pins of
-# each leaf net in front of the pins. A branch more than balance_limit before the mean gets one
+# whole clock buffers: the ungated registers' tree, with the macro clock pins, in front of its
+# root, and each gate's registers behind the gate, so that the gates' own clock pins stay
+# balanced. A branch more than balance_limit before the mean gets one
 # buffer a pass, placed beside the branch's driver, and keeps it only where it ends nearer the
 # mean. A branch after the mean is left as it is. The mean is the one taken before the first
 # pass: measured again after each pass, it rose with every raised branch and pulled the others
@@ -460,18 +524,6 @@ proc clock_branches {} {
     } elseif {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
       lappend branches [list "gate [$inst getName]" [net_loads [[$inst findITerm GCLK] getNet]]]
     }
-  }
-  set macro_nets [dict create]
-  foreach inst [macros] {
-    foreach pin {clk0 clk1} {
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne "NULL"} {
-        dict lappend macro_nets [[$iterm getNet] getName] $iterm
-      }
-    }
-  }
-  dict for {net pins} $macro_nets {
-    lappend branches [list "macro pins on $net" $pins]
   }
   return $branches
 }

@@ -279,70 +279,6 @@ foreach inst [$block getInsts] {
 }
 puts "far sinks: $far_sinks sinks beyond [um $far_limit] um, $far_moved leaf buffers moved, $far_copies copies added, $far_repeaters repeaters, $far_removed drivers removed"
 
-# MACRO CLOCK PINS
-# The builder puts the macro clock pins on the gates' H-tree, a gate and two levels above the
-# registers, so without its delay buffers they arrived 1.1 ns before the registers' mean, and
-# chains of four or five buffers in front of each pin were needed to bring them back. Each macro
-# clock pin moves instead to the nearest leaf net of the ungated registers' tree, which lies at
-# the registers' depth, and the macro tree's buffers left without loads are removed.
-set register_leaves {}
-foreach root [$block getInsts] {
-  if {![string match clkbuf_regs_*_clk_core [$root getName]]} continue
-  set pending [list [[$root findITerm X] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending end]
-    set pending [lreplace $pending end end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[is_clock_cell [[$iterm getInst] getMaster]]} {
-        lappend pending [[[$iterm getInst] findITerm X] getNet]
-      } else {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend register_leaves $net
-    }
-  }
-}
-set macro_lines {}
-foreach inst [macros] {
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    lassign [pin_center $iterm] px py
-    set best ""
-    foreach net $register_leaves {
-      lassign [pin_center [[net_driver $net] findITerm X]] dx dy
-      set distance [expr {abs($px - $dx) + abs($py - $dy)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $net $distance]
-      }
-    }
-    lassign $best net distance
-    set old [[$iterm getNet] getName]
-    $iterm disconnect
-    $iterm connect $net
-    lappend macro_lines [format "%-40s from %-28s to %-28s %6.1f um" [$inst getName]/$pin $old [$net getName] [um $distance]]
-  }
-}
-set emptied 1
-while {$emptied > 0} {
-  set emptied 0
-  foreach inst [$block getInsts] {
-    if {![is_clock_cell [$inst getMaster]] || [$inst findITerm X] eq "NULL"} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
-    [$inst findITerm A] disconnect
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr emptied
-  }
-}
-write_report 7_cts_macro_pins $macro_lines
-
 # LEGALIZATION
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
   if {[regexp {__conb_} [$master getName]]} {
@@ -619,16 +555,84 @@ lappend balance_lines [format "register means at the slow corner after: %s" \
 write_report 7_cts_balance $balance_lines
 
 # PORT REGISTERS
-# Port registers far from their own mean clock arrival can get leaf buffers of their own, fed
-# from higher in the tree (port_groups.tcl). That is off unless PORT_GROUPS is 1 (pnr.mk): its
-# one run so far narrowed the port registers' spread on the route from 0.90 to 0.48 ns by the
-# project's own timing, but its route did not reach sign-off (runs record eco_round.rst).
+# Port registers far from their own mean clock arrival get leaf buffers of their own, fed from
+# higher in the tree, and early ones a leaf one level deeper (port_groups.tcl, PORT_GROUPS = 1 in
+# pnr.mk). After the branch balance the west region's input-stage registers still lay up to
+# 0.7 ns after the mean on the 48% placement, and burst-input skew was 1.04 ns there.
 if {![info exists ::env(PORT_GROUPS)] || $::env(PORT_GROUPS) ni {0 1}} {
   error "PORT_GROUPS is 0 or 1 (pnr.mk)"
 }
 if {$::env(PORT_GROUPS)} {
   source [file join [file dirname [info script]] port_groups.tcl]
 }
+
+# MACRO CLOCK PINS
+# The builder puts the macro clock pins on the gates' H-tree, a gate and two levels above the
+# registers, so without its delay buffers they arrived 1.1 ns before the registers' mean, and
+# chains of four or five buffers in front of each pin were needed to bring them back. Each macro
+# clock pin moves instead to the nearest leaf net of the ungated registers' tree, which lies at
+# the registers' depth, and the macro tree's buffers left without loads are removed. This comes
+# after the port-register groups, which take registers off some leaf nets and so shorten them:
+# done before, it left a macro pin alone on such a net, 0.4 ns early.
+set register_leaves {}
+foreach root [$block getInsts] {
+  if {![string match clkbuf_regs_*_clk_core [$root getName]]} continue
+  set pending [list [[$root findITerm X] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_clock_cell [[$iterm getInst] getMaster]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend register_leaves $net
+    }
+  }
+}
+set macro_lines {}
+foreach inst [macros] {
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lassign [pin_center $iterm] px py
+    set best ""
+    foreach net $register_leaves {
+      lassign [pin_center [[net_driver $net] findITerm X]] dx dy
+      set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    lassign $best net distance
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+    lappend macro_lines [format "%-40s from %-28s to %-28s %6.1f um" [$inst getName]/$pin $old [$net getName] [um $distance]]
+  }
+}
+set emptied 1
+while {$emptied > 0} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_cell [$inst getMaster]] || [$inst findITerm X] eq "NULL"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr emptied
+  }
+}
+write_report 7_cts_macro_pins $macro_lines
+
+estimate_parasitics -placement
 timing_summary 7_cts_before
 
 # SETUP REPAIR

@@ -8,8 +8,9 @@ ROUTE_THREADS ?= 8
 ROUTE_ITERATIONS ?= 64
 # Most ECO rounds; a round is repeated only while something fails.
 ECO_ROUNDS ?= 2
-# Leaf buffers of their own for port registers far from their mean clock arrival (7_cts.tcl).
-PORT_GROUPS ?= 0
+# Leaf buffers of their own for port registers far from their mean clock arrival (7_cts.tcl);
+# 0 leaves them on the balanced tree.
+PORT_GROUPS ?= 1
 # Floorplan: topology (strips or cross), utilization, nets that the band must carry, die aspect
 # range, and unit bounds in placement.
 FLOORPLAN ?= strips

@@ -102,7 +102,7 @@ proc sink_latency {sinks} {
   }
   return [mean_of $values]
 }
-lappend port_lines "late port registers: [dict size [join [dict values $represents]]] in [llength $late] sinks, $gated of them behind clock gates, which move with their gates"
+lappend port_lines "late port registers: [llength [join [dict values $represents]]] in [llength $late] sinks, $gated of them behind clock gates, which move with their gates"
 lappend port_lines "early port registers: [llength $early]"
 set early_count 0
 foreach group [groups_by_place $early $group_limit] {

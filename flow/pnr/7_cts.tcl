@@ -570,8 +570,8 @@ if {$::env(PORT_GROUPS)} {
 # The builder puts the macro clock pins on the gates' H-tree, a gate and two levels above the
 # registers, so without its delay buffers they arrived 1.1 ns before the registers' mean, and
 # chains of four or five buffers in front of each pin were needed to bring them back. Each macro
-# clock pin moves instead to the nearest leaf net of the ungated registers' tree, which lies at
-# the registers' depth, and the macro tree's buffers left without loads are removed. This comes
+# clock pin moves instead to a leaf net of the ungated registers' tree, which lies at the
+# registers' depth, and the macro tree's buffers left without loads are removed. This comes
 # after the port-register groups, which take registers off some leaf nets and so shorten them:
 # done before, it left a macro pin alone on such a net, 0.4 ns early.
 set register_leaves {}
@@ -595,24 +595,52 @@ foreach root [$block getInsts] {
     }
   }
 }
-set macro_lines {}
+estimate_parasitics -placement
+set register_latency [dict get [clock_sink_latencies] clk_core]
+set register_mean [dict get [register_means [dict create clk_core $register_latency]] clk_core]
+set leaf_latency [dict create]
+foreach net $register_leaves {
+  set values {}
+  foreach iterm [net_loads $net] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $register_latency $name] && ![dict exists $macro_pins $name]} {
+      lappend values [dict get $register_latency $name]
+    }
+  }
+  if {[llength $values] > 0} {
+    dict set leaf_latency $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+# Of the leaf nets whose driver lies within macro_reach of the pin, the one nearest the mean is
+# taken, else the nearest net.
+set macro_reach [dbu 150.0]
+set macro_lines [list [format "register mean at the slow corner %.3f ns" $register_mean]]
 foreach inst [macros] {
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
     lassign [pin_center $iterm] px py
+    set nearest ""
     set best ""
-    foreach net $register_leaves {
+    dict for {net latency} $leaf_latency {
       lassign [pin_center [[net_driver $net] findITerm X]] dx dy
       set distance [expr {abs($px - $dx) + abs($py - $dy)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $net $distance]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $net $distance $latency]
+      }
+      if {$distance <= $macro_reach &&
+          ($best eq "" || abs($latency - $register_mean) < abs([lindex $best 2] - $register_mean))} {
+        set best [list $net $distance $latency]
       }
     }
-    lassign $best net distance
+    if {$best eq ""} {
+      set best $nearest
+    }
+    lassign $best net distance latency
     set old [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect $net
-    lappend macro_lines [format "%-40s from %-28s to %-28s %6.1f um" [$inst getName]/$pin $old [$net getName] [um $distance]]
+    lappend macro_lines [format "%-28s from %-28s to %-36s %6.1f um, leaf at %.3f ns" [$inst getName]/$pin $old \
+      [$net getName] [um $distance] $latency]
   }
 }
 set emptied 1

@@ -237,9 +237,9 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        0.30 ns after the register mean is fed from a higher level, as long as that brings it
        nearer the mean. The sign-off run of that flow read 0.963 ns: the input stage's and
        map stream's port registers sit on a late subtree of the west region. A tree step that
-       gives late port registers leaf buffers fed from higher up (``PORT_GROUPS=1``, off)
-       narrowed their spread on its route to 0.48 ns by the project's own timing; not yet
-       judged by sign-off. Still open.
+       gives late port registers leaf buffers fed from higher up (``PORT_GROUPS=1``, now the
+       default) narrowed their spread on its route to 0.48 ns by the project's own timing;
+       not yet judged by sign-off. Still open.
      - The tree stage's latency, far-group and port-register reports; signoff clocks (runs
        records ``sram_pins.rst``, ``cugr.rst``, ``eco_round.rst``).
    * - F-6

@@ -124,70 +124,49 @@ Clocks and crossings
 Clock tree
 ----------
 
-Both clock pins sit on the south edge. The tree stage builds each clock's tree with the
-OpenROAD tree builder from ``clkbuf_1`` to ``clkbuf_16`` cells, with ``clkbuf_16`` at the
-root and at the leaves, and then reworks it where the layout needs it. The trees are built
-today as follows:
+Both clock pins sit on the south edge. Each clock is built as a trunk, two H-trees hung on
+it, and a tree behind each clock gate, all from ``clkbuf_1`` to ``clkbuf_16`` cells with
+``clkbuf_16`` at the roots and the leaves. The OpenROAD tree builder builds the H-trees and
+the gate trees, and the tree stage then reworks them as follows:
 
-- A ``clkbuf_16`` beside each clock pin drives the long wire to the root, which sits among
-  the sinks.
-- The builder splits each clock into an H-tree over the clock-gate and macro clock pins
-  (``clk_core``: 170 gates and 16 macro pins, four levels), an H-tree over the ungated
-  registers (``clk_core``: 1,002 registers, seven levels) and a tree of two or three levels
-  behind each gate. ``hclk`` has 50 gates and 153 ungated registers.
-- The builder balances the trees against each other with delay buffers (``clkbuf_16``). On
-  each clock the root of the ungated registers' tree sits behind five of them in series,
-  2.0 ns at ss on ``clk_core``.
-- Sinks more than 350 um from their leaf buffer get a buffer among them, fed by a repeater
-  from one level up (see Clocks and crossings). A group that then arrives more than 0.30 ns
-  after the registers' mean at ss is fed from a level higher still.
-- Late port registers can get leaf buffers of their own behind ``PORT_GROUPS``, which is off.
-- The stage fails when a tree holds any cell other than clock buffers, clock inverters and
-  gates, or when a macro clock pin lies more than 0.75 ns from the registers' mean at either
-  corner.
+- Trunk. A ``clkbuf_16`` beside each clock pin drives the wire to the roots, which sit among
+  the sinks. Where that wire is long, the builder's long-wire repair adds repeaters. They
+  are plain buffers (``buf_16``), so the stage swaps each for the clock buffer of the same
+  drive.
+- Gate tree. An H-tree over the clock-gate pins (``clk_core``: 170 gates in four levels,
+  ``hclk``: 50), and behind each gate a tree of two or three levels.
+- Register tree. An H-tree over the ungated registers (``clk_core``: 1,002 registers in
+  seven levels, ``hclk``: 153) from its own root buffer (``clkbuf_regs``) on the trunk.
+- Macro taps. Each of the 16 macro clock pins is moved from the gate tree, where the
+  builder puts it, to a leaf net of the ``clk_core`` register tree. Of the leaf nets whose
+  driver lies within 150 um of the pin, it takes the one whose registers arrive nearest the
+  registers' mean at ss.
+- Far sinks. Sinks more than 350 um from their leaf buffer get a buffer among them, fed by
+  a repeater from one level up (see Clocks and crossings). A group that then arrives more
+  than 0.30 ns after the registers' mean at ss is fed from a level higher still.
+- Balancing. The builder's delay buffers are removed. Each branch below the two H-trees,
+  that is the register tree and the registers behind each gate, is then brought to the
+  mean of its clock's registers at ss with whole ``clkbuf_16`` cells: in front of the
+  register tree's root, and behind each gate so that the gates' own pins stay balanced. A
+  branch more than 0.15 ns before the mean gets one buffer a pass, for at most four passes,
+  and keeps it only where it ends nearer the mean. Later branches are left as they are.
+- Port registers. Port registers more than 0.10 ns after the mean of their interface's
+  registers get leaf buffers of their own, fed from higher in the tree, and those more than
+  0.25 ns before it a leaf one level deeper (``PORT_GROUPS`` = 1, the default).
+- Checks. The stage fails when a tree holds any cell other than clock buffers, clock
+  inverters and gates, or when a macro clock pin lies more than 0.75 ns from the registers'
+  mean at either corner.
 
-On the final layout of run A (run record "ECO round on the CUGR route"), with extracted
-parasitics, the trees arrive as below. Cells are counted from the clock pin and include the
-port buffer, the delay buffers and the gate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Sinks
-     - Count
-     - Cells
-     - Mean at ss (ns)
-     - Latest at ss (ns)
-   * - ``clk_core`` gated registers
-     - 6,714
-     - 10 to 14
-     - 4.61
-     - 5.13
-   * - ``clk_core`` ungated registers
-     - 1,002
-     - 11 to 13
-     - 5.48
-     - 5.73
-   * - ``clk_core`` macro clock pins
-     - 16
-     - 12 to 15
-     - 4.84
-     - 5.28
-   * - ``hclk`` gated registers
-     - 1,667
-     - 7 to 10
-     - 2.63
-     - 2.92
-   * - ``hclk`` ungated registers
-     - 153
-     - 9
-     - 2.69
-     - 2.73
-
-The delay buffers overshoot, so the ungated registers of ``clk_core`` arrive 0.9 ns after the
-gated ones on average. The worst setup path of that run's sign-off (-1.0 ns) starts at an
-ungated register whose clock arrives at 5.87 ns, almost half the period, and ends at a gated
-register whose clock arrives at 3.86 ns (both with the derates).
+The builder balances the gate tree and the register tree with chains of delay buffers,
+which it sizes from its own estimate of the latest gate branch before the far sinks, the
+port buffers and legalization move the tree. In run A (run record "ECO round on the CUGR
+route") five ``clkbuf_16`` in front of the ``clk_core`` register tree took 2.0 ns at ss, so
+the ungated registers arrived 0.9 ns after the gated ones. The worst setup path of that
+run's sign-off (-1.0 ns) started at an ungated register at 5.87 ns and ended at a gated
+register at 3.86 ns. Balancing by the mean after the rework, one buffer at a time, takes
+the chains' place. Without the chains the macro pins on the gate tree arrived 1.1 ns before
+the registers' mean and needed four or five buffers each, so they are tapped from the
+register tree instead.
 
 We hold the trees to the targets below. Insertion delay is the latest clock arrival at a
 register or macro clock pin, and skew is the latest less the earliest arrival in a group.
@@ -230,11 +209,11 @@ parasitics of each corner and the functional constraints, and fails when a targe
 
 - A path between the gated and the ungated registers parts at the port buffer's output,
   0.75 ns after the pin at ss, and the 5% late and early derates take 10% of the clock paths
-  below that point from its slack. At 4.5 ns that is 0.375 ns, the setup uncertainty, and at
-  today's latest arrival it is 0.5 ns. A gated register sits about ten cells from the pin (port buffer,
-  root, four levels, gate, two leaf levels), and such registers arrive at 4.1 to 4.7 ns at ss
-  today, so the target leaves no room for chains of delay buffers. ``hclk`` is held to the
-  same figure, which its tree meets with room.
+  below that point from its slack. At 4.5 ns that is 0.375 ns, the setup uncertainty. A
+  gated register sits about ten cells from the pin (port buffer, root, four levels, gate,
+  two leaf levels), and such registers arrived at 4.1 to 4.7 ns at ss in run A, so the
+  target leaves no room for chains of delay buffers. ``hclk`` is held to the same figure,
+  which its tree meets with room.
 - With the mean in the middle of the range, a skew of 1.0 ns (1.2 ns on ``hclk``) keeps every
   register within the port-skew limit of the mean, so that any register can take a port path.
 - The gates and the macro clock pins are the leaves of one H-tree per clock. A gate's error
@@ -246,8 +225,12 @@ parasitics of each corner and the functional constraints, and fails when a targe
   the mean keeps half the limit in hand.
 - ss is the binding corner for skew. ff is checked too, because hold is timed there.
 
-Run A misses every ``clk_core`` target and the ``hclk`` gates at ss, and meets every target
-at ff:
+At the tree stage we read the same figures with placement estimates and keep 0.3 ns of
+each limit for routing, which is how far run A's late port registers moved away from the
+mean between placement and route.
+
+On the final layout of run A, with extracted parasitics, the tree of commit be50e47 missed
+every ``clk_core`` target and the ``hclk`` gates at ss, and met every target at ff:
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +305,127 @@ at ff:
      - 0.6
      - 0.05
      - 0.02
+
+We measured the tree of this stage on the 48% cross trial's repaired placement
+(``6_repair.odb``, commit b5c27f2 of that trial), with placement estimates from the fitted
+layer RC and the functional constraints, each corner in a session of its own as
+``make check-clock-tree`` does. The stage of commit f32eb24 stopped on that database at its
+tree-cell check, because the builder's long-wire repair had left two ``buf_16`` on the
+``clk_core`` root net, so its figures are read from its tree before the repairs. The
+reworked stage (commit e3b788b) ran whole and passed its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Figure
+     - Limit (ns)
+     - f32eb24, ss (ns)
+     - Reworked, ss (ns)
+     - Reworked, ff (ns)
+   * - ``clk_core`` all
+     - Insertion delay
+     - 4.5
+     - 6.75
+     - 5.43
+     - 2.09
+   * - ``clk_core`` all
+     - Skew
+     - 1.0
+     - 1.69
+     - 1.09
+     - 0.45
+   * - ``clk_core`` macro clock pins
+     - Skew
+     - 0.5
+     - 1.04
+     - 0.48
+     - 0.23
+   * - ``clk_core`` gates
+     - Skew
+     - 0.5
+     - 2.00
+     - 0.53
+     - 0.22
+   * - Burst input
+     - Skew
+     - 0.5
+     - 1.47
+     - 0.57
+     - 0.23
+   * - Map links
+     - Skew
+     - 0.5
+     - 1.24
+     - 0.20
+     - 0.08
+   * - Reports
+     - Skew
+     - 0.5
+     - 0.37
+     - 0.26
+     - 0.12
+   * - ``clk_core`` scan ports
+     - Skew
+     - 0.5
+     - 1.33
+     - 0.27
+     - 0.10
+   * - ``hclk`` all
+     - Insertion delay
+     - 4.5
+     - 2.84
+     - 2.80
+     - 1.04
+   * - ``hclk`` all
+     - Skew
+     - 1.2
+     - 0.29
+     - 0.51
+     - 0.19
+   * - ``hclk`` gates
+     - Skew
+     - 0.5
+     - 1.01
+     - 0.10
+     - 0.05
+   * - AHB
+     - Skew
+     - 0.6
+     - 0.29
+     - 0.49
+     - 0.18
+   * - ``hclk`` scan ports
+     - Skew
+     - 0.6
+     - 0.05
+     - 0.05
+     - 0.02
+
+With the tree built and before repair, setup WNS at ss was -1.180 ns (TNS -2.785 ns) with
+the tree of f32eb24 and -0.350 ns (TNS -1.564 ns) with the reworked one, and hold WNS at ff
+-0.441 and -0.384 ns. At the end of the reworked stage, setup WNS is +0.049 ns with no
+negative slack and hold WNS +0.046 ns, with 1,700 delay cells, against +0.039 ns at the
+end of placement.
+
+The reworked tree still misses the ``clk_core`` insertion delay by 0.93 ns, its overall
+skew by 0.09 ns, the gates' skew by 0.03 ns and the burst input's by 0.07 ns at ss. The
+``hclk`` register tree now sits at the mean, so ``hclk`` skew rose from 0.29 to 0.51 ns,
+still within its limit.
+
+- On this floorplan ``clk_core`` enters at the south-west corner (x = 25 um), 1.8 mm from
+  the roots. On the same trial's earlier, unrepaired placement the trunk took 1.79 ns at ss
+  before the first H-tree level. On a copy of that placement with the pin moved under the
+  roots (x = 1,172 um), the latest arrival fell from 5.50 to 4.72 ns and the mean from 4.77
+  to 4.02 ns (tree only, commit 479fc86 of this stage). The clock pins should therefore sit
+  in the middle of the south edge. The pin constraints belong to the floorplan, and they
+  are not changed yet.
+- On that unrepaired placement most registers later than 5.0 ns belonged to the FFTs, the
+  configuration crossing and the input stage. The latest were the input stage's skid
+  registers, two buffers and a far-sink repeater behind their gate.
+- The branch balance added 131 ``clkbuf_16``: four in front of the ``clk_core`` register
+  tree, three in front of the ``hclk`` one, one behind each of 82 gates and two behind each
+  of 21.
 
 Floorplan
 ---------

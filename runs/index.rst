@@ -180,3 +180,13 @@ row says otherwise. The record of each run is in this folder.
      - 6 router
      -
      - ``eco_round.rst``
+   * - 48% cross placement, clock tree planned (tree stage only)
+     - e3b788b
+     - clock tree
+     - +0.049 (fitted layer RC)
+     - 0
+     - +0.046
+     - not routed
+     - not routed
+     - 600,917
+     - ``clock_tree_plan.rst``

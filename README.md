@@ -46,7 +46,7 @@ Two layouts stand:
 `make final PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20` gave the run, and the defaults
 are 4, 8 and 64. The stamps of the stages were carried over from run A's commit where only
 comments, a refactoring or a switch left off changed, after a scratch run showed the same
-stage reports. The tree stage's port-register groups (`PORT_GROUPS=1`, off) narrowed the port
+stage reports. The tree stage's port-register groups (`PORT_GROUPS=1`, then off) narrowed the port
 registers' spread on their route from 0.90 to 0.48 ns by the project's own timing
 (run B), but that route did not reach sign-off.
 
@@ -166,8 +166,8 @@ make ci          # the CI test: model check, signoff lock/design/bench/mutants/c
 make synth       # ORFS synthesis into build/synth/mtd.v
 make place       # own stages from floorplan to repaired placement in build/pnr
 make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the
-                 # router's passes, ECO_ROUNDS the ECO rounds, 2 unless given; PORT_GROUPS=1
-                 # gives late port registers leaf buffers of their own in the tree stage)
+                 # router's passes, ECO_ROUNDS the ECO rounds, 2 unless given; PORT_GROUPS=0
+                 # leaves the port registers on the tree stage's balanced tree)
 make layout-picture  # build/pnr/layout.png from the GDS
 make gds         # build/pnr/mtd.gds
 make handoff     # GDS, LEF, Liberty by corner, netlists, SPEF, SDC in build/handoff

@@ -390,13 +390,13 @@ write_report 7_cts_far_groups $far_lines
 
 # BRANCH BALANCE
 # Each branch below the two H-trees is brought to the mean of its clock's registers at ss with
-# whole clock buffers: the ungated registers' tree, with the macro clock pins, in front of its
-# root, and each gate's registers behind the gate, so that the gates' own clock pins stay
-# balanced. A branch more than balance_limit before the mean gets one
-# buffer a pass, placed beside the branch's driver, and keeps it only where it ends nearer the
-# mean. A branch after the mean is left as it is. The mean is the one taken before the first
-# pass: measured again after each pass, it rose with every raised branch and pulled the others
-# after it (a trial on the unrepaired placement inserted 257 buffers in four passes).
+# whole clock buffers: the ungated registers' tree in front of its root, and each gate's
+# registers behind the gate, so that the gates' own clock pins stay balanced. A branch more
+# than balance_limit before the mean gets one buffer a pass, placed beside the branch's driver,
+# and keeps it only where it ends nearer the mean. A branch after the mean is left as it is.
+# The mean is the one taken before the first pass: measured again after each pass, it rose
+# with every raised branch and pulled the others after it (257 buffers in four passes on the
+# unrepaired 48% placement).
 set balance_limit 0.15
 set balance_count 0
 
@@ -471,7 +471,7 @@ foreach inst [macros] {
   }
 }
 
-# The mean of each clock's registers, and of each branch's sinks with its clock.
+# The mean of each clock's registers, macro pins left out.
 proc register_means {latencies} {
   set means [dict create]
   dict for {clock values} $latencies {
@@ -485,6 +485,7 @@ proc register_means {latencies} {
   }
   return $means
 }
+# The clock of a branch's sinks, their mean and their count.
 proc branch_mean {loads latencies} {
   set sinks [sinks_below $loads]
   dict for {clock values} $latencies {
@@ -557,8 +558,9 @@ write_report 7_cts_balance $balance_lines
 # PORT REGISTERS
 # Port registers far from their own mean clock arrival get leaf buffers of their own, fed from
 # higher in the tree, and early ones a leaf one level deeper (port_groups.tcl, PORT_GROUPS = 1 in
-# pnr.mk). After the branch balance the west region's input-stage registers still lay up to
-# 0.7 ns after the mean on the 48% placement, and burst-input skew was 1.04 ns there.
+# pnr.mk). After the branch balance the input stage's registers still lay up to 0.73 ns after
+# the mean on the unrepaired 48% placement, and burst-input skew was 1.04 ns there; the groups
+# took it to 0.61 ns.
 if {![info exists ::env(PORT_GROUPS)] || $::env(PORT_GROUPS) ni {0 1}} {
   error "PORT_GROUPS is 0 or 1 (pnr.mk)"
 }

@@ -83,6 +83,25 @@ Before and after
 Every target passes at ff after the change. The run folders are
 ``/var/cache/arlberg-mtd/clk_work/cross_before`` and ``cross_after``, outside the checkout.
 
+Strips placement
+----------------
+
+The same stage on the strips trial's repaired placement (md5 065c3d04) read, tree before
+repair against f32eb24's: ``clk_core`` insertion 5.428 (6.390) ns, skew 0.900 (1.477),
+macros 0.355 (0.699), gates 1.065 (1.745), burst 0.342 (0.173), map 0.318 (0.978),
+reports 0.253 (0.539), scan 0.551 (1.124), ``hclk`` gates 0.189 (1.321), AHB 0.653
+(0.810). The whole stage stopped at its final legalization::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO DPL-0035]  u_ahb_regs/ahb_hrdata\[26\]$_DFFE_PN0P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Setup repair went from -3.765 to -0.060 ns on ``ahb_haddr`` to ``ahb_hrdata``, a read path
+of more than 12 ns of logic against a 10 ns input budget. The trial's own stage started
+that repair at -2.748 ns, because its ``hclk`` register tree put those port registers up to
+0.59 ns after the mean, and finished it at +0.016 ns. Run folders ``strips_tree`` (tree
+only) and ``strips_after`` (whole stage).
+
 Not done or not checked
 -----------------------
 
@@ -91,5 +110,4 @@ Not done or not checked
   the roots took the latest arrival from 5.50 to 4.72 ns. The pin constraint is the
   floorplan's and was not changed.
 - ``-delay_buffer_derate`` was not tried, and neither were other clustering settings.
-- Nothing was routed. The strips trial's placement was not ready, so only the cross
-  placement was measured.
+- Nothing was routed. The AHB read path on the strips placement is left to the RTL.

@@ -150,9 +150,9 @@ the gate trees, and the tree stage then reworks them as follows:
   register tree's root, and behind each gate so that the gates' own pins stay balanced. A
   branch more than 0.15 ns before the mean gets one buffer a pass, for at most four passes,
   and keeps it only where it ends nearer the mean. Later branches are left as they are.
-- Port registers. Port registers more than 0.10 ns after the mean of their interface's
-  registers get leaf buffers of their own, fed from higher in the tree, and those more than
-  0.25 ns before it a leaf one level deeper (``PORT_GROUPS`` = 1, the default).
+- Port registers. ``clk_core`` port registers more than 0.10 ns after the mean of all its
+  port registers get leaf buffers of their own, fed from higher in the tree, and those more
+  than 0.25 ns before it a leaf one level deeper (``PORT_GROUPS`` = 1, the default).
 - Checks. The stage fails when a tree holds any cell other than clock buffers, clock
   inverters and gates, or when a macro clock pin lies more than 0.75 ns from the registers'
   mean at either corner.
@@ -165,8 +165,8 @@ the ungated registers arrived 0.9 ns after the gated ones. The worst setup path 
 run's sign-off (-1.0 ns) started at an ungated register at 5.87 ns and ended at a gated
 register at 3.86 ns. Balancing by the mean after the rework, one buffer at a time, takes
 the chains' place. Without the chains the macro pins on the gate tree arrived 1.1 ns before
-the registers' mean and needed four or five buffers each, so they are tapped from the
-register tree instead.
+the registers' mean on the unrepaired 48% placement and needed four or five buffers each,
+so they are tapped from the register tree instead.
 
 We hold the trees to the targets below. Insertion delay is the latest clock arrival at a
 register or macro clock pin, and skew is the latest less the earliest arrival in a group.

@@ -27,6 +27,68 @@ proc is_clock_cell {master} {
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# WIRE REPEATERS
+# The long-wire repair inside the builder drives a long root net through plain buffers (wire*,
+# buf_16 on the 48% floorplan, where clk_core enters at the south-west corner). Each is swapped
+# for the clock buffer of the same drive, so that the tree holds clock cells only and the far
+# sinks below do not take the repeater for a register.
+set swapped 0
+foreach port {clk_core hclk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(.*__)buf_([0-9]+)$} $name -> prefix drive]} {
+        set clock_master ${prefix}clkbuf_$drive
+        if {$clock_master ni $tech_cts_buffers} {
+          set clock_master $tech_cts_root_buffer
+        }
+        $inst swapMaster [[ord::get_db] findMaster $clock_master]
+        incr swapped
+      }
+      set output NULL
+      if {[is_clock_cell [$inst getMaster]]} {
+        set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      } elseif {[regexp {__s?dlclkp_} $name]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "wire repeaters swapped for clock buffers: $swapped"
+
+# DELAY BUFFERS
+# The builder pads every branch with chains of delay buffers up to its latest branch, which it
+# estimates before the far sinks, the port buffers and legalization move the tree. On the 35%
+# layout (run A) that put five clkbuf_16 ahead of the ungated registers, 2.0 ns at ss, and the
+# ungated registers then arrived 0.9 ns after the gated ones. The chains are taken out here, and
+# the branches are brought to the registers' mean below (BRANCH BALANCE).
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+# The builder names them delaybuf_N_CLOCK, inside the module of the net that they drive.
+set delay_buffers [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {(^|/)delaybuf_[0-9]+_}]
+foreach name $delay_buffers {
+  bypass_buffer [$block findInst $name]
+}
+puts "delay buffers removed: [llength $delay_buffers]"
+
 # CLOCK PORT BUFFERS
 # The tree's root sits among its sinks, far from the port on the south edge, and the port's
 # driver alone cannot drive that wire within the slew limit. A root-size clock buffer beside
@@ -326,17 +388,281 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 write_report 7_cts_far_groups $far_lines
 
+# BRANCH BALANCE
+# Each branch below the two H-trees is brought to the mean of its clock's registers at ss with
+# whole clock buffers: the ungated registers' tree in front of its root, and each gate's
+# registers behind the gate, so that the gates' own clock pins stay balanced. A branch more
+# than balance_limit before the mean gets one buffer a pass, placed beside the branch's driver,
+# and keeps it only where it ends nearer the mean. A branch after the mean is left as it is.
+# The mean is the one taken before the first pass: measured again after each pass, it rose
+# with every raised branch and pulled the others after it (257 buffers in four passes on the
+# unrepaired 48% placement).
+set balance_limit 0.15
+set balance_count 0
+
+proc clock_sink_latencies {} {
+  set found [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set found $clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return $found
+}
+
+# Register and macro clock pins reached from the given input pins through clock buffers,
+# inverters and gates.
+proc sinks_below {iterms} {
+  set found {}
+  while {[llength $iterms] > 0} {
+    set iterm [lindex $iterms end]
+    set iterms [lreplace $iterms end end]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output ""
+    if {[is_clock_cell $master]} {
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+    } elseif {[regexp {__s?dlclkp_} [$master getName]]} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output eq ""} {
+      lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      continue
+    }
+    if {[$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend iterms $load
+      }
+    }
+  }
+  return $found
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Branches as {label loads}: the loads are the pins that a new buffer takes over.
+proc clock_branches {} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      lappend branches [list "register tree [$inst getName]" [list [$inst findITerm A]]]
+    } elseif {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+      lappend branches [list "gate [$inst getName]" [net_loads [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return $branches
+}
+
+set macro_pins [dict create]
+foreach inst [macros] {
+  foreach pin {clk0 clk1} {
+    dict set macro_pins [$inst getName]/$pin 1
+  }
+}
+
+# The mean of each clock's registers, macro pins left out.
+proc register_means {latencies} {
+  set means [dict create]
+  dict for {clock values} $latencies {
+    set registers {}
+    dict for {name value} $values {
+      if {![dict exists $::macro_pins $name]} {
+        lappend registers $value
+      }
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  }
+  return $means
+}
+# The clock of a branch's sinks, their mean and their count.
+proc branch_mean {loads latencies} {
+  set sinks [sinks_below $loads]
+  dict for {clock values} $latencies {
+    set found {}
+    foreach sink $sinks {
+      if {[dict exists $values $sink]} {
+        lappend found [dict get $values $sink]
+      }
+    }
+    if {[llength $found] > 0} {
+      return [list $clock [expr {[tcl::mathop::+ {*}$found] / [llength $found]}] [llength $found]]
+    }
+  }
+  return ""
+}
+
+set latencies [clock_sink_latencies]
+set means [register_means $latencies]
+set balance_lines [list [format "register means at the slow corner before: %s, limit %.2f ns" \
+  [join [lmap {clock mean} $means {format "%s %.3f ns" $clock $mean}] ", "] $balance_limit] \
+  [format "%-56s %-8s %5s %6s %9s %9s %9s %s" branch clock sinks pass mean before after verdict]]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set inserted {}
+  foreach branch [clock_branches] {
+    lassign $branch label loads
+    if {[llength $loads] == 0} continue
+    set found [branch_mean $loads $latencies]
+    if {$found eq ""} continue
+    lassign $found clock before count
+    if {[dict get $means $clock] - $before <= $balance_limit} continue
+    set net [[lindex $loads 0] getNet]
+    set driver [net_driver $net]
+    set buffer [clock_leaf [[ord::get_db] findMaster $tech_cts_root_buffer] balance_$balance_count $loads]
+    incr balance_count
+    [$buffer findITerm A] connect $net
+    lassign [inst_center [expr {$driver eq "" ? [[lindex $loads 0] getInst] : $driver}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inserted [list $buffer $label $loads $clock $before $count]
+  }
+  if {[llength $inserted] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  set latencies [clock_sink_latencies]
+  set undone 0
+  foreach entry $inserted {
+    lassign $entry buffer label loads clock before count
+    set after [lindex [branch_mean $loads $latencies] 1]
+    set mean [dict get $means $clock]
+    if {abs($after - $mean) < abs($before - $mean)} {
+      set verdict "kept [$buffer getName]"
+    } else {
+      bypass_buffer $buffer
+      set verdict "removed again"
+      incr undone
+    }
+    lappend balance_lines [format "%-56s %-8s %5d %6d %9.3f %9.3f %9.3f %s" $label $clock $count $pass $mean \
+      $before $after $verdict]
+  }
+  if {$undone > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    set latencies [clock_sink_latencies]
+  }
+}
+lappend balance_lines [format "register means at the slow corner after: %s" \
+  [join [lmap {clock mean} [register_means $latencies] {format "%s %.3f ns" $clock $mean}] ", "]]
+write_report 7_cts_balance $balance_lines
+
 # PORT REGISTERS
-# Port registers far from their own mean clock arrival can get leaf buffers of their own, fed
-# from higher in the tree (port_groups.tcl). That is off unless PORT_GROUPS is 1 (pnr.mk): its
-# one run so far narrowed the port registers' spread on the route from 0.90 to 0.48 ns by the
-# project's own timing, but its route did not reach sign-off (runs record eco_round.rst).
+# Port registers far from their own mean clock arrival get leaf buffers of their own, fed from
+# higher in the tree, and early ones a leaf one level deeper (port_groups.tcl, PORT_GROUPS = 1 in
+# pnr.mk). After the branch balance the input stage's registers still lay up to 0.73 ns after
+# the mean on the unrepaired 48% placement, and burst-input skew was 1.04 ns there; the groups
+# took it to 0.61 ns.
 if {![info exists ::env(PORT_GROUPS)] || $::env(PORT_GROUPS) ni {0 1}} {
   error "PORT_GROUPS is 0 or 1 (pnr.mk)"
 }
 if {$::env(PORT_GROUPS)} {
   source [file join [file dirname [info script]] port_groups.tcl]
 }
+
+# MACRO CLOCK PINS
+# The builder puts the macro clock pins on the gates' H-tree, a gate and two levels above the
+# registers, so without its delay buffers they arrived 1.1 ns before the registers' mean, and
+# chains of four or five buffers in front of each pin were needed to bring them back. Each macro
+# clock pin moves instead to a leaf net of the ungated registers' tree, which lies at the
+# registers' depth, and the macro tree's buffers left without loads are removed. This comes
+# after the port-register groups, which take registers off some leaf nets and so shorten them:
+# done before, it left a macro pin alone on such a net, 0.4 ns early.
+set register_leaves {}
+foreach root [$block getInsts] {
+  if {![string match clkbuf_regs_*_clk_core [$root getName]]} continue
+  set pending [list [[$root findITerm X] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_clock_cell [[$iterm getInst] getMaster]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend register_leaves $net
+    }
+  }
+}
+estimate_parasitics -placement
+set register_latency [dict get [clock_sink_latencies] clk_core]
+set register_mean [dict get [register_means [dict create clk_core $register_latency]] clk_core]
+set leaf_latency [dict create]
+foreach net $register_leaves {
+  set values {}
+  foreach iterm [net_loads $net] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $register_latency $name] && ![dict exists $macro_pins $name]} {
+      lappend values [dict get $register_latency $name]
+    }
+  }
+  if {[llength $values] > 0} {
+    dict set leaf_latency $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+}
+# Of the leaf nets whose driver lies within macro_reach of the pin, the one nearest the mean is
+# taken, else the nearest net.
+set macro_reach [dbu 150.0]
+set macro_lines [list [format "register mean at the slow corner %.3f ns" $register_mean]]
+foreach inst [macros] {
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lassign [pin_center $iterm] px py
+    set nearest ""
+    set best ""
+    dict for {net latency} $leaf_latency {
+      lassign [pin_center [[net_driver $net] findITerm X]] dx dy
+      set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $net $distance $latency]
+      }
+      if {$distance <= $macro_reach &&
+          ($best eq "" || abs($latency - $register_mean) < abs([lindex $best 2] - $register_mean))} {
+        set best [list $net $distance $latency]
+      }
+    }
+    if {$best eq ""} {
+      set best $nearest
+    }
+    lassign $best net distance latency
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+    lappend macro_lines [format "%-28s from %-28s to %-36s %6.1f um, leaf at %.3f ns" [$inst getName]/$pin $old \
+      [$net getName] [um $distance] $latency]
+  }
+}
+set emptied 1
+while {$emptied > 0} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_cell [$inst getMaster]] || [$inst findITerm X] eq "NULL"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr emptied
+  }
+}
+write_report 7_cts_macro_pins $macro_lines
+
+estimate_parasitics -placement
 timing_summary 7_cts_before
 
 # SETUP REPAIR

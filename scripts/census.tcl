@@ -72,6 +72,16 @@ for {set y [expr {[$core yMin] + $step}]} {$y < [$core yMax]} {incr y $step} {
   lappend cuts [list "west y [format %.0f [um [lindex $grid_y $line]]]" level $line \
     [cell_index $grid_x [$core xMin]] [cell_index $grid_x [expr {$strips_west - 1}]]]
 }
+# The cross's column, from the north edge to the south edge, is cut like the west region.
+if {[block_property cross] > 0.5} {
+  set column_x0 [[lindex $north 1] xMax]
+  set column_x1 [[lindex $north 2] xMin]
+  for {set y [expr {[$core yMin] + $step}]} {$y < [$core yMax]} {incr y $step} {
+    set line [nearest_line $grid_y $y]
+    lappend cuts [list "column y [format %.0f [um [lindex $grid_y $line]]]" level $line \
+      [cell_index $grid_x $column_x0] [cell_index $grid_x [expr {$column_x1 - 1}]]]
+  }
+}
 foreach strip {north south} {
   set boxes [set $strip]
   foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] number {1 2 3} {

@@ -129,8 +129,15 @@ set strip_length [expr {4 * $macro_width + $gaps_total}]
 set west_area [dict get $region_area west]
 set band_area [dict get $region_area band]
 
-# The cross's column holds the AHB slave, the configuration, the counters, both FFTs and the map
-# stream. Its west arm holds the input stage, the windows, power and log, the east arm the rest.
+# With unit bounds, the strips' band also holds the configuration, the map stream and the
+# counters. The cross's column holds the AHB slave, the configuration, the counters, both FFTs
+# and the map stream, its west arm the input stage, the windows, power and log, and its east
+# arm the rest.
+if {$topology eq "strips" && [setting UNIT_BOUNDS 0]} {
+  foreach unit {u_cfg_cdc u_map_stream u_counters} {
+    set band_area [expr {$band_area + [dict get $unit_area $unit]}]
+  }
+}
 if {$topology eq "cross"} {
   set west_area 0.0
   foreach unit {u_ahb_regs u_cfg_cdc u_counters u_fft0 u_fft1 u_map_stream} {

@@ -29,9 +29,9 @@ if {[block_property cross] > 0.5} {
   set strip_x0 [$sram(0,0) xMin]
   set plan [list \
     [list [list [$core xMin] [$core yMin] [expr {$strip_x0 - $halo}] [$core yMax]] y \
-      {u_ahb_regs u_cfg_cdc u_fft1 u_window1 u_in_stage u_window0 u_fft0 u_map_stream}] \
+      {u_ahb_regs u_fft1 u_window1 u_in_stage u_window0 u_fft0}] \
     [list [list $strip_x0 $band_y0 [$sram(0,3) xMax] $band_y1] x \
-      {u_power0 u_power1 u_log u_detect u_map_ctrl u_counters u_rpt_out}]]
+      {u_cfg_cdc u_map_stream u_power0 u_power1 u_log u_detect u_map_ctrl u_counters u_rpt_out}]]
 }
 
 # CELLS BY UNIT

@@ -65,3 +65,39 @@ Power and physical
 - Each SRAM macro is counted at 6 mW in the static IR analysis (an estimate). Timing
   through the macros rests on their typical-only views with a 10% derate, so figures on
   map paths are estimates.
+
+SRAM views
+----------
+
+The eight macros are the kit's ``sky130_sram_2kbyte_1rw1r_32x512_8``, placed from the kit's
+GDS unchanged. The flow reads run-time copies of two of their views, written by the
+technology set-up from the installed kit at build time and never committed. Each copy is
+kept for a reason that the kit's view cannot serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+     - Reason
+   * - Liberty (typical only)
+     - The bus-level ``max_transition`` of 0.04 ns on ``addr0``, ``wmask0`` and ``addr1``
+       is removed. The SDC sets the block's 1.2 ns limit instead.
+     - No cell of the library drives a pin within 0.04 ns, so the resizer stops on those
+       pins at the slow corner. Sign-off lists the pins as macro pins and judges them
+       against the SDC's limit.
+   * - LEF
+     - Every input pin gets ``ANTENNAGATEAREA 0.06``.
+     - The kit's LEF has no antenna data, so nets into the macro could break the antenna
+       rule in the GDS while the router's own check passed.
+   * - LEF
+     - On met3 and met4 the obstructions along the two pin edges are cut back to 1.36 um
+       from the edge, each met4 pin's continuation up to that line is obstructed, and met3
+       is obstructed over the rest of the macro.
+     - The macro's layout has nothing but the pins within 1.36 um of those edges. With the
+       kit's obstructions from 0.62 um the router found no clean access to the pins.
+
+The integrator receives only the block's own views (GDS, LEF abstract, Liberty at each
+corner, netlists, SPEF and the SDC of each mode), in which the macros are internal. The
+block's Liberty carries the macros' timing from their typical view with a 10% derate, so
+figures on paths through the macros are estimates.

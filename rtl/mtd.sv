@@ -364,7 +364,9 @@ module mtd #(
   logic [1:0][31:0]      sram_wr_data;
   logic [1:0][3:0]       sram_rd_en;
   logic [1:0][8:0]       sram_rd_addr;
-  logic [1:0][3:0][31:0] sram_rd_data;
+  logic [1:0][3:0][31:0] sram_rd_bus;   // read bus of each set as it leaves bank k
+  logic [1:0][31:0]      sram_rd_data;
+  logic [31:0]           stream_rd_data;
   logic                  burst_event;
   logic                  tag_jump_event;
   logic                  tag_error_event;
@@ -435,6 +437,7 @@ module mtd #(
     .sram_rd_en        (sram_rd_en),
     .sram_rd_addr      (sram_rd_addr),
     .sram_rd_data      (sram_rd_data),
+    .stream_rd_data    (stream_rd_data),
     .burst_event       (burst_event),
     .tag_jump_event    (tag_jump_event)
   );
@@ -458,7 +461,7 @@ module mtd #(
     .sram_set          (stream_sram_set),
     .rd_en             (stream_rd_en),
     .rd_addr           (stream_rd_addr),
-    .rd_data           (sram_rd_data),
+    .rd_data           (stream_rd_data),
     .wr_en             (stream_wr_en),
     .wr_addr           (stream_wr_addr),
     .wr_data           (stream_wr_data),
@@ -476,110 +479,122 @@ module mtd #(
 
   // MAP MACROS
   // Set 0 is the north strip and set 1 the south strip. Bank k of a set holds bins 4k
-  // to 4k + 3 of every map cell.
+  // to 4k + 3 of every map cell. The read bus of a set runs from bank 0 to bank 3 and then
+  // to the map control.
   mtd_sram_512x32 u_sram_s0_b0 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[0][0]),
-    .wr_addr   (sram_wr_addr[0]),
-    .wr_mask   (sram_wr_mask[0]),
-    .wr_data   (sram_wr_data[0]),
-    .rd_en     (sram_rd_en[0][0]),
-    .rd_addr   (sram_rd_addr[0]),
-    .rd_data   (sram_rd_data[0][0])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[0][0]),
+    .wr_addr    (sram_wr_addr[0]),
+    .wr_mask    (sram_wr_mask[0]),
+    .wr_data    (sram_wr_data[0]),
+    .rd_en      (sram_rd_en[0][0]),
+    .rd_addr    (sram_rd_addr[0]),
+    .rd_bus_in  ('0),
+    .rd_bus_out (sram_rd_bus[0][0])
   );
 
   mtd_sram_512x32 u_sram_s0_b1 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[0][1]),
-    .wr_addr   (sram_wr_addr[0]),
-    .wr_mask   (sram_wr_mask[0]),
-    .wr_data   (sram_wr_data[0]),
-    .rd_en     (sram_rd_en[0][1]),
-    .rd_addr   (sram_rd_addr[0]),
-    .rd_data   (sram_rd_data[0][1])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[0][1]),
+    .wr_addr    (sram_wr_addr[0]),
+    .wr_mask    (sram_wr_mask[0]),
+    .wr_data    (sram_wr_data[0]),
+    .rd_en      (sram_rd_en[0][1]),
+    .rd_addr    (sram_rd_addr[0]),
+    .rd_bus_in  (sram_rd_bus[0][0]),
+    .rd_bus_out (sram_rd_bus[0][1])
   );
 
   mtd_sram_512x32 u_sram_s0_b2 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[0][2]),
-    .wr_addr   (sram_wr_addr[0]),
-    .wr_mask   (sram_wr_mask[0]),
-    .wr_data   (sram_wr_data[0]),
-    .rd_en     (sram_rd_en[0][2]),
-    .rd_addr   (sram_rd_addr[0]),
-    .rd_data   (sram_rd_data[0][2])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[0][2]),
+    .wr_addr    (sram_wr_addr[0]),
+    .wr_mask    (sram_wr_mask[0]),
+    .wr_data    (sram_wr_data[0]),
+    .rd_en      (sram_rd_en[0][2]),
+    .rd_addr    (sram_rd_addr[0]),
+    .rd_bus_in  (sram_rd_bus[0][1]),
+    .rd_bus_out (sram_rd_bus[0][2])
   );
 
   mtd_sram_512x32 u_sram_s0_b3 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[0][3]),
-    .wr_addr   (sram_wr_addr[0]),
-    .wr_mask   (sram_wr_mask[0]),
-    .wr_data   (sram_wr_data[0]),
-    .rd_en     (sram_rd_en[0][3]),
-    .rd_addr   (sram_rd_addr[0]),
-    .rd_data   (sram_rd_data[0][3])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[0][3]),
+    .wr_addr    (sram_wr_addr[0]),
+    .wr_mask    (sram_wr_mask[0]),
+    .wr_data    (sram_wr_data[0]),
+    .rd_en      (sram_rd_en[0][3]),
+    .rd_addr    (sram_rd_addr[0]),
+    .rd_bus_in  (sram_rd_bus[0][2]),
+    .rd_bus_out (sram_rd_bus[0][3])
   );
 
   mtd_sram_512x32 u_sram_s1_b0 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[1][0]),
-    .wr_addr   (sram_wr_addr[1]),
-    .wr_mask   (sram_wr_mask[1]),
-    .wr_data   (sram_wr_data[1]),
-    .rd_en     (sram_rd_en[1][0]),
-    .rd_addr   (sram_rd_addr[1]),
-    .rd_data   (sram_rd_data[1][0])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[1][0]),
+    .wr_addr    (sram_wr_addr[1]),
+    .wr_mask    (sram_wr_mask[1]),
+    .wr_data    (sram_wr_data[1]),
+    .rd_en      (sram_rd_en[1][0]),
+    .rd_addr    (sram_rd_addr[1]),
+    .rd_bus_in  ('0),
+    .rd_bus_out (sram_rd_bus[1][0])
   );
 
   mtd_sram_512x32 u_sram_s1_b1 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[1][1]),
-    .wr_addr   (sram_wr_addr[1]),
-    .wr_mask   (sram_wr_mask[1]),
-    .wr_data   (sram_wr_data[1]),
-    .rd_en     (sram_rd_en[1][1]),
-    .rd_addr   (sram_rd_addr[1]),
-    .rd_data   (sram_rd_data[1][1])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[1][1]),
+    .wr_addr    (sram_wr_addr[1]),
+    .wr_mask    (sram_wr_mask[1]),
+    .wr_data    (sram_wr_data[1]),
+    .rd_en      (sram_rd_en[1][1]),
+    .rd_addr    (sram_rd_addr[1]),
+    .rd_bus_in  (sram_rd_bus[1][0]),
+    .rd_bus_out (sram_rd_bus[1][1])
   );
 
   mtd_sram_512x32 u_sram_s1_b2 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[1][2]),
-    .wr_addr   (sram_wr_addr[1]),
-    .wr_mask   (sram_wr_mask[1]),
-    .wr_data   (sram_wr_data[1]),
-    .rd_en     (sram_rd_en[1][2]),
-    .rd_addr   (sram_rd_addr[1]),
-    .rd_data   (sram_rd_data[1][2])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[1][2]),
+    .wr_addr    (sram_wr_addr[1]),
+    .wr_mask    (sram_wr_mask[1]),
+    .wr_data    (sram_wr_data[1]),
+    .rd_en      (sram_rd_en[1][2]),
+    .rd_addr    (sram_rd_addr[1]),
+    .rd_bus_in  (sram_rd_bus[1][1]),
+    .rd_bus_out (sram_rd_bus[1][2])
   );
 
   mtd_sram_512x32 u_sram_s1_b3 (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .wr_en     (sram_wr_en[1][3]),
-    .wr_addr   (sram_wr_addr[1]),
-    .wr_mask   (sram_wr_mask[1]),
-    .wr_data   (sram_wr_data[1]),
-    .rd_en     (sram_rd_en[1][3]),
-    .rd_addr   (sram_rd_addr[1]),
-    .rd_data   (sram_rd_data[1][3])
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .wr_en      (sram_wr_en[1][3]),
+    .wr_addr    (sram_wr_addr[1]),
+    .wr_mask    (sram_wr_mask[1]),
+    .wr_data    (sram_wr_data[1]),
+    .rd_en      (sram_rd_en[1][3]),
+    .rd_addr    (sram_rd_addr[1]),
+    .rd_bus_in  (sram_rd_bus[1][2]),
+    .rd_bus_out (sram_rd_bus[1][3])
   );
+
+  assign sram_rd_data[0] = sram_rd_bus[0][3];
+  assign sram_rd_data[1] = sram_rd_bus[1][3];
 
   // EVENT COUNTERS
   always_ff @(posedge clk_core or negedge rst_n) begin

@@ -75,7 +75,8 @@ module mtd_map_ctrl (
   output logic [1:0][31:0]      sram_wr_data,
   output logic [1:0][3:0]       sram_rd_en,
   output logic [1:0][8:0]       sram_rd_addr,
-  input  logic [1:0][3:0][31:0] sram_rd_data,
+  input  logic [1:0][31:0]      sram_rd_data,   // read bus of each set
+  output logic [31:0]           stream_rd_data,
 
   // EVENTS
   output logic                  burst_event,
@@ -426,43 +427,68 @@ module mtd_map_ctrl (
   end
 
   // LEVEL READ
-  // The first range cell of a visit reads its map cell, two words from each bank of its
-  // set, as soon as the cell is complete. The reads run on the free clock, and each word
-  // lands in the level buffer that the visit owns three cycles after its read.
-  logic        read_half0_q;
-  logic        read_half1_q;
-  logic [2:0]  land_half0_q;
-  logic [2:0]  land_half1_q;
+  // The first range cell of a visit reads its map cell as soon as the cell is complete:
+  // eight words, one bank of its set per cycle, since the banks of a set share one read
+  // bus. Word i lies in bank i mod 4 at half i / 4. The reads run on the free clock, and
+  // each word lands in the bus register three cycles after its read and in the level
+  // buffer that the visit owns one cycle later. The last word is there at detect position
+  // 15, when the visit's first level is fetched.
+  logic        read_q;
+  logic [2:0]  read_word_q;
+  logic [3:0]  land_q;
+  logic [2:0]  land_word_q;
   logic        read_set_q;
   logic        read_buf_q;
   logic [7:0]  read_cell_q;
+  logic        read_start;
   logic        read_busy;
-  logic [3:0][31:0] read_words;
+  logic [1:0][31:0] rd_bus_q;
+  logic [31:0] level_word;
+
+  assign read_start = record_end && new_visit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_half0_q <= 1'b0;
-      read_half1_q <= 1'b0;
-      land_half0_q <= '0;
-      land_half1_q <= '0;
+      read_q <= 1'b0;
+      land_q <= '0;
     end else begin
-      read_half0_q <= record_end && new_visit;
-      read_half1_q <= read_half0_q;
-      land_half0_q <= {land_half0_q[1:0], read_half0_q};
-      land_half1_q <= {land_half1_q[1:0], read_half1_q};
+      if (read_start) begin
+        read_q <= 1'b1;
+      end else if (read_word_q == 3'd7) begin
+        read_q <= 1'b0;
+      end
+      land_q <= {land_q[2:0], read_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_end && new_visit) begin
+    if (read_start) begin
+      read_word_q <= '0;
+      land_word_q <= '0;
       read_set_q <= frame_set;
       read_buf_q <= !open_buf_q;
       read_cell_q <= frame_cell[12:5];
+    end else begin
+      if (read_q) begin
+        read_word_q <= read_word_q + 3'd1;
+      end
+      if (land_q[3]) begin
+        land_word_q <= land_word_q + 3'd1;
+      end
     end
   end
 
-  assign read_busy = read_half0_q || read_half1_q || land_half0_q != '0 || land_half1_q != '0;
-  assign read_words = read_set_q ? sram_rd_data[1] : sram_rd_data[0];
+  assign read_busy = read_q || land_q != '0;
+
+  // READ BUS REGISTERS
+  // Each set's bus carries only the word that landed in that cycle, or zero, so these run
+  // on the free clock. Map-out takes its words from here as well.
+  always_ff @(posedge clk) begin
+    rd_bus_q <= sram_rd_data;
+  end
+
+  assign level_word = read_set_q ? rd_bus_q[1] : rd_bus_q[0];
+  assign stream_rd_data = stream_sram_set ? rd_bus_q[1] : rd_bus_q[0];
 
   // LEVEL BUFFERS
   // Two buffers by visit, indexed by bin. A visit's buffer is written only after the
@@ -470,29 +496,29 @@ module mtd_map_ctrl (
   logic [15:0] level_q [2][16];
 
   for (genvar b = 0; b < 2; b++) begin : g_level_buf
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic half_clk;
-      logic half_we;
+    for (genvar i = 0; i < 8; i++) begin : g_word
+      localparam int K = i % 4;
+      localparam int H = i / 4;
 
-      assign half_we = (h == 0 ? land_half0_q[2] : land_half1_q[2]) && read_buf_q == b;
+      logic        word_clk;
+      logic        word_we;
+      logic [31:0] pair;
+
+      assign word_we = land_q[3] && land_word_q == 3'(i) && read_buf_q == b;
 
       mtd_clock_gate u_cg_level (
         .clk         (clk),
-        .enable      (half_we),
+        .enable      (word_we),
         .test_enable (scan_mode),
-        .gclk        (half_clk)
+        .gclk        (word_clk)
       );
 
-      for (genvar k = 0; k < 4; k++) begin : g_bank
-        logic [31:0] pair;
-
-        always_ff @(posedge half_clk) begin
-          pair <= read_words[k];
-        end
-
-        assign level_q[b][4*k+2*h] = pair[15:0];
-        assign level_q[b][4*k+2*h+1] = pair[31:16];
+      always_ff @(posedge word_clk) begin
+        pair <= level_word;
       end
+
+      assign level_q[b][4*K+2*H] = pair[15:0];
+      assign level_q[b][4*K+2*H+1] = pair[31:16];
     end
   end
 
@@ -694,43 +720,82 @@ module mtd_map_ctrl (
   // Port 1 of a set serves level reads while the set is active and map-out while it is
   // idle, port 0 the update and then map-in. The old set's last update and level read
   // finish before the stream starts on it, so the two never meet on one set.
-  for (genvar s = 0; s < 2; s++) begin : g_set
-    logic level_read;
-    logic update_write;
-    logic stream_owns;
+  // Writes leave through a register of their own, so that the wires along the strip to the
+  // write registers at the macros run from flop to flop. The busy flags count that register.
+  logic [1:0][3:0]  sram_wr_en_q;
+  logic [1:0][8:0]  sram_wr_addr_q;
+  logic [1:0][3:0]  sram_wr_mask_q;
+  logic [1:0][31:0] sram_wr_data_q;
 
-    assign level_read = (read_half0_q || read_half1_q) && read_set_q == s;
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    logic        level_read;
+    logic        update_write;
+    logic        stream_owns;
+    logic [3:0]  wr_en;
+    logic [8:0]  wr_addr;
+    logic [3:0]  wr_mask;
+    logic [31:0] wr_data;
+    logic        write_clk;
+
+    assign level_read = read_q && read_set_q == s;
     assign update_write = upd_valid_q[STAGES] && upd_target_q[STAGES][12] == s;
     assign stream_owns = stream_sram_set == s;
 
     always_comb begin
       if (level_read) begin
-        sram_rd_en[s] = 4'b1111;
-        sram_rd_addr[s] = {read_cell_q, read_half1_q};
+        sram_rd_en[s] = 4'b0001 << read_word_q[1:0];
+        sram_rd_addr[s] = {read_cell_q, read_word_q[2]};
       end else begin
         sram_rd_en[s] = stream_owns ? stream_rd_en : 4'b0000;
         sram_rd_addr[s] = stream_rd_addr;
       end
 
       if (update_write) begin
-        sram_wr_en[s] = 4'b0001 << upd_target_q[STAGES][3:2];
-        sram_wr_addr[s] = {upd_target_q[STAGES][11:4], upd_target_q[STAGES][1]};
-        sram_wr_mask[s] = upd_target_q[STAGES][0] ? 4'b1100 : 4'b0011;
-        sram_wr_data[s] = {upd7_new_q, upd7_new_q};
+        wr_en = 4'b0001 << upd_target_q[STAGES][3:2];
+        wr_addr = {upd_target_q[STAGES][11:4], upd_target_q[STAGES][1]};
+        wr_mask = upd_target_q[STAGES][0] ? 4'b1100 : 4'b0011;
+        wr_data = {upd7_new_q, upd7_new_q};
       end else begin
-        sram_wr_en[s] = stream_owns ? stream_wr_en : 4'b0000;
-        sram_wr_addr[s] = stream_wr_addr;
-        sram_wr_mask[s] = 4'b1111;
-        sram_wr_data[s] = stream_wr_data;
+        wr_en = stream_owns ? stream_wr_en : 4'b0000;
+        wr_addr = stream_wr_addr;
+        wr_mask = 4'b1111;
+        wr_data = stream_wr_data;
+      end
+    end
+
+    mtd_clock_gate u_cg_write (
+      .clk         (clk),
+      .enable      (wr_en != 4'b0000),
+      .test_enable (scan_mode),
+      .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      sram_wr_addr_q[s] <= wr_addr;
+      sram_wr_mask_q[s] <= wr_mask;
+      sram_wr_data_q[s] <= wr_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sram_wr_en_q[s] <= '0;
+      end else begin
+        sram_wr_en_q[s] <= wr_en;
       end
     end
   end
 
+  assign sram_wr_en = sram_wr_en_q;
+  assign sram_wr_addr = sram_wr_addr_q;
+  assign sram_wr_mask = sram_wr_mask_q;
+  assign sram_wr_data = sram_wr_data_q;
+
   // BUSY FLAGS
   // A range cell holds its configuration bank until its last bin has passed detect, where
-  // the weight is copied into the update. Its set stays busy until its last write.
+  // the weight is copied into the update. Its set stays busy until its last write has left
+  // the write register.
   assign drained = !frame_live && !r1_valid_q && !det_valid_q && !read_busy && !update_busy
-                && stream_quiet;
+                && sram_wr_en_q == '0 && stream_quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -744,7 +809,8 @@ module mtd_map_ctrl (
         set_busy[i] <= (frame_accepted && frame_set == 1'(i))
                     || (r1_valid_q && r1_set_q == 1'(i))
                     || (det_valid_q && det_set_q == 1'(i))
-                    || (read_busy && read_set_q == 1'(i));
+                    || (read_busy && read_set_q == 1'(i))
+                    || sram_wr_en_q[i] != '0;
         for (int stage = 1; stage <= STAGES; stage++) begin
           if (upd_valid_q[stage] && upd_target_q[stage][12] == 1'(i)) begin
             set_busy[i] <= 1'b1;

@@ -22,7 +22,7 @@ module mtd_map_stream (
   output logic                  sram_set,
   output logic [3:0]            rd_en,
   output logic [8:0]            rd_addr,
-  input  logic [1:0][3:0][31:0] rd_data,
+  input  logic [31:0]           rd_data,        // registered read bus of the set
   output logic [3:0]            wr_en,
   output logic [8:0]            wr_addr,
   output logic [31:0]           wr_data,
@@ -72,10 +72,9 @@ module mtd_map_stream (
   logic        read_half_q;
   logic [10:0] words_read_q;     // map-in may write words below this count
   logic [1:0]  credits_q;        // words read or queued and not yet sent
-  logic [2:0]  land_low_q;
-  logic [2:0]  land_high_q;
-  logic [1:0]  land_bank_q [3];
-  logic [2:0]  land_last_q;
+  logic [3:0]  land_low_q;
+  logic [3:0]  land_high_q;
+  logic [3:0]  land_last_q;
   logic        stage_full_q;
   logic        stage_last_q;
   logic        stage_header_q;
@@ -91,8 +90,6 @@ module mtd_map_stream (
   logic        out_load;
   logic        sent;
   logic [63:0] header;
-  logic [127:0] set_words;
-  logic [31:0] landed;
   logic        stage_clk;
   logic        out_clk;
 
@@ -199,8 +196,9 @@ module mtd_map_stream (
 
   // MAP-OUT
   // A request leaves as a header and, for a processed column, its 4L data words. Each
-  // word takes two reads on port 1 of one bank. A word's reads are issued only when the
-  // stage and output registers have room for it, so no read can land on a full stage.
+  // word takes two reads on port 1 of one bank, which land on the set's read bus register
+  // four cycles later. A word's reads are issued only when the stage and output registers
+  // have room for it, so no read can land on a full stage.
   assign header = {16'd0, col_len_m1, 7'd0, job_data_q, job_data_q ? job_stored_tag_q : 16'd0,
                    job_next_tag_q};
   assign reads_landing = land_low_q != '0 || land_high_q != '0;
@@ -229,8 +227,8 @@ module mtd_map_stream (
         read_half_q <= 1'b0;
       end
       credits_q <= credits_q + 2'(header_issue || word_issue) - 2'(sent);
-      land_low_q <= {land_low_q[1:0], word_issue};
-      land_high_q <= {land_high_q[1:0], read_half_q};
+      land_low_q <= {land_low_q[2:0], word_issue};
+      land_high_q <= {land_high_q[2:0], read_half_q};
       header_sent_q <= sent && out_header_q;
     end
   end
@@ -241,10 +239,7 @@ module mtd_map_stream (
     end else if (read_half_q) begin
       read_word_q <= read_word_q + 10'd1;
     end
-    land_bank_q[0] <= read_word_q[1:0];
-    land_bank_q[1] <= land_bank_q[0];
-    land_bank_q[2] <= land_bank_q[1];
-    land_last_q <= {land_last_q[1:0], read_half_q && read_word_q == last_word};
+    land_last_q <= {land_last_q[2:0], read_half_q && read_word_q == last_word};
   end
 
   // Map-in may write a word once both of its reads have been issued
@@ -256,16 +251,13 @@ module mtd_map_stream (
     end
   end
 
-  assign set_words = job_set_q ? rd_data[1] : rd_data[0];
-  assign landed = set_words[32*land_bank_q[2] +: 32];
-
   // Stage register: the header, or a word assembled from its two landed reads. The output
   // register loads only when it is empty, so words leave at most one every two cycles.
   assign out_load = stage_full_q && !out_valid_q;
 
   mtd_clock_gate u_cg_stage (
     .clk         (clk),
-    .enable      (header_issue || land_low_q[2] || land_high_q[2]),
+    .enable      (header_issue || land_low_q[3] || land_high_q[3]),
     .test_enable (scan_mode),
     .gclk        (stage_clk)
   );
@@ -276,12 +268,12 @@ module mtd_map_stream (
       stage_last_q <= !job_data_q;
       stage_header_q <= 1'b1;
     end else begin
-      if (land_low_q[2]) begin
-        stage_data_q[31:0] <= landed;
+      if (land_low_q[3]) begin
+        stage_data_q[31:0] <= rd_data;
       end
-      if (land_high_q[2]) begin
-        stage_data_q[63:32] <= landed;
-        stage_last_q <= land_last_q[2];
+      if (land_high_q[3]) begin
+        stage_data_q[63:32] <= rd_data;
+        stage_last_q <= land_last_q[3];
       end
       stage_header_q <= 1'b0;
     end
@@ -290,7 +282,7 @@ module mtd_map_stream (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_full_q <= 1'b0;
-    end else if (header_issue || land_high_q[2]) begin
+    end else if (header_issue || land_high_q[3]) begin
       stage_full_q <= 1'b1;
     end else if (out_load) begin
       stage_full_q <= 1'b0;

@@ -13,7 +13,8 @@ module mtd_sram_512x32 (
   // READ PORT
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
-  output logic [31:0] rd_data         // held until the next read lands
+  input  logic [31:0] rd_bus_in,      // read bus from the banks before this one
+  output logic [31:0] rd_bus_out
 );
 
   logic        write_clk;
@@ -26,6 +27,7 @@ module mtd_sram_512x32 (
   logic [8:0]  rd_addr_q;
   logic        rd_sample_q;    // the macro drives the word in this cycle
   logic [31:0] rd_data_q;
+  logic        rd_land_q;      // rd_data_q took a word at the last edge
   logic [31:0] dout1;
 
   // WRITE REGISTERS
@@ -54,10 +56,12 @@ module mtd_sram_512x32 (
       wr_csb_q <= 1'b1;
       rd_csb_q <= 1'b1;
       rd_sample_q <= 1'b0;
+      rd_land_q <= 1'b0;
     end else begin
       wr_csb_q <= !wr_en;
       rd_csb_q <= !rd_en;
       rd_sample_q <= !rd_csb_q;
+      rd_land_q <= rd_sample_q;
     end
   end
 
@@ -90,6 +94,9 @@ module mtd_sram_512x32 (
     rd_data_q <= dout1;
   end
 
-  assign rd_data = rd_data_q;
+  // READ BUS
+  // The banks of a set share one bus, chained along the strip. A bank drives it only in the
+  // cycle after its word landed, and the map logic reads one bank of a set per cycle.
+  assign rd_bus_out = rd_bus_in | (rd_data_q & {32{rd_land_q}});
 
 endmodule

@@ -42,7 +42,8 @@ Between range cells it runs on empty frames, so the last cell drains.
    * - ``mtd_map_stream``
      - Map-out and map-in of the idle set, headers, tags and framing
    * - ``mtd_sram_512x32`` (8)
-     - Address, data and capture registers at each macro
+     - Address, data and capture registers at each macro, and its link of the set's read
+       bus
    * - ``mtd_rpt_out``
      - Four-entry report buffer, bypassed when empty, and the port register
    * - ``mtd_ahb_regs``
@@ -84,22 +85,123 @@ timing. Long paths are cut inside the multipliers and adders.
    * - Total
      - 32, leaving 4 for timing fixes
 
+The map reads and writes are not on this path. A visit's levels are in their buffer before
+detect needs them, and the update writes back behind detect, so the read bus register and
+the write register of the clutter map leave the total at 32.
+
 Clutter map
 -----------
 
 Bank k of a set holds bins 4k to 4k + 3 of every map cell, two bins a word at address
 {map cell, half}. The active set reads a map cell's levels at the start of each visit
-on port 1 (two words a bank) and writes the update on port 0. The idle set reads its
-processed column for map-out on port 1 and writes map-in on port 0, a word only after
-map-out has read it.
+on port 1 and writes the update on port 0. The idle set reads its processed column for
+map-out on port 1 and writes map-in on port 0, a word only after map-out has read it.
+Timing through the macros rests on their typical-only Liberty with a 10% derate, and every
+figure on a map path is an estimate.
 
-The macros give read data after the falling edge from typical-only views. Every read
-lands in a capture register in the SRAM wrapper, placed within 100 um of the macro's
-pins because ``dout`` may drive only 27.6 fF, and the set and bank multiplexers follow
-that register. The capture register runs on the free clock with a valid bit that
-follows the read, so a pipeline stop never loses or repeats a word. Timing through the
-macros rests on their typical-only Liberty with a 10% derate, and every figure on a map
-path is an estimate.
+Read path
+~~~~~~~~~
+
+The macros give read data after the falling edge. Every read lands in a capture register
+in the SRAM wrapper, placed within 100 um of the macro's pins because ``dout`` may drive
+only 27.6 fF. The capture register runs on the free clock with a valid bit that follows
+the read, so a pipeline stop never loses or repeats a word.
+
+The four banks of a set share one 32-bit read bus, chained along the strip from bank 0 to
+bank 3 and on to the map control. In the cycle after a word lands, a registered landing
+flag in the wrapper gates the capture register onto the bus (an AND-OR per bit at each
+bank), and in every other cycle the bank adds nothing. The map logic issues at most one
+read per set and cycle, so only one bank drives a bus at a time. A bus register per set in
+the map control takes the bus, and the level buffers and map-out take their words from it.
+A read issued in cycle c is in the capture register from c + 3 and in the bus register
+from c + 4.
+
+A visit reads its map cell as eight words, one bank per cycle, as soon as its first range
+cell is complete. Word i is read from bank i mod 4 at half i / 4, and each word has its own
+gated 32-bit register in the visit's level buffer. Positions below are those of the
+detect counter, which runs three ahead of the input position, without stalls. A stall
+only gives the free-running reads more time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Detect position
+   * - First range cell of a visit complete
+     - 2
+   * - Reads of words 0 to 7 issued
+     - 3 to 10
+   * - Words 0 to 7 written into the level buffer, at the end of
+     - 7 to 14
+   * - First level of the visit fetched for detect
+     - 15
+
+The read ends 12 cycles after it starts, and the next visit's read starts at least 16
+cycles later, so the reads of two visits never overlap.
+
+Map-out reads one bank per cycle as well, two reads for each 64-bit link word, and its
+stage register takes each half from the bus register four cycles after the read.
+
+Write path
+~~~~~~~~~~
+
+The update and map-in share port 0 of a set. The map control selects between them and
+registers the result per set (``sram_wr_en_q``, ``sram_wr_addr_q``, ``sram_wr_mask_q``,
+``sram_wr_data_q``). These registers drive the write registers in the four wrappers of the
+set directly, so the wire along the strip runs from flop to flop with no logic, and every
+address, mask and data bit has a fan-out of four (each enable one). A write issued by the
+update or by map-in in cycle c is in the map control's register from c + 1, in the
+wrapper from c + 2, and written by the macro at the end of c + 2.
+
+The register adds one cycle to every write, and the hazards are resolved as follows:
+
+- A visit reads its map cell once and keeps the stored level in its level buffer for all
+  of its range cells. Range cells of a column increase, so no visit reads a map cell that
+  the column has already written, and no write is forwarded to a read.
+- The next read of an updated map cell is its map-out. A set stays busy while an update
+  to it is anywhere in the update stages or in the write register. Map-out sends its
+  header before its first read, so the macro reads the set at least three cycles after it
+  wrote the last update.
+- Map-in writes a word at least one cycle after map-out has issued the second read of
+  that word, and the write register only delays the write further.
+- A new burst waits for the idle set's last map-in write. Its first level read follows at
+  least 16 cycles later, well after that write has reached the macro.
+- A map restart waits until the write registers are empty.
+
+Map buses
+~~~~~~~~~
+
+The buses below run between the map control in the band and each strip. The read data
+and write buses have a register at each end and no logic but the read bus's AND-OR
+chain. The read request passes the multiplexer between level reads and map-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus, per set
+     - Nets
+     - Register in the map control
+     - Registers at the macros
+   * - Read data
+     - 32
+     - ``rd_bus_q``
+     - ``rd_data_q`` and ``rd_land_q`` in each wrapper
+   * - Write enables
+     - 4
+     - ``sram_wr_en_q``
+     - ``wr_csb_q`` and the write clock gate of each wrapper
+   * - Write address, mask and data
+     - 45
+     - ``sram_wr_addr_q``, ``sram_wr_mask_q``, ``sram_wr_data_q``
+     - ``wr_addr_q``, ``wr_mask_q``, ``wr_data_q`` in each wrapper
+   * - Read enables and address
+     - 13
+     - level read sequence and map-out read counter (through a multiplexer)
+     - ``rd_csb_q`` and ``rd_addr_q`` in each wrapper
+
+A set thus brings 32 nets of read data to the band, not one 32-bit word per bank (128).
+In the RTL this costs 64 bus register bits and 98 write register bits in the map control
+and one landing flag per wrapper, and the level buffers have 16 clock gates instead of 4.
 
 Clocks and crossings
 --------------------

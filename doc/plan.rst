@@ -522,6 +522,29 @@ The FFTs, the map control and the register file are the largest units. The map c
 multiply. The register file (5,500 cells) holds a working and a committed copy of the
 configuration.
 
+The map buses of the RTL freeze section changed the count. ``make synth`` at width 16
+gives the figures below for the commit before that change and for the change itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Flops
+     - Cell area (um²)
+   * - Before the map buses (1f3abd8)
+     - 54,089
+     - 9,536
+     - 431,501
+   * - One read bus per set, write register (423ac07)
+     - 54,635
+     - 9,704
+     - 436,698
+
+The map control grows by 164 flops (the bus and write registers), each SRAM wrapper by
+about 100 cells (its AND-OR link of the read bus and the landing flag), and map-out loses
+about 400 cells of bank multiplexers.
+
 Die
 ---
 
@@ -557,11 +580,22 @@ These figures are from the run of the route-capacity record.
 RTL freeze
 ----------
 
-The RTL is frozen at its state of commit 94751ae, the last RTL change. The placement of the
-frozen netlist met the written placement margin (+1.414 ns against +1.05 ns), so no timing
-change was needed. Any later RTL change needs a reason from a report, a review or a failing
+The RTL was frozen at its state of commit 94751ae. The placement of the frozen netlist met
+the written placement margin (+1.414 ns against +1.05 ns), so no timing change was needed
+then. Any later RTL change needs a reason from a report, a review or a failing
 test, written in its commit, and moves the outline only through a new derivation above. The
 outline was so derived once after the freeze, for routing capacity, with the RTL unchanged.
+
+One RTL change followed the freeze (commit 423ac07), for a reason from the reports of run A.
+Its global-route census counted 63 to 76 nets of SRAM read data across each cut of the
+band, about 32 per set, because every bank brought its own read word to the map control.
+Its worst setup path (-1.0 ns, ``u_map_ctrl/upd_valid_q[7]`` to
+``u_sram_s1_b3/wr_data_q[3]``) spent 10 ns in the write multiplexer and buffers at
+fan-outs of 18 to 24 over about 1.8 mm. The change gives each set one chained read bus and
+puts a register between the write multiplexer and the macros (Clutter map). Ports,
+function, throughput and the latency of 32 cycles are unchanged, and the testbench passes
+as it was. The outline is kept. The change adds 1.2% of synthesized cell area (Size), and
+utilization at the frozen outline rises in proportion until a placement measures it.
 
 Stage margins
 -------------

@@ -50,6 +50,11 @@ module mtd_tb;
   localparam int CNT_TAG_JUMP    = 8;
   localparam int CNT_RPT_STALL   = 9;
 
+  localparam int SNAP_SETTLED  = 0;   // core out of reset and settled
+  localparam int SNAP_IN_RESET = 1;   // rst_core_n low
+  localparam int SNAP_WAKING   = 2;   // rst_core_n released, CORE_ACTIVE may still be low
+  localparam int SNAP_UNJUDGED = 3;   // hresetn low or just released
+
   localparam logic [1:0] RESP_OKAY  = 2'd0;
   localparam logic [1:0] RESP_ERROR = 2'd1;
   localparam logic [1:0] RESP_ANY   = 2'd2;
@@ -547,6 +552,17 @@ module mtd_tb;
   int          cnt_prev_epoch = '0;
   int          stall_expect = '0;     // 0 zero, 1 nonzero, 2 not checked
 
+  // COUNTER REGISTER MODEL
+  logic [31:0] cnt_regs [10];         // as last read back, or zero after hresetn
+  bit          cnt_regs_known = '0;
+  int          cnt_regs_writes = '0;  // SNAPSHOT writes that cnt_regs includes
+  int          snapshot_writes = '0;
+  int          snapshot_state = '0;   // core state at the last SNAPSHOT write
+  int          snapshot_epoch = '0;   // core reset epoch at that write
+  int          snapshot_low = '0;     // reports seen by that write
+  int          hreset_count = '0;
+  int          snapshots_judged [4] = '{default: 0};
+
   // CLOCKS
   initial begin
     real hclk_phase;
@@ -1043,6 +1059,10 @@ module mtd_tb;
       if (!h_rst) hrst_edges++;
       if (!hrst_seen) begin
         hrst_seen = 1'b1;
+        hreset_count++;
+        for (int i = 0; i < 10; i++) cnt_regs[i] = 32'h0;
+        cnt_regs_known = 1'b1;
+        cnt_regs_writes = snapshot_writes;
         register_model_reset();
         ahb_abort();
       end
@@ -1093,6 +1113,15 @@ module mtd_tb;
       if (is_config(dp.addr)) working[dp.addr[7:2]] = dp.wdata & field_mask(dp.addr);
       if (dp.addr == A_COMMIT && dp.wdata[0] && dr17_arm) dr17_window = 1'b0;
       if (dp.addr == A_COMMIT && dp.wdata[0] && release_commits > 0 && phase_idx == hook_hold_phase) release_commits--;
+      if (dp.addr == A_SNAPSHOT && dp.wdata[0]) begin
+        snapshot_writes++;
+        snapshot_epoch = core_reset_epoch;
+        snapshot_low = reports_seen;
+        if (hclk_cycle - hreset_release_cycle <= 10) snapshot_state = SNAP_UNJUDGED;
+        else if (!h_core_rst) snapshot_state = SNAP_IN_RESET;
+        else if (core_settled()) snapshot_state = SNAP_SETTLED;
+        else snapshot_state = SNAP_WAKING;
+      end
     end
     if (!error && !dp.write) begin
       if (known_read(dp.addr, value) && !dp.quiet && h_rdata != value)
@@ -1349,16 +1378,74 @@ module mtd_tb;
     int low;
     int high;
     int epoch;
+    int writes;
+    int hresets;
+    int state;
+    int write_epoch;
+    int write_low;
+    bit previous_known;
+    bit unchanged;
+    logic [31:0] previous [10];
     epoch = core_reset_epoch;
     low = reports_seen;
+    writes = snapshot_writes;
+    hresets = hreset_count;
+    previous_known = cnt_regs_known && cnt_regs_writes == writes;
+    previous = cnt_regs;
     ahb_write(A_SNAPSHOT, 32'h1);
+    state = snapshot_state;
+    write_epoch = snapshot_epoch;
+    write_low = snapshot_low;
     wait_status_clear(ST_SNAPSHOT_BUSY, "STATUS.SNAPSHOT_BUSY");
     high = reports_seen;
     for (int i = 0; i < 10; i++) ahb_read(A_CNT + 12'(4 * i), cnt_read[i]);
-    if (!check_bounds || epoch != core_reset_epoch || !core_settled()) begin
+
+    // The counter registers are known again only if no other SNAPSHOT or hresetn came between.
+    if (snapshot_writes == writes + 1 && hreset_count == hresets) begin
+      cnt_regs = cnt_read;
+      cnt_regs_known = 1'b1;
+      cnt_regs_writes = snapshot_writes;
+    end else begin
+      cnt_regs_known = 1'b0;
+    end
+    unchanged = 1'b1;
+    for (int i = 0; i < 10; i++)
+      if (cnt_read[i] != previous[i]) unchanged = 1'b0;
+
+    if (!check_bounds || snapshot_writes != writes + 1 || hreset_count != hresets) begin
       cnt_prev_valid = 1'b0;
       return;
     end
+
+    // written in core reset
+    // CORE_ACTIVE is low, or the handshake is abandoned when it falls, so nothing is loaded.
+    if (state == SNAP_IN_RESET) begin
+      cnt_prev_valid = 1'b0;
+      if (!previous_known) return;
+      snapshots_judged[state]++;
+      for (int i = 0; i < 10; i++)
+        if (cnt_read[i] != previous[i])
+          fail($sformatf("SNAPSHOT written while rst_core_n was low changed counter %0d from %0d to %0d", i, previous[i], cnt_read[i]));
+      return;
+    end
+
+    // written just after the core reset
+    // CORE_ACTIVE may still be low, so either the old registers or a fresh snapshot is right.
+    if (state == SNAP_WAKING) begin
+      cnt_prev_valid = 1'b0;
+      if (!previous_known || write_epoch != core_reset_epoch) return;
+      snapshots_judged[state]++;
+      if (!unchanged && (int'(cnt_read[CNT_REPORTS]) < write_low || int'(cnt_read[CNT_REPORTS]) > high))
+        fail($sformatf("snapshot after rst_core_n: CNT_REPORTS %0d is neither the old %0d nor inside the %0d to %0d reports seen around it",
+                       cnt_read[CNT_REPORTS], previous[CNT_REPORTS], write_low, high));
+      return;
+    end
+
+    if (state != SNAP_SETTLED || epoch != core_reset_epoch || !core_settled()) begin
+      cnt_prev_valid = 1'b0;
+      return;
+    end
+    snapshots_judged[state]++;
     if (int'(cnt_read[CNT_REPORTS]) < low || int'(cnt_read[CNT_REPORTS]) > high)
       fail($sformatf("snapshot CNT_REPORTS %0d outside the %0d to %0d reports seen around it", cnt_read[CNT_REPORTS], low, high));
     if (stall_expect == 0 && cnt_read[CNT_RPT_STALL] != 0)
@@ -2475,6 +2562,8 @@ module mtd_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (!failed) begin
+      $display("snapshots judged: %0d settled, %0d in core reset, %0d just after it",
+               snapshots_judged[SNAP_SETTLED], snapshots_judged[SNAP_IN_RESET], snapshots_judged[SNAP_WAKING]);
       $display("BENCH PASS");
       $finish;
     end

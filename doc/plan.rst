@@ -595,6 +595,34 @@ sized for 35%.
   obstructs met3 over the whole macro inside it, so that no signal crosses a macro on met3
   (one net had, through an opening of the kit's met3 obstruction).
 
+Floorplans at 48%
+-----------------
+
+The outline at 35% is 11.4% larger than the requirements allow, so we judge floorplans at
+48% again, with the map bus change and with each unit's cells held together. A census of run
+A's global route found 60 to 75% of the nets across each cut of the band and the west region
+joining cells of one unit, because the placer spread most units over a whole region. Two
+topologies are set up in the floorplan stage (``FLOORPLAN``), both at 48% and a die aspect of
+1.3 to 1.5.
+
+- Strips: as above, with the band's height traded against the west region's width. The west
+  region holds the AHB slave, both FFTs and windows and the input stage, from south to north.
+  The band holds the configuration, the map stream, power, log, detect, map control, the
+  counters and the report buffer, from west to east.
+- Cross: the read gap between banks 1 and 2 widens into a column from the south edge to the
+  north edge, and the west region shrinks to a 50 um channel. The column holds the AHB
+  slave, the configuration, the counters, both FFTs and the map stream, from south to north,
+  with the AHB pins under it and the map links over it. The band's west arm holds the input
+  stage, the windows, power and log, and its east arm map control, detect and the report
+  buffer.
+
+With ``UNIT_BOUNDS`` the placement stage moves each unit's cells, after the first global
+placement, into a slice of its region sized by the unit's area, keeping their relative
+places, and the placer continues from there at a low density penalty. Both topologies leave
+the logic regions near 70% before taps, since the gaps, the edge channels and the east
+channel hold only the macro interface registers. The run record ``runs/floorplan_48.rst``
+compares them at global route.
+
 Power and layers
 ----------------
 

@@ -119,6 +119,30 @@ dict for {row boxes} $strips {
   lappend gap_blockages [odb::dbBlockage_create $block [expr {[$last xMax] + $halo}] $low [$core xMax] $high]
 }
 
+# OPEN CHANNELS
+# With CHANNEL_OPEN above 0, that share of each channel is left open to the placer in bands of
+# rows across it, so that logic may take part of the channels' sites, and the rest stays closed.
+set channel_open [setting CHANNEL_OPEN 0]
+if {$channel_open > 0} {
+  set period [expr {10 * $row_height}]
+  set open_rows [expr {round(10 * $channel_open)}]
+  set striped {}
+  foreach blockage $gap_blockages {
+    set box [$blockage getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    odb::dbBlockage_destroy $blockage
+    for {set y [$box yMin]} {$y < $y1} {incr y $period} {
+      set top [expr {min($y + $period - $open_rows * $row_height, $y1)}]
+      if {$top > $y} {
+        lappend striped [odb::dbBlockage_create $block $x0 $y $x1 $top]
+      }
+    }
+  }
+  set gap_blockages $striped
+}
+
 # CORNER KEEP-OUTS
 # Where the nets that run along one macro edge turn round its corner, they meet the nets along
 # the other edge, and cells there add their pins to the same met1 and met2 tracks. Run A's ECO

@@ -433,6 +433,52 @@ def build_restart_held():
     return case
 
 
+def build_bursts():
+    case = Case("bursts", 1, 0x6100)
+    scene = Scene(111, 500, [Target(6, 12, 10.2, 3000, speed=1)], [Clutter(20, 8, 7000, 0.05)])
+    noise = noise_level(500, HANN, HAMMING)
+    case.phase(settings(col_len=1, weight=150, clutter=noise + 3000, offset=768,
+                        noise=thresholds(noise + 2500), window0=HANN, window1=HAMMING, control=1), commit())
+
+    # bursts of 4 to 8 range cells, the shortest at 16 cycles per range cell for L = 1
+    rng = random.Random(112)
+    for index in range(30):
+        count = 4 if index % 3 == 0 else rng.randint(4, 8)
+        for cell in sorted(rng.sample(range(32), count)):
+            case.cell(case.tag(index), cell, scene.cell(index, cell))
+
+    case.columns = [random_column(rng, 1, noise - 500, noise + 5000) for _ in range(32)]
+    return case
+
+
+def build_visits():
+    case = Case("visits", 8, 0xA7F0)
+    scene = Scene(121, 500, [Target(40, 200, 6.3, 3500, speed=3), Target(130, 90, 13.8, 2000)])
+    noise = noise_level(500, HAMMING, HANN)
+    clutter = noise + 2000
+    case.phase(settings(col_len=8, weight=160, clutter=clutter, offset=512,
+                        noise=thresholds(noise + 2500), window0=HAMMING, window1=HANN, control=1), commit())
+
+    # Twelve range cells a burst: one visit of five range cells and seven of one, with the
+    # burst's last visit always a single range cell, so the set swap meets its level read.
+    rng = random.Random(122)
+    for index in range(10):
+        long_visit = 0 if index % 2 == 0 else 6
+        for map_cell in range(case.length):
+            if map_cell == long_visit:
+                offsets = sorted(rng.sample(range(32), 5))
+            elif map_cell == case.length - 1 and index % 3 == 0:
+                offsets = [31]
+            else:
+                offsets = [rng.randrange(32)]
+            for offset in offsets:
+                cell = 32 * map_cell + offset
+                case.cell(case.tag(index), cell, scene.cell(index, cell))
+
+    case.columns = [random_column(rng, 8, clutter - 1500, clutter + 1500) for _ in range(12)]
+    return case
+
+
 CASES = [
     ("workload", build_workload),
     ("short_l1", build_short_l1),
@@ -444,6 +490,8 @@ CASES = [
     ("config", build_config),
     ("restart", build_restart),
     ("restart_held", build_restart_held),
+    ("bursts", build_bursts),
+    ("visits", build_visits),
 ]
 
 # cases whose content must show a property
@@ -457,7 +505,15 @@ EXPECTS = {
     "config": lambda case, result: result.counters[model.CNT_DROPPED] == 4,
     "restart": lambda case, result: result.counters[model.CNT_BURSTS] == 3,
     "restart_held": lambda case, result: result.stats.get("discarded", 0) == 1 and held_reports_left(case, result) >= 6,
+    "bursts": lambda case, result: result.counters[model.CNT_BURSTS] == 30,
+    "visits": lambda case, result: result.counters[model.CNT_BURSTS] == 10 and notch_mix(result),
 }
+
+
+# Reports with and without the notch flag, so that a level read from the wrong set shows.
+def notch_mix(result):
+    notched = sum(1 for word in result.reports if (word >> 20) & 1)
+    return 20 <= notched <= len(result.reports) - 20
 
 
 # Reports of the old burst's last range cell before a held phase. The testbench holds

@@ -1786,8 +1786,8 @@ module mtd_tb;
     real rate;
     real worst;
     int latency;
-    string names [2];
-    names = '{"short_l1", "short_l8"};
+    string names [4];
+    names = '{"short_l1", "short_l8", "bursts", "visits"};
     worst = 0.0;
     latency = 0;
     foreach (names[k]) begin

@@ -73,6 +73,7 @@ module mtd_tb;
   localparam int READY_RANDOM   = 1;
   localparam int READY_STRETCH  = 2;
   localparam int READY_MIXED    = 3;
+  localparam int READY_DROP     = 4;
 
   typedef struct packed {
     logic [11:0] addr;
@@ -510,6 +511,12 @@ module mtd_tb;
   int          ans_hold = '0;         // answer withheld until the release
   int          ans_pause = '0;        // data word at which that answer stops, -1 for its header
   int          release_commits = '0;  // COMMIT writes after which both holds end
+  int          mo_drop_span = '0;     // data columns that get a one-cycle drop, one offset each
+  int          mo_drop_next = '0;
+  longint      mo_drop_at = '0;
+  int          mo_drop_pct = '0;      // chance of a one-cycle drop in any other cycle
+  bit          mo_dropped = '0;
+  int          mo_drops = '0;         // drops that met a map-out word
 
   // AHB MASTER STATE
   ahb_req_t    ahb_q [$];
@@ -919,6 +926,10 @@ module mtd_tb;
       ans_q_tag.push_back(word[15:0]);
       ans_q_len.push_back(length);
       headers_seen++;
+      if (word[32] && mo_drop_next < mo_drop_span) begin
+        mo_drop_at = core_cycle + 1 + mo_drop_next;
+        mo_drop_next++;
+      end
       if (word[32]) begin
         mo_words_left = 4 * length;
         mo_store_tag = word[31:16];
@@ -1020,6 +1031,11 @@ module mtd_tb;
     case (mo_mode)
       READY_HIGH: ready = 1'b1;
       READY_RANDOM: ready = chance(50);
+      READY_DROP: begin
+        ready = !(core_cycle + 1 == mo_drop_at || (!mo_dropped && chance(mo_drop_pct)));
+        mo_dropped = !ready;
+        if (!ready && mapout_valid) mo_drops++;
+      end
       default: begin
         if (mo_left_phase == 0) begin
           mo_phase_high = !mo_phase_high;
@@ -1579,6 +1595,11 @@ module mtd_tb;
     mo_low_min = 100;
     mo_low_max = 1500;
     mo_tail_pct = 0;
+    mo_drop_span = 0;
+    mo_drop_next = 0;
+    mo_drop_at = -1;
+    mo_drop_pct = 0;
+    mo_dropped = 1'b0;
     ans_hold = -1;
     ans_pause = -1;
     release_commits = 0;
@@ -1881,6 +1902,31 @@ module mtd_tb;
     src_idle_max = 20;
     case_start("maplink");
     case_finish();
+
+    // One-cycle drops of mapout_ready while a column's reads are in flight. Each data column
+    // of bursts gets one drop, k cycles after its header is taken, for k = 0 to 23, which spans
+    // all four words at L = 1. Only a drop that meets a word changes anything. Map-in answers
+    // at once, so its writes follow the reads as closely as read-before-write allows.
+    power_on();
+    default_modes();
+    mo_mode = READY_DROP;
+    mo_drop_span = 24;
+    case_start("bursts");
+    case_finish();
+    if (mo_drop_next != mo_drop_span)
+      fail($sformatf("the drop sweep reached %0d of %0d offsets", mo_drop_next, mo_drop_span));
+    $display("mapout_ready dropped for one cycle at offsets 0 to %0d after a header, %0d drops met a word",
+             mo_drop_span - 1, mo_drops);
+
+    // random one-cycle drops on longer columns
+    power_on();
+    default_modes();
+    mo_mode = READY_DROP;
+    mo_drop_pct = 50;
+    case_start("visits");
+    case_finish();
+    $display("random one-cycle drops of mapout_ready: %0d met a word", mo_drops);
+    if (mo_drops < 60) fail($sformatf("only %0d random drops met a map-out word", mo_drops));
   endtask
 
   task automatic run_core_reset();

@@ -1988,6 +1988,40 @@ module mtd_tb;
     case_finish();
     restart_on_core_reset = 1'b0;
     wait_status_clear(ST_COMMIT_BUSY, "STATUS.COMMIT_BUSY");
+    core_reset_map_sweep();
+  endtask
+
+  // rst_core_n at its minimum length in each of the 72 cycles from the first sample of the
+  // second burst of short_l1. The window holds the set swap, the last updates of the first
+  // burst, the level read and update of the new burst's first visit, and the map-out reads
+  // and map-in writes of the first burst's column. After each reset the case starts again,
+  // and it runs to its end after the last one.
+  task automatic core_reset_map_sweep();
+    int anchor;
+    int span;
+    power_on();
+    default_modes();
+    case_start("short_l1");
+    need_plain_case();
+    anchor = 0;
+    for (int i = 1; i < n_samples && anchor == 0; i++)
+      if (samples[i][95:80] != samples[i - 1][95:80]) anchor = i;
+    if (anchor == 0) fail("case short_l1 has a single burst");
+    restart_on_core_reset = 1'b1;
+    mapin_junk_in_reset = 1'b1;
+    span = 72;
+    for (int offset = 0; offset < span; offset++) begin
+      wait_samples(anchor + 1);
+      repeat (offset) @(posedge clk_core);
+      #(core_period / 2.0);
+      assert_core_reset();
+      while (!rst_core_n) @(posedge clk_core);
+    end
+    mapin_junk_in_reset = 1'b0;
+    restart_on_core_reset = 1'b0;
+    case_finish();
+    $display("rst_core_n asserted in each of %0d cycles after sample %0d, the case restarted each time", span, anchor);
+    wait_status_clear(ST_COMMIT_BUSY, "STATUS.COMMIT_BUSY");
   endtask
 
   task automatic check_register_file(logic [11:0] skip);

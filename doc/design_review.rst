@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second reading of the plan added the cases R2-1 to
-R2-5. The table keeps each fault that held, the change made and the test or run that
-covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
+R2-5. The F rows were found in the layout. A third reading, by a reviewer given only the
+requirements and the plan changed for the map buses, the clock tree and the 48% floorplans,
+added R3-1 to R3-17. The table keeps each fault that held, the change made and the test or
+run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +279,137 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        before detailed routing, and rounds that touch fewer nets, are next.
      - Detailed route of the ECO stage; signoff routing, lvs and antenna (runs record
        ``eco_round.rst``).
+   * - R3-1
+     - No floorplan in the plan lies in the frozen outline. The 35% die stands, and the
+       48% trials, at 1.3:1 to 1.5:1, differ from the first 48% outline (1.25:1).
+     - Serious
+     - The locked limits hold the frozen outline as a die area of at most 3,345,000 um²,
+       and the trials derive it again at 48% from the current netlist. None of the four
+       trials routed, and with the map buses 48% now gives 3,356,800 um². The 35%
+       outline stays, with the goal open.
+     - Floorplan report of each trial and run record ``floorplan_48.rst``; signoff
+       goals; pending row ``mtd:goals:die_area_um2``.
+   * - R3-2
+     - Map-out words could be lost while ``mapout_ready`` is low with SRAM reads in
+       flight, since a bank's word is on the read bus for one cycle.
+     - Serious
+     - None needed. Map-out keeps at most two words in flight against its credits, and
+       the bench shows no loss.
+     - ``maplink``: one-cycle drops of ``mapout_ready`` at each of 24 offsets after a
+       header, then in half the cycles at random with map-in running. Passes, and a
+       mutant that ignores the credit limit fails.
+   * - R3-3
+     - The 48% bands (181 um) are lower than the 289 um that the plan's rule needs for
+       680 nets, and no lower net count is derived.
+     - Moderate
+     - The census of the 48% routes counted at most 451 nets at a band cut against 567
+       tracks, so the band was not the limit. The overflow lay inside the logic regions
+       (run record ``floorplan_48.rst``).
+     - ``make census`` on each trial's global route (run record ``floorplan_48.rst``).
+   * - R3-4
+     - The chained read bus still crosses every band cut with 32 nets a set, so it does
+       not cut the census's count at every cut.
+     - Moderate
+     - Correct. The bus cuts the read data only where several banks' buses met (64 to
+       42 nets at the cut beside the cross's column) and the overflow by 8%. Where the chain and its AND-OR cells
+       lie was not examined.
+     - Census of the cross trials with and without the change (run record
+       ``floorplan_48.rst``).
+   * - R3-5
+     - The 4.5 ns insertion target leaves the map-out outputs little of their 5.3 ns,
+       and at the cross trial's latest arrival (5.43 ns) none.
+     - Moderate
+     - Open. The map-link port registers' arrival is judged by the tree check's port
+       groups and by sign-off's port paths on the final layout.
+     - ``make check-clock-tree`` (port group ``map``); signoff slack and clocks on the
+       final layout.
+   * - R3-6
+     - The tree misses its own targets (insertion, skew of gates, scan and AHB groups)
+       without the stage failing.
+     - Moderate
+     - Open. The stage checks cell types and the macro pins, and the targets are judged
+       by the project's own check on the routed layout, where a miss is listed.
+     - ``make check-clock-tree`` on the final layout; pending row ``clock_tree``.
+   * - R3-7
+     - The port-register groups centre the port registers on their own mean, while the
+       limit is each register's distance from its clock's register mean.
+     - Moderate
+     - Open. The tree check measures each interface's spread, and sign-off measures port
+       skew. The two are compared on the next routed layout.
+     - ``make check-clock-tree``; signoff clocks.
+   * - R3-8
+     - Feeding a gated port register from higher in the tree could bypass its clock
+       gate.
+     - Moderate
+     - None needed. ``flow/pnr/port_groups.tcl`` represents a register behind a gate by
+       the gate's clock pin, which moves with all its registers, so no register leaves
+       its gate.
+     - signoff equiv and rtl on the final netlist.
+   * - R3-9
+     - A macro clock pin is tapped to the leaf nearest the register mean, not to its
+       capture register's leaf, which can take up to 1.25 ns of the half-cycle read
+       path.
+     - Moderate
+     - Open. The tree stage holds each macro pin within 0.75 ns of the register mean,
+       and the read paths are timed at sign-off.
+     - signoff slack on the map read paths of the final layout.
+   * - R3-10
+     - The AHB read path from ``ahb_haddr`` to ``ahb_hrdata`` needs more than 12 ns of
+       logic against a 10 ns input budget; the old tree's late AHB registers hid part of
+       it.
+     - Moderate
+     - Open. It needs a change of the AHB slave's read multiplexer, with a report as its
+       reason.
+     - Setup on ``hclk`` at the tree stage of the strips trial (-0.060 ns after repair);
+       signoff slack.
+   * - R3-11
+     - Run A's worst path is blamed on the map control's write logic, while the clock
+       section shows 2.0 ns of skew on the same path.
+     - Minor
+     - Both hold. The map bus change takes the logic and the fan-out off the path, and
+       the tree change the delay buffers that made the skew.
+     - The next full run's slack on the map write path.
+   * - R3-12
+     - Figures that do not follow: the map control's 164 new flops, and 680 nets against
+       the 676 measured.
+     - Minor
+     - The plan gives the synthesized count (1,619 to 1,783 flops) and says that 680 is
+       676 rounded up.
+     - ``build/synth/cells.txt`` of each netlist.
+   * - R3-13
+     - The plan's density rule (72% west and band, 60% elsewhere) does not cover the
+       cross's column.
+     - Minor
+     - The cross was not chosen, so the rule stands for the strips. The floorplan check
+       would need the column as a region before a cross could be used.
+     - ``make check-floorplan``.
+   * - R3-14
+     - The plan does not say that the level buffer takes each landing word from the set
+       its read was issued to, across a swap.
+     - Minor
+     - None needed in the RTL. The bench now runs the case.
+     - ``short``, case ``visits``: every burst ends with a one-cell visit and the next
+       follows at once. Passes, and a mutant that takes the current set fails.
+   * - R3-15
+     - Reset of the new landing flags, bus and write registers, and a core reset while
+       map reads and writes are in flight, are not covered.
+     - Minor
+     - The landing flags and write enables are reset, and a bank drives nothing while
+       its flag is clear. The bus, capture and write data registers are not, which needs
+       no reset.
+     - ``core_reset``: ``rst_core_n`` at minimum length in each of 72 cycles of map
+       traffic. Passes, and two mutants of the map stream's reset fail. ``make
+       fourstate`` passes.
+   * - R3-16
+     - The map update's timing with one-cell visits back to back is not given.
+     - Minor
+     - None needed. The bench runs the case.
+     - ``short``, case ``visits``: seven of eight visits a burst are one range cell,
+       every updated column checked on map-out.
+   * - R3-17
+     - The plan does not state the shortest column or burst that keeps one range cell
+       per 16 cycles.
+     - Minor
+     - The interface document now states it: a burst of at least L + 3 range cells with
+       a DRAM controller that answers at once, measured by a sweep of short bursts.
+     - ``short``, cases ``bursts`` and ``visits`` at 16 cycles per range cell.

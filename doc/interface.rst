@@ -49,8 +49,9 @@ Clocks and resets
        RTL ``scan_out`` is driven low. The chains are stitched after placement.
 
 Every output leaves a flip-flop and every input enters a flip-flop. ``rpt_ready`` and
-``mapout_ready`` may also enable the output register in the same cycle, so that a stream
-moves one word every cycle.
+``mapout_ready`` may also enable the output register in the same cycle, so that the report
+stream can move one word every cycle. Map-out needs two SRAM reads for each word and sends
+at most one word every four cycles on average.
 
 Burst input (west edge, ``clk_core``)
 -------------------------------------
@@ -484,7 +485,9 @@ still in the pipeline finish on the old set. The old set writes its last update 
 own port 0 before its map-out starts. Its map-out column carries stored tag T (the old
 burst) and next tag T' + 1 (T' the new burst). The swap itself costs no cycle when the
 idle set is ready, so a sustained stream keeps one range cell every 16 cycles across
-burst boundaries.
+burst boundaries. With a column of L map cells and a DRAM controller that answers at once,
+the idle set is ready when the burst holds at least L + 3 range cells. A shorter burst, or a
+slower controller, makes the swap wait.
 
 If the idle set holds a column whose tag is not the new burst's tag T', the block sends a
 header-only column with next tag T', loads the answer, and then swaps. This is counted in

@@ -686,7 +686,8 @@ gives the figures below for the commit before that change and for the change its
      - 9,704
      - 436,698
 
-The map control grows by 164 flops (the bus and write registers), each SRAM wrapper by
+The map control grows by 164 flops in synthesis (1,619 to 1,783: the bus and write
+registers and the landing flags), each SRAM wrapper by
 about 100 cells (its AND-OR link of the read bus and the landing flag), and map-out loses
 about 400 cells of bank multiplexers.
 
@@ -700,7 +701,7 @@ at 35%. The netlist of commit 893fbf6, which keeps the RTL's register names, has
 cells, and with every flop counted at its scan twin's area they take 492,850 um². At 35% the
 free core area is 1,408,100 um², and with the macros' 2,276,300 um² the core is
 3,684,500 um². The met5 strap pitch (54.02 um) fixes the strip positions, and the band must
-be at least 289.0 um high for its 680 nets, so it is 289.3 um, the next height on the strap
+be at least 289.0 um high for its 680 nets (the 676 measured, rounded up), so it is 289.3 um, the next height on the strap
 pattern. The strips with two 40 um write gaps and one 50 um read gap are 1796.2 um long and
 the east channel is 50.3 um wide, which leaves 321.1 um for the west region.
 

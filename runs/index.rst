@@ -190,3 +190,43 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      - 600,917
      - ``clock_tree_plan.rst``
+   * - 48% cross, unit bounds (fitted layer RC)
+     - b5c27f2, tree stage of e3b788b
+     - global route
+     - -28.309 (-2.329 before repair)
+     - -298.312
+     - -3.653
+     - 45,307
+     - not routed
+     -
+     - ``floorplan_48.rst``
+   * - 48% strips, unit bounds, map bus change
+     - b80ffdf
+     - global route, stopped in repair
+     - -86.637 before repair (tree stage -10.877)
+     -
+     -
+     - 153,976 after the first pass
+     - not routed
+     -
+     - ``floorplan_48.rst``
+   * - 48% cross, unit bounds, map bus change
+     - b80ffdf
+     - global route
+     - -32.783 (-3.999 before repair)
+     - -201.898
+     - -1.126
+     - 41,479
+     - not routed
+     -
+     - ``floorplan_48.rst``
+   * - 48% cross, unit bounds, map bus change, channels 40% open
+     - 2d9262d
+     - global route
+     - -7.833 before repair
+     - -93.189 before repair
+     - -0.167 before repair
+     - 131,833 after the first pass
+     - not routed
+     -
+     - ``floorplan_48.rst``

@@ -15,43 +15,45 @@ registers in the gaps, and the middle band with power, log, detect and map contr
 
 ## Status
 
-RTL freeze is declared: the RTL is that of commit 94751ae. The outline fixed at the freeze
-from 48% utilization did not route on met1 to met4, and it was derived again, with the RTL
-unchanged, at 35%: core 2167.52 x 1700.00 um, die 2178.56 x 1710.88 um, 11.4% larger (plan,
-sections Floorplan, Die and RTL freeze; design review F-3; runs/route_capacity.rst). **The
-requirements' 48% utilization is not met.** The design is **not signed off** and is **not a
-hand-off**.
+RTL freeze is declared at commit 94751ae. One change has followed, with its reason from the
+global-route census of the 35% route: one chained read bus per SRAM set and a write register
+on the map update path (commit 423ac07, merged in 87be004; plan, sections Clutter map and
+RTL freeze). The outline fixed at the freeze from 48% utilization did not route on met1 to
+met4, nor did four further floorplans at 48% with unit bounds and the map bus change
+(runs/floorplan_48.rst). The outline stays at 35%: core 2167.52 x 1700.00 um, die 2178.56 x
+1710.88 um, 11.4% larger than the frozen outline (plan, sections Floorplan, Floorplans at 48%
+and Die). **The requirements' 48% utilization is not met.** The design is **not signed off**
+and is **not a hand-off**.
 
-Two layouts stand:
+Two layouts stand, both of the netlist of commit 893fbf6 and of flows before the current
+one:
 
-- **The last clean route**, of the flow of commit e787183 (netlist of commit 893fbf6): routed
-  without violations, DRC, LVS, antenna and the router's check pass; setup misses by 0.710 ns
-  at ss on 13 endpoints, port skew is 0.844 ns at ss against 0.5, and 246 pins are over the
-  slew limit at ss. Its whole sign-off run after the pending rows were renewed read **SIGNOFF
-  OPEN** (27 checks pass); `runs/signoff.csv` is its record, and the layout picture above and
+- **The last clean route**, of the flow of commit e787183: routed without violations, DRC,
+  LVS, antenna and the router's check pass; setup misses by 0.710 ns at ss on 13 endpoints,
+  port skew is 0.844 ns at ss against 0.5, and 246 pins are over the slew limit at ss. Its
+  whole sign-off run after the pending rows were renewed read **SIGNOFF OPEN** (27 checks
+  pass); `runs/signoff.csv` is its record, and the layout picture above and
   `runs/sram_pins.rst` are of it.
-- **Run A of the current flow** (commit be50e47, same netlist; `runs/eco_round.rst`): CUGR
-  global route with overflow 0, far clock groups fed from higher in the tree, and an ECO
-  stage that legalizes without the cell lock. Its ECO round's router left 54 markers at the
-  south-west corner of `u_sram_s0_b0` that further passes did not clear, so the stage repaired
-  no antennas and ran no second round. One whole sign-off run of it, in both modes, read
-  **SIGNOFF FAIL** (23 checks pass; failed: routing and lvs, one short at that corner;
-  antenna, 129 nets; record, setup 0.29 ns worse than recorded; open: slack -0.999 ns, clocks
-  0.963 ns port skew, electrical 200 slew pins at ss). With the pending rows renewed for those
-  misses, a second whole run on the same databases read **SIGNOFF OPEN** (23 checks pass;
-  open: routing, antenna, lvs, slack, clocks, electrical, record). It is not recorded, since
-  it is worse than e787183 on every count but slew.
+- **Run A** (flow of be50e47; `runs/eco_round.rst`), made with `PNR_THREADS=4
+  ROUTE_THREADS=14 ROUTE_ITERATIONS=20`: CUGR global route with overflow 0, and an ECO round
+  whose router left 54 markers at the south-west corner of `u_sram_s0_b0`, so it repaired no
+  antennas and ran no second round. One whole sign-off run, in both modes, read **SIGNOFF
+  FAIL** (23 checks pass; failed: routing and lvs, one short at that corner; antenna, 129
+  nets; record; open: slack -0.999 ns, clocks 0.963 ns port skew, electrical 200 slew pins at
+  ss). With the pending rows renewed, a second run on the same databases read **SIGNOFF
+  OPEN**.
 
-`make signoff` at this commit (9c7549c and the records after it) rebuilds run A's flow:
-`make final PNR_THREADS=4 ROUTE_THREADS=14 ROUTE_ITERATIONS=20` gave the run, and the defaults
-are 4, 8 and 64. The stamps of the stages were carried over from run A's commit where only
-comments, a refactoring or a switch left off changed, after a scratch run showed the same
-stage reports. The tree stage's port-register groups (`PORT_GROUPS=1`, then off) narrowed the port
-registers' spread on their route from 0.90 to 0.48 ns by the project's own timing
-(run B), but that route did not reach sign-off.
+The current flow (this commit) has not been run to a route. Since run A it reads the fitted
+layer RC in every stage, builds the clock tree by plan (delay-buffer chains removed, branches
+brought to the register mean, macro clock pins on register-tree leaves, port-register groups
+on), keeps the macro corners free in placement and gives them a larger reserve in global
+route, and repeats ECO rounds with wire estimates for the nets they change and antenna repair
+in every round (plan, section Clock tree; runs/clock_tree_plan.rst). `make signoff` from a
+clean checkout runs it with the committed defaults (`PNR_THREADS=4 ROUTE_THREADS=8
+ROUTE_ITERATIONS=64 ECO_ROUNDS=2`); no figure below comes from it yet.
 
-Figures by layout: the last clean route (flow of e787183) and run A of the current flow
-(be50e47); both from the netlist of commit 893fbf6. Bench, mutants, coverage, gate simulation,
+Figures by layout: the last clean route (flow of e787183) and run A (flow of be50e47), both
+from the netlist of commit 893fbf6. Bench, mutants, coverage, gate simulation,
 equivalence, crossings and structure passed in both sign-off runs.
 
 | Target | Limit | e787183 | Run A, be50e47 | Source |
@@ -84,31 +86,42 @@ equivalence, crossings and structure passed in both sign-off runs.
 
 ## Open
 
-- The ECO round on the current flow's route. Its router cannot finish at the south-west corner
-  of `u_sram_s0_b0`, where the nets entering the middle band along the macro's south edge meet
-  those running north along its west edge (run A: 54 markers left, one real short; the route
-  stage's own last violations lay there too). Rerouting the named nets, or every net near the
-  markers, or guiding them away from the macro edges, each made it worse in a trial
-  (runs/eco_round.rst). Next: relief at that corner before detailed routing (a keep-out for
-  cells or a track budget on met1 and met2), and fewer nets touched by a round, judged at
-  global route and in the router's first passes.
-- Antennas: 129 nets on run A, since the ECO stage repairs antennas only on a clean route.
+- A full run of the current flow and RTL, and a sign-off run of it. The fixes below since run
+  A are judged only at the stages named.
+- The ECO stage on a route. Run A's router could not finish at the south-west corner of
+  `u_sram_s0_b0` (54 markers, one real short; runs/eco_round.rst). Each macro corner now gets
+  a 10 um placement keep-out while the cells are spread and a larger met1 and met2 reserve in
+  global route, and a round goes on while the router leaves violations (commits f32eb24 and
+  b5c27f2). Not yet run on a route.
+- Antennas: 129 nets on run A, since its ECO stage repaired antennas only on a clean route.
+  Every round now repairs them. Not yet run on a route.
 - Setup: -0.999 ns on run A, through a `buf_1` that the round's slew repair placed without
-  seeing its wire (no second round ran); -0.710 ns on e787183.
+  seeing its wire; with placement estimates for the changed nets, the same repair chose a
+  `buf_4` on run A's database. -0.710 ns on e787183.
+- The AHB read path from `ahb_haddr` to `ahb_hrdata` needs more logic delay than its 10 ns
+  input budget leaves at zero wait states; run A's late AHB registers hid part of it, and the
+  tree stage of the strips trial ended at -0.060 ns on it (design review R3-10).
 - Port skew: 0.963 ns at ss on run A, from the input stage's and map stream's port registers
   on a late subtree of the west region. The tree stage's port-register groups
   (`flow/pnr/port_groups.tcl`, `PORT_GROUPS=1`) brought that spread to 0.48 ns on their own
   route by the project's own timing (run B); that route then gave setup -0.819 ns before any
   ECO round and kept 6 router violations near the same corner, so it has not been signed off.
-- Slew and capacitance: 200 pins at ss on run A, 246 on e787183. The ECO stage's slew repair
-  reads extracted parasitics, so the buffers it adds get no wire until the next extraction.
+  The groups are now part of the planned tree and on by default.
+- Slew and capacitance: 200 pins at ss on run A, 246 on e787183. Run A's ECO round repaired
+  slew on extracted parasitics alone, so its new buffers had no wire until the next
+  extraction; a round now estimates the nets it changes.
 - Stage margins and correlation on run A: the clock tree to global route loses 0.798 ns
   (margin 0.30) and global route to extracted 1.181 ns (margin 0.25); the mean path-delay
   error is 6.22% (limit 5%).
-- The requirements' 48% utilization. The 48% and 42% floorplans left every cut across the band
-  and the west region with more nets than met1 to met4 can carry there (runs/route_capacity.rst),
-  so the outline is at 35%, 11.4% larger. Meeting 48% needs a change outside this block's
-  layout: signals on met5, less wiring in the netlist, or a larger die accepted.
+- The requirements' 48% utilization. The first 48% and 42% floorplans did not route
+  (runs/route_capacity.rst). Four more at 48%, the strips and a cross with a central column,
+  with unit bounds, with and without the map bus change and one with open channels, all
+  ended global route with 41,479 tracks of overflow or more (runs/floorplan_48.rst). Their
+  cuts stayed under their tracks; the overflow lies inside logic regions near 70% full,
+  since the macros and their channels take about 78% of the core at 48%. With the map bus
+  change, 48% also gives a die of 3,356,800 um2, above the frozen outline's 3,345,000.
+  Meeting 48% needs less wiring inside the AHB register file, the FFTs and the windows, or
+  signals on met5.
 - The fitted layer RC (`flow/tech/layer_rc.tcl`, `make layer-rc`) is read by placement,
   repair, the clock tree, global route and the ECO stage from commit f32eb24. It is fitted
   to run A's global-route guides, weighted by net, with the kit's via resistances restored
@@ -120,7 +133,16 @@ equivalence, crossings and structure passed in both sign-off runs.
   35% outline misses it (row `mtd:goals:die_area_um2`).
 - The clock tree's own targets (`make check-clock-tree`, plan section Clock tree): run A
   misses them at ss (latest register 5.734 ns against 4.5, register skew 1.670 ns against
-  1.0, clock gates 1.203 ns against 0.5); the fast corner meets them (row `clock_tree`).
+  1.0, clock gates 1.203 ns against 0.5); the fast corner meets them (row `clock_tree`). The
+  tree by plan, on the 48% cross trial's placement at the tree stage with placement
+  estimates, still misses the insertion delay (5.428 ns), the register skew (1.092 ns), the
+  gates (0.525 ns) and the burst port registers (0.570 ns) at ss (runs/clock_tree_plan.rst).
+  Moving the `clk_core` pin under the tree's root took the latest arrival to 4.72 ns in a
+  trial on an unrepaired placement, and is not done.
+- From the review of the changed plan (doc/design_review.rst): the map-out port registers'
+  arrival against their output budget (R3-5), the tree targets that the stage does not
+  enforce (R3-6), the port-skew reference (R3-7) and the macro clock taps on the half-cycle
+  read path (R3-9) wait for the next routed layout.
 - Mutants that survive the testbench: the guard that stops the configuration sender while
   the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first stage reset of
   the core reset synchronizer, the skid flag's reset, the preset fill level's source, and
@@ -132,6 +154,13 @@ equivalence, crossings and structure passed in both sign-off runs.
 - The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
 
 ## Closed in the last runs
+
+- The bench judges each counter snapshot by the core's state at the `SNAPSHOT` write, as the
+  interface document's Registers section states; its old bound failed `core_reset` from seed
+  3 on the changed RTL. New checks in `maplink`, `short` and `core_reset` cover the plan
+  review's cases R3-2 and R3-14 to R3-17, and each fails on a mutant. The interface document
+  states map-out's rate and the shortest burst that keeps 16 cycles per range cell (L + 3
+  range cells, measured). Bench 16 of 16, mutants and coverage pass (commit 2692b13).
 
 - A restart, or ENABLE low, before a processed column's map-out has started drops that
   column with its header. The interface document (section Columns, sets and map restarts)

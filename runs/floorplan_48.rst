@@ -68,6 +68,11 @@ Runs
   ``CHANNEL_OPEN=0.4``, four rows in ten of each gap, edge channel and the east channel
   open to the placer.
 
+``floorplan_48_strips.png`` and ``floorplan_48_cross.png`` show the repaired placements of
+the two runs with the map bus change, drawn by ``make place-picture`` (FFTs dark
+blue, windows cyan, AHB slave brown, power orange, map control purple, detect pink, macro
+interface registers green, repair buffers yellow).
+
 Run A's own global route, the 35% reference, had 47,026 tracks of overflow after CUGR's
 first pass and none at the end of the stage.
 

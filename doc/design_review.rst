@@ -354,14 +354,14 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        and the read paths are timed at sign-off.
      - signoff slack on the map read paths of the final layout.
    * - R3-10
-     - The AHB read path from ``ahb_haddr`` to ``ahb_hrdata`` needs more than 12 ns of
-       logic against a 10 ns input budget; the old tree's late AHB registers hid part of
-       it.
+     - The AHB read path from ``ahb_haddr`` to ``ahb_hrdata`` fails setup at the tree
+       stage of the strips trial, and the old tree's late AHB registers hid part of it.
      - Moderate
-     - Open. It needs a change of the AHB slave's read multiplexer, with a report as its
-       reason.
+     - Open. The path has 2.97 ns of logic at ss without wires against 9.11 ns, so the
+       read multiplexer is not changed. The wires of the address fan-out add 4.2 ns on
+       the placement, and the fix is left to the placement of the AHB slave.
      - Setup on ``hclk`` at the tree stage of the strips trial (-0.060 ns after repair);
-       signoff slack.
+       ``runs/ahb_read_path.rst``; signoff slack.
    * - R3-11
      - Run A's worst path is blamed on the map control's write logic, while the clock
        section shows 2.0 ns of skew on the same path.

@@ -516,11 +516,13 @@ skew 0.90 (1.48), macro pins 0.36 (0.70), gates 1.07 (1.75), burst input 0.34 (0
 links 0.32 (0.98), reports 0.25 (0.54), scan ports 0.55 (1.12), and on ``hclk`` gates 0.19
 (1.32) and AHB 0.65 (0.81) ns at ss. The whole stage did not finish there. Its setup repair
 ended at -0.060 ns, on the AHB read path from ``ahb_haddr`` to ``ahb_hrdata``, and the final
-legalization could not place two cells of the AHB slave (DPL-0036). That path takes more
-than 12 ns of logic against its 10 ns budget. The tree of f32eb24 put the AHB port
+legalization could not place two cells of the AHB slave (DPL-0036). That path has 2.97 ns
+of logic without wires (``runs/ahb_read_path.rst``), and the wires of the address fan-out
+to the register file add 4.2 ns on the placement. The tree of f32eb24 put the AHB port
 registers up to 0.59 ns after the ``hclk`` registers' mean, which hid part of the excess.
 With that tree the path read -2.748 ns before repair, and with the reworked one -3.765 ns.
-The read path belongs to the AHB slave's RTL, and it is not changed here.
+The read multiplexer is not changed, and the path is left to the placement of the AHB
+slave.
 
 On the cross placement the reworked tree still misses the ``clk_core`` insertion delay by
 0.93 ns, its overall skew by 0.09 ns, the gates' skew by 0.03 ns and the burst input's by

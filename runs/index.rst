@@ -230,3 +230,13 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      -
      - ``floorplan_48.rst``
+   * - AHB read path, logic alone and on the strips placement
+     - 3807a95
+     - synthesis; repaired placement of the strips trial
+     - +6.139 (no wire, func SDC); +0.651 (placement estimate, flow SDC)
+     -
+     -
+     - not routed
+     - not routed
+     - 436,697.6
+     - ``ahb_read_path.rst``

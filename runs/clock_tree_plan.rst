@@ -97,7 +97,8 @@ reports 0.253 (0.539), scan 0.551 (1.124), ``hclk`` gates 0.189 (1.321), AHB 0.6
    [ERROR DPL-0036] Detailed placement failed.
 
 Setup repair went from -3.765 to -0.060 ns on ``ahb_haddr`` to ``ahb_hrdata``, a read path
-of more than 12 ns of logic against a 10 ns input budget. The trial's own stage started
+that arrives at 12.97 ns without wires, 10 ns of input delay and 2.97 ns of logic, and
+gains about 4.2 ns of wire on this placement (run record ``ahb_read_path.rst``). The trial's own stage started
 that repair at -2.748 ns, because its ``hclk`` register tree put those port registers up to
 0.59 ns after the mean, and finished it at +0.016 ns. Run folders ``strips_tree`` (tree
 only) and ``strips_after`` (whole stage).

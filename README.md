@@ -98,9 +98,11 @@ equivalence, crossings and structure passed in both sign-off runs.
 - Setup: -0.999 ns on run A, through a `buf_1` that the round's slew repair placed without
   seeing its wire; with placement estimates for the changed nets, the same repair chose a
   `buf_4` on run A's database. -0.710 ns on e787183.
-- The AHB read path from `ahb_haddr` to `ahb_hrdata` needs more logic delay than its 10 ns
-  input budget leaves at zero wait states; run A's late AHB registers hid part of it, and the
-  tree stage of the strips trial ended at -0.060 ns on it (design review R3-10).
+- The AHB read path from `ahb_haddr` to `ahb_hrdata`: 2.97 ns of logic after its 10 ns
+  input delay, but about 4.2 ns of wire on the 48% strips placement, most of it in the
+  address fan-out into the register file. The tree stage of that trial ended at -0.060 ns
+  on it (design review R3-10, runs/ahb_read_path.rst). The AHB slave's placement near its
+  pins is the fix to try; zero wait states leave no room in the RTL.
 - Port skew: 0.963 ns at ss on run A, from the input stage's and map stream's port registers
   on a late subtree of the west region. The tree stage's port-register groups
   (`flow/pnr/port_groups.tcl`, `PORT_GROUPS=1`) brought that spread to 0.48 ns on their own

@@ -722,6 +722,9 @@ the east channel is 50.3 um wide, which leaves 321.1 um for the west region.
 
 The die is 1.27:1 wide, not the planned 1.4:1, because the band needs its height, and the
 macros cover 62% of the core. It is 11.4% larger than the 48% die (3.727 against 3.345 mm²).
+The map bus change adds 1.2% of cell area, and for its netlist the same derivation gives a
+core of 2178.10 x 1700.00 um and a die of 2189.14 x 1710.88 um (3.745 mm²), from the
+floorplan stage of commit 2692b13.
 The floorplan stage prints this derivation into its report (``reports/1_floorplan.rpt``).
 These figures are from the run of the route-capacity record.
 

@@ -20,9 +20,11 @@ global-route census of the 35% route: one chained read bus per SRAM set and a wr
 on the map update path (commit 423ac07, merged in 87be004; plan, sections Clutter map and
 RTL freeze). The outline fixed at the freeze from 48% utilization did not route on met1 to
 met4, nor did four further floorplans at 48% with unit bounds and the map bus change
-(runs/floorplan_48.rst). The outline stays at 35%: core 2167.52 x 1700.00 um, die 2178.56 x
-1710.88 um, 11.4% larger than the frozen outline (plan, sections Floorplan, Floorplans at 48%
-and Die). **The requirements' 48% utilization is not met.** The design is **not signed off**
+(runs/floorplan_48.rst). The outline stays at 35%. For the current netlist the floorplan stage
+derives core 2178.10 x 1700.00 um and die 2189.14 x 1710.88 um (3,745,400 um², 12.0% larger
+than the frozen outline); the layouts below, of the netlist of 893fbf6, had core 2167.52 x
+1700.00 um and die 2178.56 x 1710.88 um (plan, sections Floorplan, Floorplans at 48% and
+Die). **The requirements' 48% utilization is not met.** The design is **not signed off**
 and is **not a hand-off**.
 
 Two layouts stand, both of the netlist of commit 893fbf6 and of flows before the current

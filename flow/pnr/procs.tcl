@@ -190,7 +190,11 @@ proc pin_constraints {} {
   set_io_pin_constraint -region right:* -pin_names [get_ports -quiet rpt_*]
   set_io_pin_constraint -region top:$west_span -pin_names [get_ports -quiet {mapin_* mapout_*}]
   set_io_pin_constraint -region bottom:$west_span -pin_names [get_ports -quiet ahb_*]
-  set_io_pin_constraint -region bottom:* -pin_names [get_ports -quiet {clk_core hclk rst_core_n hresetn scan_*}]
+  # clk_core enters under the middle of the core, near the root of its tree. From the south-west
+  # corner its root net took three repeaters and 1.5 ns (35% run of 2692b13).
+  set middle [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+  set_io_pin_constraint -region bottom:[expr {$middle - 50}]-[expr {$middle + 50}] -pin_names [get_ports -quiet clk_core]
+  set_io_pin_constraint -region bottom:* -pin_names [get_ports -quiet {hclk rst_core_n hresetn scan_*}]
 }
 
 proc place_ports {} {

@@ -35,37 +35,6 @@ dict for {layer adjustment} $adjustments {
 # floorplan, laid nets of 667 um between pins over 4 mm around the band's west mouth (-7.085 ns
 # before repair, -0.524 after), and with the same tenth first still 708 (+0.009 ns after repair).
 # CUGR alone left 10 (+0.104 ns), and with the tenth first none (+0.182 ns); runs/cugr.rst.
-# The met1 and met2 tracks round the strips' outer corners keep a larger reserve, so that global
-# route spreads the nets that turn there (see the corner keep-outs of the placement stage). The
-# corners at a gap are left out: there the two boxes covered the whole mouth, and at 35% gap 1
-# of each strip overflowed (32 and 17 tracks) where run A had none.
-set corner [dbu 20.0]
-set halo [dbu 2.0]
-set core [$block getCoreArea]
-foreach inst [macros] {
-  set box [$inst getBBox]
-  set bank [lindex [sram_position $inst] 1]
-  set sides {}
-  if {$bank == 0} {
-    lappend sides [expr {[$box xMin] - $halo - $corner}]
-  }
-  if {$bank == 3} {
-    lappend sides [expr {[$box xMax] + $halo}]
-  }
-  foreach x $sides {
-    foreach y [list [expr {[$box yMin] - $halo - $corner}] [expr {[$box yMax] + $halo}]] {
-      set x0 [expr {max($x, [$core xMin])}]
-      set y0 [expr {max($y, [$core yMin])}]
-      set x1 [expr {min($x + $corner, [$core xMax])}]
-      set y1 [expr {min($y + $corner, [$core yMax])}]
-      if {$x1 <= $x0 || $y1 <= $y0} continue
-      foreach {layer adjustment} {met1 0.7 met2 0.6} {
-        set_global_routing_region_adjustment [list [um $x0] [um $y0] [um $x1] [um $y1]] -layer $layer -adjustment $adjustment
-      }
-    }
-  }
-}
-
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

@@ -108,19 +108,21 @@ first pass and none at the end of the stage.
      - -2.329
      - -86.637
      - -3.999
-     - see below
+     - -7.833
    * - Overflow at the end of the stage
      - 45,307
      - stopped
      - 41,479
-     - see below
+     - stopped
    * - Global-route WNS at the end (ns)
      - -28.309
      - stopped
      - -32.783
-     - see below
+     - stopped
 
-The strips run was stopped in the stage's repair: its first pass left twice the cross's
+The run with open channels was stopped after an hour in the stage's repair, once its first
+pass had shown half as much overflow again as without them. The strips run was stopped in
+the stage's repair: its first pass left twice the cross's
 overflow, and the tree stage had already lost 11 ns on the AHB read path, where an
 ``o21ai_0`` drove 84 fF at 4.46 ns of slew. The placed database had met timing, so cells
 of the west region's full south end moved apart in the tree stage, which we did not

@@ -240,3 +240,23 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      - 436,697.6
      - ``ahb_read_path.rst``
+   * - 35%, current RTL and flow (run C, fitted layer RC)
+     - 2692b13
+     - global route
+     - -0.933 (-6.784 before repair); +0.232 after the tree
+     - -1.599
+     - -0.004
+     - 237
+     - not routed
+     -
+     - ``grt_35.rst``
+   * - 35%, clk_core pin under the tree's root (run D)
+     - a3bf103
+     - global route
+     - -0.369 (-5.135 before repair); +0.063 after the tree
+     - -0.386
+     - -0.028
+     - 145
+     - not routed
+     -
+     - ``grt_35.rst``

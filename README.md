@@ -52,7 +52,11 @@ on), keeps the macro corners free in placement and gives them a larger reserve i
 route, and repeats ECO rounds with wire estimates for the nets they change and antenna repair
 in every round (plan, section Clock tree; runs/clock_tree_plan.rst). `make signoff` from a
 clean checkout runs it with the committed defaults (`PNR_THREADS=4 ROUTE_THREADS=8
-ROUTE_ITERATIONS=64 ECO_ROUNDS=2`); no figure below comes from it yet.
+ROUTE_ITERATIONS=64 ECO_ROUNDS=2`); no figure in the table below comes from it yet. Runs C
+and D took it to the end of global route at 35% (runs/grt_35.rst). Run D, with the `clk_core`
+pin under the tree's root (commit a3bf103), gave setup -0.369 ns and 145 tracks of overflow
+at the end of the stage, so `make check-grt` fails, and the latest register arrived at 4.69
+ns after the tree stage against the plan's 4.5.
 
 Figures by layout: the last clean route (flow of e787183) and run A (flow of be50e47), both
 from the netlist of commit 893fbf6. Bench, mutants, coverage, gate simulation,
@@ -90,6 +94,9 @@ equivalence, crossings and structure passed in both sign-off runs.
 
 - A full run of the current flow and RTL, and a sign-off run of it. The fixes below since run
   A are judged only at the stages named.
+- Global route at 35% with the current RTL and flow ends with overflow (run D: 145 tracks in
+  129 gcells, none at the band's mouth or the gaps), most of it over the macros in CUGR's
+  first pass, where run A ended with none (runs/grt_35.rst).
 - The ECO stage on a route. Run A's router could not finish at the south-west corner of
   `u_sram_s0_b0` (54 markers, one real short; runs/eco_round.rst). Each macro corner now gets
   a 10 um placement keep-out while the cells are spread and a larger met1 and met2 reserve in
@@ -222,6 +229,9 @@ make place       # own stages from floorplan to repaired placement in build/pnr
 make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the
                  # router's passes, ECO_ROUNDS the ECO rounds, 2 unless given; PORT_GROUPS=0
                  # leaves the port registers on the tree stage's balanced tree)
+make grt census  # global route and its census of the nets at each cut (FLOORPLAN=strips or
+                 # cross, UTILIZATION, UNIT_BOUNDS=1 and CHANNEL_OPEN set the floorplan trials)
+make check-grt   # the global route's overflow and track budgets
 make layout-picture  # build/pnr/layout.png from the GDS
 make gds         # build/pnr/mtd.gds
 make handoff     # GDS, LEF, Liberty by corner, netlists, SPEF, SDC in build/handoff

@@ -117,7 +117,7 @@ ROUTE_THREADS=14 ROUTE_ITERATIONS=20`` from the clock tree on.
   not touched. The stage's retry, which looked for the pin in its log file, found nothing,
   since the log was not yet written, and the stage ended.
 - Third attempt (commit 5e5f517, ``ECO_ROUNDS=1`` so that one round could reach sign-off in
-  the session): the same round, the same stop, and this time the retry took the pin from the
+  the time left): the same round, the same stop, and this time the retry took the pin from the
   router's messages (kept by ``tee``) and removed the wires of ``u_sram_s1_b1/dout1[26]``.
   The router's passes then started again from the first: 14,053, 7,453, 7,137, 5,587, 4,989,
   4,517, 4,155, 4,102, 4,047 and 4,045 violations after ten passes, about 2 to 5 minutes
@@ -168,8 +168,7 @@ the router after it had stopped with an error in the middle of a pass. A scratch
 current stage without the lock (one round, the stage's own extraction files reused, 12
 threads) repeated the first attempt's passes exactly and went on: 14,961, 5,764, 4,654,
 2,727, 1,956, 1,299, 1,153, 985, 848 and 609 violations after ten passes, about 4.5 minutes
-each, with no stop on a pin; it was stopped there so that the session could end with nothing
-running. Ideas for the next run, not tried yet: the round without the lock, with the pin's net
+each, with no stop on a pin; it was stopped there for lack of time. Ideas for the next run, not tried yet: the round without the lock, with the pin's net
 freed before the router starts if the stop comes back; more reserve on met1
 and met2 in global route; fewer touched nets by repairing slew before routing, with the
 fitted layer RC (met1 and met2 at 1.67 ohm/um against the platform's 0.89, which makes the

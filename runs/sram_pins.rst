@@ -175,7 +175,7 @@ met1, 2,003 of met2) around the band's full west mouth, 0.70 pF and 2.8 ns. One 
 ``repair_design -max_wire_length 800`` put 226 buffers on 247 nets, after which the
 incremental global route of the 666 touched nets ran for more than 20 minutes on one thread;
 it was stopped for lack of time, and that second stage is not in the flow. The figures of
-this session are those of the database after round 3 of the first stage.
+this record are those of the database after round 3 of the first stage.
 
 A whole ``signoff run`` on the database after round 3 (not recorded) passed routing, antenna,
 DRC and LVS, whose pending rows then failed for having nothing to excuse. ``macros`` failed

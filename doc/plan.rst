@@ -623,7 +623,9 @@ placement, into a slice of its region sized by the unit's area, keeping their re
 places, and the placer continues from there at a low density penalty. Both topologies leave
 the logic regions near 70% before taps, since the gaps, the edge channels and the east
 channel hold only the macro interface registers. The run record ``runs/floorplan_48.rst``
-compares them at global route.
+compares them at global route. None routed: every cut stayed under its tracks, but the
+logic regions overflowed inside, with 41,479 tracks or more left at the end of global
+route. The 35% outline stands, and the 48% utilization is open.
 
 Power and layers
 ----------------

@@ -48,8 +48,8 @@ one:
 The current flow (this commit) has not been run to a route. Since run A it reads the fitted
 layer RC in every stage, builds the clock tree by plan (delay-buffer chains removed, branches
 brought to the register mean, macro clock pins on register-tree leaves, port-register groups
-on), keeps the macro corners free in placement and gives them a larger reserve in global
-route, and repeats ECO rounds with wire estimates for the nets they change and antenna repair
+on), keeps the macro corners free in placement, brings `clk_core` in under the middle of the
+south edge, and repeats ECO rounds with wire estimates for the nets they change and antenna repair
 in every round (plan, section Clock tree; runs/clock_tree_plan.rst). `make signoff` from a
 clean checkout runs it with the committed defaults (`PNR_THREADS=4 ROUTE_THREADS=8
 ROUTE_ITERATIONS=64 ECO_ROUNDS=2`); no figure in the table below comes from it yet. Runs C
@@ -99,9 +99,10 @@ equivalence, crossings and structure passed in both sign-off runs.
   first pass, where run A ended with none (runs/grt_35.rst).
 - The ECO stage on a route. Run A's router could not finish at the south-west corner of
   `u_sram_s0_b0` (54 markers, one real short; runs/eco_round.rst). Each macro corner now gets
-  a 10 um placement keep-out while the cells are spread and a larger met1 and met2 reserve in
-  global route, and a round goes on while the router leaves violations (commits f32eb24 and
-  b5c27f2). Not yet run on a route.
+  a 10 um placement keep-out while the cells are spread, and a round goes on while the
+  router leaves violations (commits f32eb24 and b5c27f2). A larger met1 and met2 reserve at
+  the corners in global route was tried and removed, since CUGR does not read it (commit
+  c7fd1a3). Not yet run on a route.
 - Antennas: 129 nets on run A, since its ECO stage repaired antennas only on a clean route.
   Every round now repairs them. Not yet run on a route.
 - Setup: -0.999 ns on run A, through a `buf_1` that the round's slew repair placed without

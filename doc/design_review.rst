@@ -274,9 +274,10 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        read one short (``u_in_stage/_0240_`` with ``u_in_stage/_0435_``), and the ECO stage,
        whose route was not clean, repaired no antennas (129 nets).
      - Serious
-     - None yet. Rerouting the named nets, rerouting every net near the markers and guiding
-       them away from the macro edges each raised the count in a trial. Relief at the corner
-       before detailed routing, and rounds that touch fewer nets, are next.
+     - Rerouting the named nets, rerouting every net near the markers and guiding them
+       away from the macro edges each raised the count in a trial. Each macro corner now
+       gets a 10 um placement keep-out while the cells are spread, and the ECO rounds go on
+       and repair antennas while the router leaves violations. Not yet judged on a route.
      - Detailed route of the ECO stage; signoff routing, lvs and antenna (runs record
        ``eco_round.rst``).
    * - R3-1

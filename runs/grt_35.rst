@@ -120,5 +120,9 @@ over macros, so ``make check-grt`` still fails. The worst path at the end of the
 inside power unit 1 (``low_square_re[4]`` to ``out_power[31]``), and at the tree stage it
 was ``scan_en`` to a bank's read capture register.
 
-Not done: detailed route of either run, so the ECO stage's changes (estimates for the nets a
-round changes, antennas in every round) are still not judged on a route.
+The router's first four passes on run D's global route (``make route ROUTE_ITERATIONS=3
+ROUTE_THREADS=10``, stopped after them) left 57,189, 29,893, 27,918 and 10,690 violations,
+where run A's left 59,430, 30,275, 26,901 and 10,718 (run record ``cugr.rst``).
+
+Not done: a whole detailed route of either run, so the ECO stage's changes (estimates for
+the nets a round changes, antennas in every round) are still not judged on a route.

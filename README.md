@@ -56,7 +56,8 @@ ROUTE_ITERATIONS=64 ECO_ROUNDS=2`); no figure in the table below comes from it y
 and D took it to the end of global route at 35% (runs/grt_35.rst). Run D, with the `clk_core`
 pin under the tree's root (commit a3bf103), gave setup -0.369 ns and 145 tracks of overflow
 at the end of the stage, so `make check-grt` fails, and the latest register arrived at 4.69
-ns after the tree stage against the plan's 4.5.
+ns after the tree stage against the plan's 4.5. The router's first four passes on it left
+10,690 violations, as run A's left 10,718.
 
 Figures by layout: the last clean route (flow of e787183) and run A (flow of be50e47), both
 from the netlist of commit 893fbf6. Bench, mutants, coverage, gate simulation,

@@ -4,7 +4,8 @@ PNR_SDC ?= flow/sdc/mtd_flow.sdc
 TECH_SETUP ?= build/tech/setup.tcl
 PNR_RC ?= flow/tech/layer_rc.tcl
 PNR_THREADS ?= 4
-ROUTE_THREADS ?= 8
+# The detailed router and the ECO rounds take all but one core: they are most of the run.
+ROUTE_THREADS ?= 14
 ROUTE_ITERATIONS ?= 64
 # Most ECO rounds; a round is repeated only while something fails.
 ECO_ROUNDS ?= 2

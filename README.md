@@ -51,7 +51,7 @@ brought to the register mean, macro clock pins on register-tree leaves, port-reg
 on), keeps the macro corners free in placement, brings `clk_core` in under the middle of the
 south edge, and repeats ECO rounds with wire estimates for the nets they change and antenna repair
 in every round (plan, section Clock tree; runs/clock_tree_plan.rst). `make signoff` from a
-clean checkout runs it with the committed defaults (`PNR_THREADS=4 ROUTE_THREADS=8
+clean checkout runs it with the committed defaults (`PNR_THREADS=4 ROUTE_THREADS=14
 ROUTE_ITERATIONS=64 ECO_ROUNDS=2`); no figure in the table below comes from it yet. Runs C
 and D took it to the end of global route at 35% (runs/grt_35.rst). Run D, with the `clk_core`
 pin under the tree's root (commit a3bf103), gave setup -0.369 ns and 145 tracks of overflow

@@ -2,6 +2,7 @@ PNR_DIR ?= build/pnr
 TECH_SETUP ?= build/tech/setup.tcl
 PNR_RC ?= flow/tech/layer_rc.tcl
 OPENROAD ?= openroad
+STA ?= sta
 PYTHON_EXE ?= python3
 
 HANDOFF_DIR ?= build/handoff
@@ -35,11 +36,23 @@ HANDOFF_VIEWS = \
 	$(HANDOFF_DIR)/mtd_slow.lib \
 	$(HANDOFF_DIR)/mtd_fast.lib \
 	$(HANDOFF_DIR)/mtd_typical.lib \
-	$(HANDOFF_DIR)/mtd_max.spef \
-	$(HANDOFF_DIR)/mtd_min.spef \
-	$(HANDOFF_DIR)/mtd_nom.spef \
+	$(call handoff_spef,max) \
+	$(call handoff_spef,min) \
+	$(call handoff_spef,nom) \
 	$(HANDOFF_DIR)/mtd_func.sdc \
 	$(HANDOFF_DIR)/mtd_shift.sdc
+
+# Each view is read once by the tool that uses it, so that a broken view fails here and not at
+# the top level.
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
+HANDOFF_LIBERTY = $(HANDOFF_DIR)/mtd_slow.lib $(HANDOFF_DIR)/mtd_fast.lib $(HANDOFF_DIR)/mtd_typical.lib
+HANDOFF_READBACK = \
+	$(HANDOFF_CHECKS)/pins.ok \
+	$(HANDOFF_CHECKS)/pins_pg.ok \
+	$(HANDOFF_CHECKS)/timing_slow.ok \
+	$(HANDOFF_CHECKS)/timing_fast.ok \
+	$(HANDOFF_CHECKS)/timing_typical.ok \
+	$(HANDOFF_CHECKS)/timing_shift.ok
 
 .PHONY: gds handoff layout-picture
 
@@ -47,7 +60,7 @@ gds: $(HANDOFF_GDS)
 
 layout-picture: $(PNR_DIR)/layout.png
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	@missing=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	  if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; missing=1; fi; \
@@ -105,6 +118,37 @@ $(HANDOFF_DIR)/mtd_$(1).sdc: $(HANDOFF_ODB) flow/handoff/constraints.tcl $(TECH_
 endef
 $(eval $(call handoff_constraints,func))
 $(eval $(call handoff_constraints,shift))
+
+# READ-BACK
+$(HANDOFF_CHECKS)/pins.ok: $(HANDOFF_DIR)/mtd.lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/mtd.v flow/handoff/check_pins.tcl $(TECH_SETUP)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	LEF=$(HANDOFF_DIR)/mtd.lef LIBERTY_FILES="$(HANDOFF_LIBERTY)" NETLIST=$(HANDOFF_DIR)/mtd.v NETLIST_SUPPLIES=0 \
+	  TECH_SETUP=$(TECH_SETUP) $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	  -log $(HANDOFF_LOGS)/check_pins.log flow/handoff/check_pins.tcl
+	grep "^PINS PASS" $(HANDOFF_LOGS)/check_pins.log > $@
+
+$(HANDOFF_CHECKS)/pins_pg.ok: $(HANDOFF_DIR)/mtd.lef $(HANDOFF_DIR)/mtd_pg.v flow/handoff/check_pins.tcl $(TECH_SETUP)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	LEF=$(HANDOFF_DIR)/mtd.lef LIBERTY_FILES="" NETLIST=$(HANDOFF_DIR)/mtd_pg.v NETLIST_SUPPLIES=1 \
+	  TECH_SETUP=$(TECH_SETUP) $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	  -log $(HANDOFF_LOGS)/check_pins_pg.log flow/handoff/check_pins.tcl
+	grep "^PINS PASS" $(HANDOFF_LOGS)/check_pins_pg.log > $@
+
+# The netlist and the SPEF of each RC corner are read with the cell libraries of the matching
+# corner, then the mode's SDC, and one path is reported.
+define handoff_timing_check
+$(HANDOFF_CHECKS)/timing_$(1).ok: $(HANDOFF_DIR)/mtd.v $(call handoff_spef,$(3)) $(HANDOFF_DIR)/mtd_$(4).sdc flow/handoff/check_timing.tcl $(TECH_SETUP)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	CORNER=$(2) PARASITICS=$(HANDOFF_PARASITICS) SPEF=$(HANDOFF_DIR)/mtd_$(3).spef NETLIST=$(HANDOFF_DIR)/mtd.v \
+	  SDC=$(HANDOFF_DIR)/mtd_$(4).sdc TECH_SETUP=$(TECH_SETUP) \
+	  $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/check_timing.tcl \
+	  > $(HANDOFF_LOGS)/check_timing_$(1).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/check_timing_$(1).log; exit 1; }
+	grep "^TIMING PASS" $(HANDOFF_LOGS)/check_timing_$(1).log > $$@
+endef
+$(eval $(call handoff_timing_check,slow,slow,max,func))
+$(eval $(call handoff_timing_check,fast,fast,min,func))
+$(eval $(call handoff_timing_check,typical,typical,nom,func))
+$(eval $(call handoff_timing_check,shift,slow,max,shift))
 
 # LAYOUT PICTURE
 KLAYOUT_LAYERS ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp

@@ -54,7 +54,7 @@ HANDOFF_READBACK = \
 	$(HANDOFF_CHECKS)/timing_typical.ok \
 	$(HANDOFF_CHECKS)/timing_shift.ok
 
-.PHONY: gds handoff layout-picture
+.PHONY: gds handoff layout-picture pin-table
 
 gds: $(HANDOFF_GDS)
 
@@ -149,6 +149,16 @@ $(eval $(call handoff_timing_check,slow,slow,max,func))
 $(eval $(call handoff_timing_check,fast,fast,min,func))
 $(eval $(call handoff_timing_check,typical,typical,nom,func))
 $(eval $(call handoff_timing_check,shift,slow,max,shift))
+
+# PIN TABLE
+# The pins by edge as an RST table for the integration notes.
+PIN_TABLE_DB ?= $(HANDOFF_ODB)
+
+pin-table: $(PIN_TABLE_DB) flow/handoff/pin_table.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	PIN_DB=$(PIN_TABLE_DB) $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/handoff/pin_table.tcl \
+	  > $(HANDOFF_DIR)/pin_table.rst || { tail -n 5 $(HANDOFF_DIR)/pin_table.rst; exit 1; }
+	@cat $(HANDOFF_DIR)/pin_table.rst
 
 # LAYOUT PICTURE
 KLAYOUT_LAYERS ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp

@@ -121,6 +121,7 @@ $(eval $(call handoff_constraints,shift))
 
 # READ-BACK
 $(HANDOFF_CHECKS)/pins.ok: $(HANDOFF_DIR)/mtd.lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/mtd.v flow/handoff/check_pins.tcl $(TECH_SETUP)
+	@rm -f $@
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	LEF=$(HANDOFF_DIR)/mtd.lef LIBERTY_FILES="$(HANDOFF_LIBERTY)" NETLIST=$(HANDOFF_DIR)/mtd.v NETLIST_SUPPLIES=0 \
 	  TECH_SETUP=$(TECH_SETUP) $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
@@ -128,6 +129,7 @@ $(HANDOFF_CHECKS)/pins.ok: $(HANDOFF_DIR)/mtd.lef $(HANDOFF_LIBERTY) $(HANDOFF_D
 	grep "^PINS PASS" $(HANDOFF_LOGS)/check_pins.log > $@
 
 $(HANDOFF_CHECKS)/pins_pg.ok: $(HANDOFF_DIR)/mtd.lef $(HANDOFF_DIR)/mtd_pg.v flow/handoff/check_pins.tcl $(TECH_SETUP)
+	@rm -f $@
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	LEF=$(HANDOFF_DIR)/mtd.lef LIBERTY_FILES="" NETLIST=$(HANDOFF_DIR)/mtd_pg.v NETLIST_SUPPLIES=1 \
 	  TECH_SETUP=$(TECH_SETUP) $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
@@ -138,6 +140,7 @@ $(HANDOFF_CHECKS)/pins_pg.ok: $(HANDOFF_DIR)/mtd.lef $(HANDOFF_DIR)/mtd_pg.v flo
 # corner, then the mode's SDC, and one path is reported.
 define handoff_timing_check
 $(HANDOFF_CHECKS)/timing_$(1).ok: $(HANDOFF_DIR)/mtd.v $(call handoff_spef,$(3)) $(HANDOFF_DIR)/mtd_$(4).sdc flow/handoff/check_timing.tcl $(TECH_SETUP)
+	@rm -f $$@
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	CORNER=$(2) PARASITICS=$(HANDOFF_PARASITICS) SPEF=$(HANDOFF_DIR)/mtd_$(3).spef NETLIST=$(HANDOFF_DIR)/mtd.v \
 	  SDC=$(HANDOFF_DIR)/mtd_$(4).sdc TECH_SETUP=$(TECH_SETUP) \

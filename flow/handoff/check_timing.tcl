@@ -107,7 +107,7 @@ switch $::env(PARASITICS) {
         lappend missing $name
       }
     }
-    puts "annotation of $spef: [dict get $counts unannotated] drivers without parasitics, $unloaded of them without a load; [dict get $counts partial] drivers with loads missing"
+    puts "annotation of $spef: [dict get $counts unannotated] drivers not in it ($unloaded without a load), [dict get $counts partial] with some loads not in it"
     if {[llength $missing] > 0 || [llength $partial_drivers] > 0} {
       set listed [concat [lrange $missing 0 19] [lrange $partial_loads 0 19]]
       error "$spef leaves [llength $missing] driven nets unannotated and [llength $partial_drivers] partly annotated:\n[join $listed \n]"

@@ -67,6 +67,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	done; \
 	if [ $$missing -ne 0 ]; then exit 1; fi
 	@ls -l $(HANDOFF_VIEWS)
+	@cat $(HANDOFF_READBACK)
 
 # GDS
 $(HANDOFF_GDS): $(HANDOFF_ODB) flow/handoff/gds.tcl flow/handoff/stream.py $(TECH_SETUP) $(KLAYOUT_TECH) $(CELL_GDS)

@@ -3,20 +3,203 @@ Integration notes
 
 ``mtd`` is one flat hard block with eight SRAM macros inside. It is placed in the
 radar processor next to the corner-turn buffer (west), the DRAM controller (north), the
-plot extractor (east) and the AHB fabric (south). Ports and registers are specified in
-the interface document. This note lists what the neighbours must do.
+plot extractor (east) and the AHB fabric (south). The interface document specifies the
+ports and registers. These notes give what the chip and the neighbours must provide at the
+block's boundary.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``clk_core`` is 80 MHz and ``hclk`` 50 MHz. They are asynchronous, and the block
-  synchronizes every signal between them.
-- ``rst_core_n`` and ``hresetn`` are active low and may be asserted at any time. Hold
-  each for at least its minimum length (interface document, Resets).
-- ``hresetn`` must be released synchronously to ``hclk``. The AHB slave's address-phase
-  register uses it directly, and its recovery and removal are timed against ``hclk``.
-- ``rst_core_n`` must also reset the DRAM controller's link state for both map links.
-- In functional mode ``scan_en`` and ``scan_mode`` are tied low.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup, hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - 12.5 ns (80 MHz)
+     - 50 ns (20 MHz)
+     - 0.375 ns, 0.05 ns
+     - Data path, clutter map with the 16 macro clock pins, map links, reports,
+       counters, scan chains 0 to 6
+   * - ``hclk``
+     - 20 ns (50 MHz)
+     - 50 ns
+     - 0.6 ns, 0.05 ns
+     - AHB slave, register file, scan chain 7
+
+The two clocks are asynchronous. Every crossing between them lies inside the block, through
+two-flop synchronizers and held words that a synchronized handshake qualifies, so the chip
+needs no phase or frequency relation between them. Both enter on the
+south edge, ``clk_core`` near the middle under the root of its tree and ``hclk`` near the
+west end under the AHB slave (Pins). Like every input, each clock pin is timed as driven by
+a ``sky130_fd_sc_hd__buf_4``.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets count from the clock edge at the block's registers, not at its clock pins
+(Port timing). The chip's tree must therefore treat each clock pin of the block as a sink
+whose insertion delay is the mean arrival of that clock at the block's registers, and
+balance it with the neighbours' registers.
+
+The figures are given by ``make check-clock-tree`` on the final layout, with extracted
+parasitics and the functional constraints. Each arrival is taken from the clock pin,
+midway between early and late, so the derates cancel. For each clock the ``registers`` row
+of the report gives the earliest, mean and latest arrival.
+
+- At ss (ss_100C_1v60, max RC), the mean and latest arrival of ``clk_core`` and ``hclk``
+  are those of ``clock_tree_slow.rpt``. The plan holds the latest arrival to 4.5 ns here.
+- At ff (ff_n40C_1v95, min RC), they are those of ``clock_tree_fast.rpt``.
+- At the typical corner no arrival is measured.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each clears its own domain while
+the other runs on. The minimum lengths count edges of the named clocks, so those clocks
+must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Release
+     - Timing in functional mode
+     - Alone, it
+   * - ``rst_core_n``
+     - 8 ``clk_core`` and 3 ``hclk`` cycles
+     - At any time. A two-flop synchronizer (``mtd_reset_sync``) on ``clk_core``
+       releases the core.
+     - Asynchronous. The pin must reach the synchronizer within one ``clk_core`` period
+       (12.5 ns, ``set_max_delay``), and has no hold check.
+     - Clears the pipeline, the report buffer, the counters, the map control and the link
+       state, and loses the map in both sets. The register file keeps its contents, and on
+       release the core fetches the last committed configuration and restarts the map if
+       ENABLE is set.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - On an ``hclk`` edge, by the fabric. The AHB address-phase register takes the pin
+       directly, and the rest of the slave follows through ``mtd_reset_sync``.
+     - A synchronous AHB input with 10 ns maximum and 0 minimum delay, so recovery and
+       removal are checked.
+     - Returns the register file to its reset values and abandons a configuration
+       transfer. The core runs on with the configuration it holds.
+   * - Both
+     - The longer of the two
+     -
+     -
+     - The core holds no configuration. It takes no sample and sends no map word until a
+       ``COMMIT`` with ENABLE set has been applied.
+
+- ``hresetn`` is the fabric's reset, and the fabric must present no transfer while it is
+  low, because the slave ignores the bus then with ``ahb_hreadyout`` high. A transfer in
+  the first cycle after the release takes effect, and its data phase is held with
+  ``ahb_hreadyout`` low until the rest of the slave is out of reset.
+- While ``rst_core_n`` is low, and until the core holds a configuration with ENABLE set,
+  ``in_ready``, ``mapin_ready``, ``rpt_valid`` and ``mapout_valid`` are low.
+- In scan shift, ``scan_mode`` makes the internal resets follow the pins, and both pins are
+  timed as inputs of their clocks with the shift budget (Port timing).
+- The block has no other reset.
+
+Port timing
+-----------
+
+Every output leaves a flip-flop and every input enters one. The budgets below are the
+specification's. An input delay is the time after the clock edge by which the neighbour's
+signal must reach the block's pin, with its clock-to-output, logic and the chip's wire. An
+output delay is the time that the neighbour needs from the block's pin to its capture flop,
+setup included, before the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Neighbour
+     - Clock
+     - Inputs
+     - Outputs
+     - Input delay (ns)
+     - Output delay (ns)
+   * - Burst input
+     - Corner-turn buffer
+     - ``clk_core``
+     - ``in_valid``, ``in_data``, ``in_cell``, ``in_burst``
+     - ``in_ready``
+     - 5.6
+     - 5.6
+   * - Map links
+     - DRAM controller
+     - ``clk_core``
+     - ``mapin_valid``, ``mapin_data``, ``mapin_last``, ``mapout_ready``
+     - ``mapout_valid``, ``mapout_data``, ``mapout_last``, ``mapin_ready``
+     - 6.8
+     - 6.8
+   * - Reports
+     - Plot extractor
+     - ``clk_core``
+     - ``rpt_ready``
+     - ``rpt_valid``, ``rpt_data``
+     - 5.0
+     - 5.0
+   * - AHB-Lite
+     - Fabric
+     - ``hclk``
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+       ``ahb_hwdata``, ``ahb_hready``, ``hresetn``
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - 10.0
+     - 10.0
+   * - Scan chains 0 to 6
+     - Test access
+     - ``clk_core``
+     - ``scan_in[6:0]``
+     - ``scan_out[6:0]``
+     - 5.0
+     - 5.0
+   * - Scan chain 7
+     - Test access
+     - ``hclk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 8.0
+     - 8.0
+
+- Minimum delays are 0 on every port. The block is checked for hold as if an input changed
+  right at the clock edge and as if a neighbour needed no hold time after it.
+- Inputs are timed as driven by ``sky130_fd_sc_hd__buf_4`` and outputs as loading 20 fF. A
+  longer wire or a larger load must be buffered near the pin to keep within the budget.
+- The scan ports get 40% of their clock's period in functional mode. In scan shift every
+  port gets 20 ns, 40% of the 50 ns period, as input and output delay on its own clock
+  (``hclk`` for the AHB ports, ``hresetn`` and chain 7, ``clk_core`` for the rest,
+  ``rst_core_n`` included).
+- ``scan_en`` and ``scan_mode`` are held low in functional mode and high in scan shift, and
+  sign-off times them as constants. The flow gives a change of either 30 ns from the pin to
+  the registers, so in scan shift the tester must settle it within 20 ns of the clock edge.
+
+Some inputs reach logic before their flop in the same cycle, within the rest of the period
+after their input delay:
+
+- ``rpt_ready`` and ``mapout_ready`` also enable their interface's output register, so that
+  a stream can move one word every cycle.
+- The AHB inputs pass the register file's read multiplexer into the data-phase register
+  that drives ``ahb_hrdata``, so that reads need no wait state. ``ahb_haddr`` has the
+  longest of these paths.
+
+No output depends on an input of the same cycle, so no combinational path crosses the
+block.
+
+Each budget counts from the clock edge at the clock pin of one of the block's registers,
+the one nearest the mean arrival of its clock's registers at both the slow and the fast
+corner (``at_mean_arrival`` in the SDC). The neighbours' registers must therefore be
+clocked at that mean (Insertion delay), and any skew between them and the mean comes out
+of the neighbour's side of the budget. Sign-off holds every port register of the block
+within the specification's port-skew limit of that mean at every corner, 0.5 ns on
+``clk_core`` and 0.6 ns on ``hclk`` (Open items), and the block's timing of its port paths
+includes the offset.
 
 Corner-turn buffer
 ------------------
@@ -31,6 +214,7 @@ Corner-turn buffer
 DRAM controller
 ---------------
 
+- Reset the link state of both map links with ``rst_core_n``.
 - Accept map-out words without waiting for map-in words to be taken.
 - Answer every map-out header, in order, with one map-in column for its next tag. Store
   a data column under its stored tag.
@@ -52,19 +236,55 @@ Software
 - Write the working registers, then ``COMMIT`` (with ENABLE set to start). Poll
   ``STATUS.COMMIT_BUSY`` before the next ``COMMIT``, which otherwise gets ERROR.
 - A new column length needs ``COMMIT`` with RESTART, which discards the clutter map.
-- After a core reset the block reloads the last committed configuration without help.
 - Take counter values with ``SNAPSHOT`` and read ``CNT[i]`` once ``SNAPSHOT_BUSY`` clears.
 
-Power and physical
-------------------
+Power
+-----
 
-- The block is fed at the ends of its met5 straps on the west and east edges, where the
-  parent's ring meets it. It routes signals on met1 to met4 only.
-- Pins: burst input on the west edge, map links on the north edge, reports on the east
-  edge, and AHB, clocks, resets and scan on the south edge (table under Pins).
-- Each SRAM macro is counted at 6 mW in the static IR analysis (an estimate). Timing
-  through the macros rests on their typical-only views with a 10% derate, so figures on
-  map paths are estimates.
+The block has one supply pair, ``VPWR`` and ``VGND``, and the macros' ``vccd1`` and
+``vssd1`` are joined to them inside. The grid has met1 rails along the cell rows, met4
+straps 1.6 um wide at a 54.4 um pitch over the standard cells, and met5 straps 5 um wide
+across the whole die, one of each net every 54.02 um. Each macro's met4 ring lies under
+met5 straps of its own nets. Signals route on met1 to met4 only.
+
+Every met5 strap runs to the west and the east die edge, and each end is a pin of its net
+(the supply rows under Pins). The chip must connect every strap end on both edges to its
+supply, for example with a ring along each of those edges. The block's IR analysis takes
+each strap end as an ideal source. ``signoff/mtd.sources.toml`` lists them, 31 straps of
+each net at the current netlist's die, and is generated from the flow's grid by
+``scripts/power_sources.tcl`` (``make power-sources``). ``make check-sources`` compares it
+with the grid of a run.
+
+The last sign-off run that measured power, on the last clean route (e787183), read
+146.7 mW at the typical corner in the workload, with 6 mW for each macro, which is about
+82 mA on each rail.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification limits static IR drop to 3% of the supply on each rail, at the typical
+corner (54 mV of 1.80 V), with 6 mW for each macro (an estimate). In a hierarchy the limit
+is shared out between the levels, because the chip's drop to the strap ends and the
+block's drop from them add. We take half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share of the supply
+     - Drop (mV)
+   * - ``mtd``
+     - From the strap ends to any cell or macro supply pin
+     - 1.5%
+     - 27
+   * - Chip
+     - From the chip's supply to the worst strap end of ``mtd``
+     - 1.5%
+     - 27
+
+The block measured 0.85% (15 mV) on each rail on the last clean route (e787183), and run
+A (be50e47) passed at 147.5 mW.
 
 Pins
 ----
@@ -412,3 +632,49 @@ The integrator receives only the block's own views (GDS, LEF abstract, Liberty a
 corner, netlists, SPEF and the SDC of each mode), in which the macros are internal. The
 block's Liberty carries the macros' timing from their typical view with a 10% derate, so
 figures on paths through the macros are estimates.
+
+Open items
+----------
+
+The block is not signed off and is not yet a hand-off. Each item below stands in
+``signoff/pending`` (row in brackets) with its figure and the run that gave it, and is
+brought up to date with the final run or closed by it. Run A is the flow of be50e47 on the
+netlist of 893fbf6 (``runs/eco_round.rst``), and e787183 the last clean route of the same
+netlist.
+
+- Outline (``mtd:goals:die_area_um2``, ``utilization``). The die is derived at 35%
+  utilization, 2189.14 x 1710.88 um (3,745,400 um²) for the current netlist, against the
+  specification's 48% and its frozen outline of at most 3,345,000 um². No floorplan at 48%
+  routed on met1 to met4 (``runs/route_capacity.rst``, ``runs/floorplan_48.rst``). The
+  chip's floorplan must hold the larger outline.
+- Setup and hold (``mtd:slack``). Setup -0.999 ns at ss in functional mode on 2 endpoints
+  and hold -0.004 ns at ff, run A. The route of e787183 read setup -0.710 ns.
+- Port skew (``mtd:clocks``). 0.963 ns at ss and 0.565 ns at tt against 0.5 ns, with 31 of
+  430 port registers over, run A. The tree's port-register groups, now on by default,
+  narrowed the spread to 0.48 ns on their own route (run B) by the project's own timing, not
+  yet by sign-off.
+- AHB read path. The path from ``ahb_haddr`` to ``ahb_hrdata`` has 2.97 ns of logic after
+  its 10 ns input delay, and the wires of the address fan-out added about 4.2 ns on a 48%
+  placement (``runs/ahb_read_path.rst``). It is not yet timed on a route of the current
+  flow.
+- Slew and capacitance (``mtd:electrical``). 200 pins over the 1.2 ns slew limit at ss and 3
+  over their capacitance limit, run A.
+- Antennas (``mtd:antenna``). 129 nets over the ratio, run A, whose ECO stage repaired
+  antennas only on a clean route.
+- Routing and LVS (``mtd:routing``, ``mtd:lvs``). One met1 short at the south-west corner
+  of ``u_sram_s0_b0``, run A. The route of e787183 was clean. The current flow has been
+  taken to the end of global route only, where run D (a3bf103) left 145 tracks of overflow
+  (``runs/grt_35.rst``).
+- Clock tree targets (``clock_tree``). On run A, ``make check-clock-tree`` missed at ss the
+  latest ``clk_core`` register arrival (5.734 ns against 4.5), the register skew (1.670 ns
+  against 1.0) and the clock gates' skew (1.203 ns against 0.5), and the fast corner met
+  every target. Run D at the end of global route, with placement estimates, read a latest
+  register arrival of 5.113 ns and a spread of 1.344 ns. The insertion delays of these notes
+  come from the same check on the final layout.
+- Stage margins and correlation (``stage_margins``, ``correlation``). Run A missed both.
+  They concern the flow's estimates, not the block's boundary.
+- IR share. Sign-off judges the block's drop against the whole 3%, so the block's 1.5% is
+  read from its ``ir_drop_pct`` figure.
+- Hand-off views. The views and their read-back (Views) of the current flow have so far
+  been built only from a global-route database (run D), with placement estimates and no
+  SPEF. The pin table above comes from the same database.

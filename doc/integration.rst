@@ -636,9 +636,9 @@ figures on paths through the macros are estimates.
 Open items
 ----------
 
-The block is not signed off and is not yet a hand-off. Each item below stands in
-``signoff/pending`` (row in brackets) with its figure and the run that gave it, and is
-brought up to date with the final run or closed by it. Run A is the flow of be50e47 on the
+The block is not signed off and is not yet a hand-off. Each item below gives its figure
+and the run that gave it, as ``signoff/pending`` does where it has a row (in brackets), and
+is brought up to date with the final run or closed by it. Run A is the flow of be50e47 on the
 netlist of 893fbf6 (``runs/eco_round.rst``), and e787183 the last clean route of the same
 netlist.
 
@@ -669,12 +669,12 @@ netlist.
   latest ``clk_core`` register arrival (5.734 ns against 4.5), the register skew (1.670 ns
   against 1.0) and the clock gates' skew (1.203 ns against 0.5), and the fast corner met
   every target. Run D at the end of global route, with placement estimates, read a latest
-  register arrival of 5.113 ns and a spread of 1.344 ns. The insertion delays of these notes
+  ``clk_core`` register arrival of 5.113 ns and a register spread of 1.344 ns. The insertion delays of these notes
   come from the same check on the final layout.
 - Stage margins and correlation (``stage_margins``, ``correlation``). Run A missed both.
   They concern the flow's estimates, not the block's boundary.
 - IR share. Sign-off judges the block's drop against the whole 3%, so the block's 1.5% is
   read from its ``ir_drop_pct`` figure.
-- Hand-off views. The views and their read-back (Views) of the current flow have so far
-  been built only from a global-route database (run D), with placement estimates and no
-  SPEF. The pin table above comes from the same database.
+- Hand-off views. The hand-off steps of the current flow and their read-back (Views) have
+  so far run only on a global-route database, with placement estimates in place of SPEF.
+  The pin table above comes from run D's global-route database.

@@ -265,7 +265,8 @@ IR drop budget
 The specification limits static IR drop to 3% of the supply on each rail, at the typical
 corner (54 mV of 1.80 V), with 6 mW for each macro (an estimate). In a hierarchy the limit
 is shared out between the levels, because the chip's drop to the strap ends and the
-block's drop from them add. We take half of it.
+block's drop from them add. We take half of it, and sign-off judges the block against
+that half (``ir_drop_pct`` of 1.5 in the sign-off configuration).
 
 .. list-table::
    :header-rows: 1
@@ -673,8 +674,6 @@ netlist.
   come from the same check on the final layout.
 - Stage margins and correlation (``stage_margins``, ``correlation``). Run A missed both.
   They concern the flow's estimates, not the block's boundary.
-- IR share. Sign-off judges the block's drop against the whole 3%, so the block's 1.5% is
-  read from its ``ir_drop_pct`` figure.
 - Hand-off views. The hand-off steps of the current flow and their read-back (Views) have
   so far run only on a global-route database, with placement estimates in place of SPEF.
   The pin table above comes from run D's global-route database.

@@ -265,8 +265,9 @@ IR drop budget
 The specification limits static IR drop to 3% of the supply on each rail, at the typical
 corner (54 mV of 1.80 V), with 6 mW for each macro (an estimate). In a hierarchy the limit
 is shared out between the levels, because the chip's drop to the strap ends and the
-block's drop from them add. We take half of it, and sign-off judges the block against
-that half (``ir_drop_pct`` of 1.5 in the sign-off configuration).
+block's drop from them add. We take half of it. Sign-off judges the block against the
+whole 3%, since the specification's limits file sets that bar and a configuration cannot
+restate it, so the block's share is read from sign-off's drop figure for each rail.
 
 .. list-table::
    :header-rows: 1

@@ -2,11 +2,6 @@ include = ["signoff/mtd.limits.toml", "signoff/mtd.sources.toml"]
 design = "design.json"
 patience = 4
 
-# The block takes half of the 3% static drop per rail, and the chip the rest up to the strap
-# ends, since the two drops add.
-[limits]
-ir_drop_pct = 1.5
-
 [files]
 synth = "build/synth/mtd.v"
 odb = "build/pnr/final.odb"

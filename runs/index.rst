@@ -260,3 +260,14 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      -
      - ``grt_35.rst``
+   * - 35%, full run of the current flow with committed defaults (run E)
+     - 9f17422
+     - detailed route (clean after 30 passes); stopped in the router's passes after the
+       antenna repair
+     - -0.072 extracted on the clean route before any ECO round; +0.015 at global route
+     - -0.072 extracted
+     - +0.013 extracted
+     - 136
+     - 0 on the clean route; 1,219 when stopped
+     -
+     - ``run_e.rst``

@@ -1,0 +1,229 @@
+Run E: the full run of the current flow at 35%
+==============================================
+
+Run E is ``make signoff`` on commit 9f17422 with the committed defaults (``PNR_THREADS=4
+ROUTE_THREADS=14 ROUTE_ITERATIONS=64 ECO_ROUNDS=2``). Its stages up to the clock tree gave
+the same figures as run D, whose flow differs only in the global-route reserve at the macro
+corners that was removed in c7fd1a3 (``runs/grt_35.rst``). The detailed router reached a
+clean route after 30 passes and 2 h 47 min, most of it in passes that ran on one thread. The
+route stage then repaired antennas on 148 nets, which reopened 11,409 violations, and the
+run was stopped in the fourth pass of that second router call, where the log had been read
+as a stall of the first. No ECO round, hand-off view or sign-off run was made. The clean
+route was kept in the stage's ``9_route_wires.odb``, and the figures of the section Timing
+of the clean route come from it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at ss (ns)
+     - Setup TNS (ns)
+     - Hold WNS at ff (ns)
+   * - Repaired placement
+     - +0.437
+     - 0
+     - -0.086 (ideal clocks)
+   * - Clock tree
+     - +0.063
+     - 0
+     - +0.042
+   * - Global route, before repair
+     - -5.135
+     - -11.789
+     - -0.227
+   * - Global route, end of stage
+     - +0.015
+     - 0
+     - +0.030
+
+The netlist has 54,635 cells. The floorplan stage derived a core of 2178.10 x 1700.00 um and
+a die of 2189.14 x 1710.88 um at 35.0% utilization. After the tree stage the latest
+``clk_core`` register arrived at 4.693 ns at ss (plan target 4.5), the registers spread over
+1.086 ns (1.0) and the macro clock pins over 0.353 ns (0.5). At the end of global route,
+with placement estimates, the figures were 4.908, 1.139 and 0.504 ns.
+
+Global-route overflow
+---------------------
+
+The stage ended with 136 tracks of overflow in 124 gcells, so ``make check-grt`` fails::
+
+   north gap 2        met2,met4      50.0      162      118      180       183         5
+   south gap 1        met2,met4      40.0      129       93      158       142         1
+   total overflow     136 in 124 gcells
+
+We listed every gcell over capacity from the database's gcell grid. 73 of the 124 are on
+met3 in one column of gcells, x from 1669.8 to 1676.7 um, along the east edge of bank 2 in
+both sets. The router reports them as capacity 0, usage 1 or 2, and the nets are the hold
+buffers' nets into ``din0``, ``wmask0`` and ``addr0`` of ``u_sram_s0_b2`` and
+``u_sram_s1_b2``::
+
+   violation type: Horizontal congestion
+           srcs: net:u_sram_s0_b2/net8978 net:u_sram_s0_b2/net8985
+           comment: capacity:0 usage:2 overflow:2
+           bbox = (1669.8000, 1483.5000) - (1676.7000, 1490.4000) on Layer -
+
+Bank 2's east edge lies at 1676.8 um, 0.1 um past the gcell boundary at 1676.7 um. Its pins
+lie in the 1.36 um band inside that edge, so the whole band falls in a gcell whose met3 the
+macro's obstruction fills, and each pin's wire counts as overflow. Bank 0's east edge, with
+the same pins, lies 1.62 um past a boundary: its edge gcell takes part of the gap and shows
+5 of 10 tracks used. The overflow at bank 2 is therefore a matter of where the macro edge
+falls on the 6.9 um gcell grid, not of the nets' number. The other 51 gcells are on met4
+over the macros and in the gaps (28), on met3 and met2 in the gaps (11), and over bank 0 on
+met1 to met3 (6).
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 56,799
+     - 6.5
+   * - 1
+     - 29,100
+     - 6.0
+   * - 2
+     - 27,443
+     - 5.8
+   * - 3
+     - 9,437
+     - 8.7
+   * - 4
+     - 4,215
+     - 5.4
+   * - 5
+     - 2,642
+     - 4.2
+   * - 6
+     - 1,805
+     - 3.5
+   * - 7
+     - 1,384
+     - 3.0
+   * - 8
+     - 875
+     - 4.9
+   * - 9
+     - 739
+     - 8.4
+   * - 10
+     - 465
+     - 7.5
+   * - 11
+     - 242
+     - 6.8
+   * - 12
+     - 215
+     - 5.6
+   * - 13
+     - 179
+     - 4.2
+   * - 14
+     - 177
+     - 8.1
+   * - 15
+     - 177
+     - 6.9
+   * - 16
+     - 174
+     - 9.0
+   * - 17
+     - 771
+     - 4.7
+   * - 18
+     - 203
+     - 19.2
+   * - 19
+     - 148
+     - 8.7
+   * - 20
+     - 119
+     - 13.3
+   * - 21
+     - 107
+     - 4.2
+   * - 22
+     - 31
+     - 3.7
+   * - 23
+     - 31
+     - 0.4
+   * - 24
+     - 8
+     - 0.1
+   * - 25
+     - 8
+     - 1.3
+   * - 26
+     - 7
+     - 0.0
+   * - 27
+     - 7
+     - 0.0
+   * - 28
+     - 2
+     - 4.8
+   * - 29
+     - 0
+     - 0.0
+
+The first four passes used the 14 threads (about 75 minutes of processor time each). From
+pass 9 to pass 27, processor time and elapsed time were about equal: one region held each
+pass on a single thread while the rest of the design was done, and those passes took 2 h
+of the 2 h 47 min. The route ended with 3,203,379 um of wire and 512,054 vias.
+
+The route stage's antenna check then found 148 nets over the ratio (193 pins). Its repair
+(``repair_antennas -iterations 5 -ratio_margin 10``) placed 266 diodes and 7 jumpers in three
+iterations, with a warning that on a detailed route it should make one (GRT-0121), and
+legalized the placement again. The router's second call started from 11,409 violations and
+was at 1,219 after four passes (9 minutes) when the run was stopped.
+
+A second copy of the router on the same global route, bounded at 13 passes, reproduced the
+first call's counts pass for pass (56,799, 29,100, 27,443, 9,437, ...), so the run repeats
+exactly at 14 and 13 threads.
+
+Timing of the clean route
+-------------------------
+
+The clean route before the antenna repair was extracted with the ECO stage's own extraction
+(``flow/handoff/extract.tcl``, the kit's max rules for ss and min rules for ff) and timed in
+OpenROAD with the flow's SDC, without an ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean route, extracted
+     - Run A, extracted before its ECO round (``eco_round.rst``)
+   * - Setup WNS at ss
+     - -0.072 ns (1 endpoint)
+     - -0.460 ns
+   * - Setup TNS at ss
+     - -0.072 ns
+     - -2.432 ns
+   * - Hold WNS at ff
+     - +0.013 ns
+     - -0.077 ns
+   * - Slew and capacitance violations, both corners
+     - 595 and 12
+     - 1,034 together
+
+The only failing endpoint is a counter bit, ``u_counters/count[251]``, from
+``u_map_stream/land_low_q[0]`` through the map control's select logic (11.4 ns of data path,
+launch clock 4.508 ns, capture 4.050 ns)::
+
+   4.508   clock network delay (propagated)
+   9.030 ^ u_map_ctrl/place5853/X (sky130_fd_sc_hd__buf_4)       fanout 14, 0.196 pF
+  15.924   data arrival time
+  15.852   data required time
+  -0.072   slack (VIOLATED)
+
+The AHB read path from ``ahb_haddr[2]`` to ``u_ahb_regs/ahb_hrdata[2]`` has +0.744 ns
+(design review R3-10).

@@ -45,19 +45,22 @@ one:
   ss). With the pending rows renewed, a second run on the same databases read **SIGNOFF
   OPEN**.
 
-The current flow (this commit) has not been run to a route. Since run A it reads the fitted
-layer RC in every stage, builds the clock tree by plan (delay-buffer chains removed, branches
-brought to the register mean, macro clock pins on register-tree leaves, port-register groups
-on), keeps the macro corners free in placement, brings `clk_core` in under the middle of the
-south edge, and repeats ECO rounds with wire estimates for the nets they change and antenna repair
-in every round (plan, section Clock tree; runs/clock_tree_plan.rst). `make signoff` from a
-clean checkout runs it with the committed defaults (`PNR_THREADS=4 ROUTE_THREADS=14
-ROUTE_ITERATIONS=64 ECO_ROUNDS=2`); no figure in the table below comes from it yet. Runs C
-and D took it to the end of global route at 35% (runs/grt_35.rst). Run D, with the `clk_core`
-pin under the tree's root (commit a3bf103), gave setup -0.369 ns and 145 tracks of overflow
-at the end of the stage, so `make check-grt` fails, and the latest register arrived at 4.69
-ns after the tree stage against the plan's 4.5. The router's first four passes on it left
-10,690 violations, as run A's left 10,718.
+The current flow, from commit 9f17422 on, has been run once from synthesis to a clean
+detailed route (**run E**, `make signoff` with the committed defaults `PNR_THREADS=4
+ROUTE_THREADS=14 ROUTE_ITERATIONS=64 ECO_ROUNDS=2`; runs/run_e.rst). Since run A it reads
+the fitted layer RC in every stage, builds the clock tree by plan (delay-buffer chains
+removed, branches brought to the register mean, macro clock pins on register-tree leaves,
+port-register groups on), keeps the macro corners free in placement, brings `clk_core` in
+under the middle of the south edge, and repeats ECO rounds with wire estimates for the nets
+they change and antenna repair in every round (plan, section Clock tree;
+runs/clock_tree_plan.rst). Run E ended global route with setup +0.015 ns and 136 tracks of
+overflow (`make check-grt` fails), 73 of them along bank 2's data-pin edge, which lies 0.1 um
+past a gcell boundary. Its router reached zero violations after 30 passes in 2 h 47 min, most
+of it in passes held on one thread by one region. Extracted without an ECO round, that clean
+route gave setup -0.072 ns at ss on one endpoint and hold +0.013 ns at ff. The route stage's
+antenna repair then put 266 diodes on 148 nets and reopened 11,409 router violations, and
+the run was stopped in the router's fourth pass after it (at 1,219), so run E has no ECO
+round, hand-off views or sign-off run, and no figure in the table below comes from it.
 
 Figures by layout: the last clean route (flow of e787183) and run A (flow of be50e47), both
 from the netlist of commit 893fbf6. Bench, mutants, coverage, gate simulation,

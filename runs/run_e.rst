@@ -185,9 +185,27 @@ iterations, with a warning that on a detailed route it should make one (GRT-0121
 legalized the placement again. The router's second call started from 11,409 violations and
 was at 1,219 after four passes (9 minutes) when the run was stopped.
 
-A second copy of the router on the same global route, bounded at 13 passes, reproduced the
-first call's counts pass for pass (56,799, 29,100, 27,443, 9,437, ...), so the run repeats
-exactly at 14 and 13 threads.
+A second copy of the router on the same global route, at 13 threads and bounded at passes 0
+to 13 (``ROUTE_ITERATIONS=13``), reproduced the first call's counts pass for pass, from
+56,799 to 179, so the route repeats exactly at 14 and 13 threads.
+
+Where the late passes worked
+----------------------------
+
+The second copy of the router wrote its 179 remaining violations.
+171 of them lie in one box of 50 x 100 um, x from 350 to 400 um and y from 800 to 900 um,
+inside the placement of the first channel's FFT at the west end of the band. All 179 are on
+met1 and met2 (100 shorts, 79 spacing), between nets of ``g_channel[0].u_fft`` and a few of
+``u_map_ctrl``::
+
+   violation type: Metal Spacing
+           srcs: net:g_channel\[0\].u_fft/_00774_ net:g_channel\[0\].u_fft/net6716
+           bbox = (358.8600, 844.3200) - (358.9300, 844.5050) on Layer met1
+
+The cells fill 44.7% of that box in the clean route, against 42.8% and 44.1% in the boxes to
+either side and 51.8% further east, so the box is not denser than its neighbours. Global
+route listed no overflow there. The cause of the router's trouble in that box (a pin-access
+pattern of particular cells, or the power grid's vias) has not been found.
 
 Timing of the clean route
 -------------------------
@@ -227,3 +245,47 @@ launch clock 4.508 ns, capture 4.050 ns)::
 
 The AHB read path from ``ahb_haddr[2]`` to ``u_ahb_regs/ahb_hrdata[2]`` has +0.744 ns
 (design review R3-10).
+
+The layout picture ``layout_run_e.png`` is of this clean route, streamed by the flow's
+``flow/handoff/gds.tcl`` and drawn by ``flow/handoff/layout_picture.py``, without fill and
+before the antenna repair.
+
+Data-pin edges on the gcell grid (trial)
+----------------------------------------
+
+A trial on a branch moved each pair of banks across a write gap by less than half a gcell,
+so that the even bank's east edge lay 3.45 um and the odd bank's west edge 2.05 um past a
+gcell boundary (bank 0 by +1.83 um, bank 2 by +3.35 um). It ran from the floorplan to the
+end of global route with the flow of run E otherwise unchanged, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run E
+     - Edge trial
+   * - Repaired placement, setup WNS at ss (ns)
+     - +0.437
+     - -0.010
+   * - Clock tree, setup WNS at ss (ns)
+     - +0.063
+     - +0.044
+   * - Global route before repair, setup WNS (ns)
+     - -5.135
+     - -0.464
+   * - Global route, end of stage, setup WNS (ns)
+     - +0.015
+     - +0.112
+   * - Overflow at the end of global route
+     - 136 in 124 gcells
+     - 178 in 166 gcells
+   * - Overflow gcells on met3 along bank 2's data-pin edge
+     - 73
+     - 2
+
+The overflow at bank 2's pin edge went, as expected. The placement changed with the macros,
+though, and new overflow appeared at the north-west corner of bank 0 of set 0 and next to
+it in the west region under the die's north edge (on met1 and met2, 70 gcells), and in
+north gap 1 (17 tracks over its capacity). The total did not fall, so the change was not
+taken into the flow. Whether the router's single-thread passes lie at those places was not
+established by this run.

@@ -6,12 +6,13 @@ power, and a clutter-map CFAR with notch. The clutter map is averaged scan to sc
 held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block is one flat level in
 sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/layout_run_e.png)
 
-The picture is the routed GDS of the 35% floorplan from the flow of e787183 (`make
-layout-picture`; run A of the current flow is `runs/layout_eco_round.png`): the west region
-with input stage, windows, FFTs, map links and AHB slave, the two SRAM strips with the macro
-registers in the gaps, and the middle band with power, log, detect and map control.
+The picture is run E's clean detailed route, of the current netlist and of the flow of
+9f17422, before its antenna repair and without fill (runs/run_e.rst): the west region with
+input stage, windows, FFTs, map links and AHB slave, the two SRAM strips with the macro
+registers in the gaps, and the middle band with power, log, detect and map control. The
+last clean route of an older flow is in `runs/layout.png` (e787183).
 
 ## Status
 
@@ -96,11 +97,18 @@ equivalence, crossings and structure passed in both sign-off runs.
 
 ## Open
 
-- A full run of the current flow and RTL, and a sign-off run of it. The fixes below since run
-  A are judged only at the stages named.
-- Global route at 35% with the current RTL and flow ends with overflow (run D: 145 tracks in
-  129 gcells, none at the band's mouth or the gaps), most of it over the macros in CUGR's
-  first pass, where run A ended with none (runs/grt_35.rst).
+- An ECO round, hand-off views and a sign-off run of the current flow. Run E reached a clean
+  route, and the route stage's antenna repair (266 diodes on 148 nets) reopened 11,409 router
+  violations, so the next run needs an antenna repair that does not reopen the route, or its
+  repair left to the ECO rounds (runs/run_e.rst).
+- Router run time: run E's router spent 2 h of its 2 h 47 min in passes held on one thread
+  by a box of 50 x 100 um inside the first channel's FFT at the band's west end (171 of the
+  179 violations left after pass 13, met1 and met2). The cause is not found.
+- Global-route overflow: run E ended global route with 136 tracks in 124 gcells, so `make
+  check-grt` fails. 73 of them are met3 gcells along bank 2's data-pin edge, which lies 0.1
+  um past a gcell boundary, so the pin band falls in gcells that the macro fills. Moving the
+  banks to put their pin edges mid-gcell removed those, but the placement moved with them
+  and the overflow rose to 178 elsewhere, so that change is not in the flow (runs/run_e.rst).
 - The ECO stage on a route. Run A's router could not finish at the south-west corner of
   `u_sram_s0_b0` (54 markers, one real short; runs/eco_round.rst). Each macro corner now gets
   a 10 um placement keep-out while the cells are spread, and a round goes on while the
@@ -108,15 +116,18 @@ equivalence, crossings and structure passed in both sign-off runs.
   the corners in global route was tried and removed, since CUGR does not read it (commit
   c7fd1a3). Not yet run on a route.
 - Antennas: 129 nets on run A, since its ECO stage repaired antennas only on a clean route.
-  Every round now repairs them. Not yet run on a route.
+  Every round now repairs them. Run E's clean route had 148 nets over the ratio after the
+  global-route repair.
 - Setup: -0.999 ns on run A, through a `buf_1` that the round's slew repair placed without
   seeing its wire; with placement estimates for the changed nets, the same repair chose a
-  `buf_4` on run A's database. -0.710 ns on e787183.
+  `buf_4` on run A's database. -0.710 ns on e787183. Run E's clean route, extracted before any
+  ECO round, read -0.072 ns on one counter bit and hold +0.013 ns; sign-off has not judged it.
 - The AHB read path from `ahb_haddr` to `ahb_hrdata`: 2.97 ns of logic after its 10 ns
   input delay, but about 4.2 ns of wire on the 48% strips placement, most of it in the
   address fan-out into the register file. The tree stage of that trial ended at -0.060 ns
   on it (design review R3-10, runs/ahb_read_path.rst). The AHB slave's placement near its
-  pins is the fix to try; zero wait states leave no room in the RTL.
+  pins is the fix to try; zero wait states leave no room in the RTL. On run E's clean route at
+  35%, extracted, the path has +0.744 ns.
 - Port skew: 0.963 ns at ss on run A, from the input stage's and map stream's port registers
   on a late subtree of the west region. The tree stage's port-register groups
   (`flow/pnr/port_groups.tcl`, `PORT_GROUPS=1`) brought that spread to 0.48 ns on their own

@@ -360,16 +360,20 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - Moderate
      - Open. The path has 2.97 ns of logic at ss without wires against 9.11 ns, so the
        read multiplexer is not changed. The wires of the address fan-out add 4.2 ns on
-       the placement, and the fix is left to the placement of the AHB slave.
+       the placement, and the fix is left to the placement of the AHB slave. On run E's
+       clean route at 35%, extracted before any ECO round, the path has +0.744 ns.
      - Setup on ``hclk`` at the tree stage of the strips trial (-0.060 ns after repair);
-       ``runs/ahb_read_path.rst``; signoff slack.
+       ``runs/ahb_read_path.rst``; run E (``runs/run_e.rst``); signoff slack, not yet run
+       on the current flow.
    * - R3-11
      - Run A's worst path is blamed on the map control's write logic, while the clock
        section shows 2.0 ns of skew on the same path.
      - Minor
      - Both hold. The map bus change takes the logic and the fan-out off the path, and
        the tree change the delay buffers that made the skew.
-     - The next full run's slack on the map write path.
+     - The next full run's slack on the map write path. On run E's clean route, extracted
+       before any ECO round, one endpoint failed setup (a counter bit, -0.072 ns) and every
+       map write path met it (``runs/run_e.rst``). Sign-off has not judged it.
    * - R3-12
      - Figures that do not follow: the map control's 164 new flops, and 680 nets against
        the 676 measured.

@@ -203,9 +203,14 @@ met1 and met2 (100 shorts, 79 spacing), between nets of ``g_channel[0].u_fft`` a
            bbox = (358.8600, 844.3200) - (358.9300, 844.5050) on Layer met1
 
 The cells fill 44.7% of that box in the clean route, against 42.8% and 44.1% in the boxes to
-either side and 51.8% further east, so the box is not denser than its neighbours. Global
-route listed no overflow there. The cause of the router's trouble in that box (a pin-access
-pattern of particular cells, or the power grid's vias) has not been found.
+either side and 51.8% further east, so the box is not denser than its neighbours, and global
+route listed no overflow there. The markers gather in 5 um bins along the band's first two
+met4 supply straps, VGND at x 358.3 um and VPWR at x 385.5 um, which run only across the
+band and drop a met1-to-met4 via stack onto every rail of their net. West of them the
+straps at x 303.9 and 331.1 um run the full height of the west region. The box is the band's
+west mouth, where the west region's nets enter the band, and the FFT's logic spreads into it
+there. The via stacks, the nets crossing the mouth and the FFT's pins together are the
+likely cause; it has not been shown by a run.
 
 Timing of the clean route
 -------------------------

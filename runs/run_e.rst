@@ -251,6 +251,77 @@ launch clock 4.508 ns, capture 4.050 ns)::
 The AHB read path from ``ahb_haddr[2]`` to ``u_ahb_regs/ahb_hrdata[2]`` has +0.744 ns
 (design review R3-10).
 
+Clock tree on the clean route
+-----------------------------
+
+``make check-clock-tree`` ran on the clean route with its own extraction
+(``PNR_DIR`` set to a copy of the clean route, functional SDC). At ff every target is met. At
+ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Figure
+     - Target (ns)
+     - Run E, clean route (ns)
+     - Run A, after its ECO round (ns)
+   * - ``clk_core`` registers and macros
+     - latest arrival
+     - 4.5
+     - **5.046**
+     - 5.734
+   * - ``clk_core`` registers and macros
+     - skew
+     - 1.0
+     - **1.308**
+     - 1.670
+   * - ``clk_core`` macro clock pins
+     - skew
+     - 0.5
+     - 0.454
+     - 0.813
+   * - ``clk_core`` clock gates
+     - skew
+     - 0.5
+     - **0.918**
+     - 1.203
+   * - ``clk_core`` burst port registers
+     - skew
+     - 0.5
+     - **0.519**
+     - 
+   * - ``clk_core`` map port registers
+     - skew
+     - 0.5
+     - 0.361
+     - 
+   * - ``clk_core`` report port registers
+     - skew
+     - 0.5
+     - 0.447
+     - 1.167
+   * - ``clk_core`` scan port registers
+     - skew
+     - 0.5
+     - **0.794**
+     - 
+   * - ``hclk`` registers
+     - latest arrival
+     - 4.5
+     - 3.035
+     - 
+   * - ``hclk`` AHB port registers
+     - skew
+     - 0.6
+     - **0.654**
+     - 
+
+The largest distance of a port register group from the mean of its clock's registers
+(4.241 ns) is 0.417 ns for the map stream, 0.343 ns for the burst input and 0.292 ns for the
+reports. The latest register is 0.81 ns after that mean, and the clock gates arrive from
+2.64 to 3.56 ns, up to 1.60 ns before it.
+
 The layout picture ``layout_run_e.png`` is of this clean route, streamed by the flow's
 ``flow/handoff/gds.tcl`` and drawn by ``flow/handoff/layout_picture.py``, without fill and
 before the antenna repair.

@@ -158,14 +158,12 @@ equivalence, crossings and structure passed in both sign-off runs.
   is still to be made.
 - The locked limits hold the frozen outline as a goal (die area at most 3,345,000 um2). The
   35% outline misses it (row `mtd:goals:die_area_um2`).
-- The clock tree's own targets (`make check-clock-tree`, plan section Clock tree): run A
-  misses them at ss (latest register 5.734 ns against 4.5, register skew 1.670 ns against
-  1.0, clock gates 1.203 ns against 0.5); the fast corner meets them (row `clock_tree`). The
-  tree by plan, on the 48% cross trial's placement at the tree stage with placement
-  estimates, still misses the insertion delay (5.428 ns), the register skew (1.092 ns), the
-  gates (0.525 ns) and the burst port registers (0.570 ns) at ss (runs/clock_tree_plan.rst).
-  Moving the `clk_core` pin under the tree's root took the latest arrival to 4.72 ns in a
-  trial on an unrepaired placement, and is not done.
+- The clock tree's own targets (`make check-clock-tree`, plan section Clock tree). On run E's
+  clean route the check misses at ss the latest `clk_core` arrival (5.046 ns against 4.5),
+  the register skew (1.308 ns against 1.0), the clock gates (0.918 ns against 0.5) and the
+  burst, scan and AHB port groups (0.519, 0.794 and 0.654 ns), and meets the macro pins, the
+  map and report groups and every target at ff (row `clock_tree`, runs/run_e.rst). Run A
+  missed by more (5.734 ns, 1.670 ns).
 - From the review of the changed plan (doc/design_review.rst): the map-out port registers'
   arrival against their output budget (R3-5), the tree targets that the stage does not
   enforce (R3-6), the port-skew reference (R3-7) and the macro clock taps on the half-cycle

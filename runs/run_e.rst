@@ -322,6 +322,45 @@ The largest distance of a port register group from the mean of its clock's regis
 reports. The latest register is 0.81 ns after that mean, and the clock gates arrive from
 2.64 to 3.56 ns, up to 1.60 ns before it.
 
+Estimates against extraction on the clean route
+-----------------------------------------------
+
+``make correlation`` and ``make stage-margins`` ran on the same copy of the clean route, with
+run E's own stage databases and summaries. The extracted figures are those of the clean route
+before any ECO round, not of a final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run E, clean route
+     - Run A
+   * - Mean data-path delay error, 1,000 worst paths
+     - 5%
+     - 3.81%
+     - 6.22%
+   * - Global-route WNS (the check's estimate) against extracted
+     - 0.25 ns
+     - **0.309 ns** (+0.237 against -0.072)
+     - 1.045 ns
+   * - Placement to clock tree, setup WNS lost
+     - 0.50 ns
+     - 0.374 ns
+     - 0.139 ns
+   * - Clock tree to global route
+     - 0.30 ns
+     - 0.048 ns
+     - 0.798 ns
+   * - Global route to extracted
+     - 0.25 ns
+     - 0.087 ns
+     - 1.181 ns
+
+The stage-margin check takes the global-route WNS from the stage's summary (+0.015 ns), and
+the correlation check its own estimate from the global-route database with the fitted layer
+RC (+0.237 ns), which is why the two differ.
+
 The layout picture ``layout_run_e.png`` is of this clean route, streamed by the flow's
 ``flow/handoff/gds.tcl`` and drawn by ``flow/handoff/layout_picture.py``, without fill and
 before the antenna repair.

@@ -64,36 +64,38 @@ the run was stopped in the router's fourth pass after it (at 1,219), so run E ha
 round, hand-off views or sign-off run, and no figure in the table below comes from it.
 
 Figures by layout: the last clean route (flow of e787183) and run A (flow of be50e47), both
-from the netlist of commit 893fbf6. Bench, mutants, coverage, gate simulation,
+from the netlist of commit 893fbf6, and run E's clean route (flow and netlist of 9f17422,
+before its antenna repair and without an ECO round), timed and checked with the project's
+own scripts, since no sign-off run has been made on it. Bench, mutants, coverage, gate simulation,
 equivalence, crossings and structure passed in both sign-off runs.
 
-| Target | Limit | e787183 | Run A, be50e47 | Source |
-| --- | --- | --- | --- | --- |
-| Throughput | 16 cycles per range cell | 16.000 | 16 | signoff bench, workload run |
-| Latency, last sample to last report | 36 cycles | 32 | 32 | same |
-| Cells | about 37,000 (planned) | 54,089 at FFT_WIDTH 16 | same netlist | `make synth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | pass | signoff mutants |
-| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | pass | signoff coverage |
-| Final netlist against the RTL | proved | PASS (214 of 29,720 points on random runs) | PASS (219 of 29,720 on random runs) | signoff rtl |
-| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | PASS | `make fourstate` |
-| Scan shift through all eight chains | every bit | PASS (9,536 flops) | PASS | `make scan-sim` on the routed database |
-| Cells on the approved lists | only those | PASS | PASS | `make check-cells` on the routed database |
-| Utilization (cells over core less macros) | 48% | **34.6%, not met** | 34.6% | `make check-floorplan` (plan target 35%) |
-| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | same | same |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | +1.119 ns | `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | +1.001 ns | +0.980 ns | same |
-| Global-route setup WNS | +0.25 ns | -0.524 ns | +0.182 ns | same |
-| Global-route overflow | 0 | 785 | **0** | `make check-grt` |
-| Detailed route | no violation | 0 | **1 short** (54 router markers) | signoff routing |
-| Setup and hold, extracted, every mode and corner | not negative | setup -0.710 ns (13 endpoints); hold met | setup **-0.999 ns** (2 endpoints); hold -0.004 ns | signoff slack |
-| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | met; 0.844 ns at ss, 0.505 at tt | met; **0.963 ns** at ss, 0.565 at tt | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | 246 and 4 pins over at ss | 200 and 3 pins over at ss | signoff electrical |
-| Antennas | none | none | **129 nets** | signoff antenna |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (146.7 mW) | pass (147.5 mW) | signoff power, ir |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.97%, 0.156 ns | **6.22%, 1.045 ns** | `make correlation` |
-| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.525, 0.156 ns | 0.139, **0.798, 1.181** ns | `make stage-margins` |
-| DRC | clean | clean | clean | signoff drc |
-| LVS | clean | clean | **1 short** | signoff lvs |
+| Target | Limit | e787183 | Run E, 9f17422, clean route | Run A, be50e47 | Source |
+| --- | --- | --- | --- | --- | --- |
+| Throughput | 16 cycles per range cell | 16.000 | 16 (CI of 9f17422) | 16 | signoff bench, workload run |
+| Latency, last sample to last report | 36 cycles | 32 | 32 (CI of 9f17422) | 32 | same |
+| Cells | about 37,000 (planned) | 54,089 at FFT_WIDTH 16 | 54,635 at FFT_WIDTH 16 | same netlist | `make synth` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | pass (CI of 9f17422) | pass | signoff mutants |
+| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | pass (CI of 9f17422) | pass | signoff coverage |
+| Final netlist against the RTL | proved | PASS (214 of 29,720 points on random runs) | not run | PASS (219 of 29,720 on random runs) | signoff rtl |
+| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | PASS (CI of 9f17422) | PASS | `make fourstate` |
+| Scan shift through all eight chains | every bit | PASS (9,536 flops) | not run | PASS | `make scan-sim` on the routed database |
+| Cells on the approved lists | only those | PASS | not run | PASS | `make check-cells` on the routed database |
+| Utilization (cells over core less macros) | 48% | **34.6%, not met** | **35.0%, not met** | 34.6% | `make check-floorplan` (plan target 35%) |
+| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | not run | same | same |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | +0.437 ns | +1.119 ns | `make stage-margins` |
+| Clock-tree setup WNS | +0.55 ns | +1.001 ns | +0.063 ns | +0.980 ns | same |
+| Global-route setup WNS | +0.25 ns | -0.524 ns | +0.015 ns | +0.182 ns | same |
+| Global-route overflow | 0 | 785 | **136** | **0** | `make check-grt` |
+| Detailed route | no violation | 0 | 0; **11,409** reopened by the antenna repair | **1 short** (54 router markers) | signoff routing |
+| Setup and hold, extracted, every mode and corner | not negative | setup -0.710 ns (13 endpoints); hold met | setup **-0.072 ns** (1 endpoint), hold +0.013 ns, func only, OpenROAD, before any ECO | setup **-0.999 ns** (2 endpoints); hold -0.004 ns | signoff slack |
+| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | met; 0.844 ns at ss, 0.505 at tt | not run | met; **0.963 ns** at ss, 0.565 at tt | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | 246 and 4 pins over at ss | 595 and 12 over both corners (OpenSTA count) | 200 and 3 pins over at ss | signoff electrical |
+| Antennas | none | none | **148 nets** | **129 nets** | signoff antenna |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (146.7 mW) | not run | pass (147.5 mW) | signoff power, ir |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.97%, 0.156 ns | 3.81%, **0.309 ns** | **6.22%, 1.045 ns** | `make correlation` |
+| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.525, 0.156 ns | 0.374, 0.048, 0.087 ns | 0.139, **0.798, 1.181** ns | `make stage-margins` |
+| DRC | clean | clean | not run | clean | signoff drc |
+| LVS | clean | clean | not run | **1 short** | signoff lvs |
 
 ## Open
 

@@ -50,10 +50,40 @@ parasitics and the functional constraints. Each arrival is taken from the clock 
 midway between early and late, so the derates cancel. For each clock the ``registers`` row
 of the report gives the earliest, mean and latest arrival.
 
-- At ss (ss_100C_1v60, max RC), the mean and latest arrival of ``clk_core`` and ``hclk``
-  are those of ``clock_tree_slow.rpt``. The plan holds the latest arrival to 4.5 ns here.
-- At ff (ff_n40C_1v95, min RC), they are those of ``clock_tree_fast.rpt``.
-- At the typical corner no arrival is measured.
+No final layout exists yet. The table gives the figures of run E's clean route (commit
+9f17422, before its antenna repair and any ECO round), so they will move with the ECO
+rounds. At the typical corner no arrival is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - ``clk_core``
+     - ss_100C_1v60, max RC
+     - 3.739
+     - 4.241
+     - 5.046
+   * - ``clk_core``
+     - ff_n40C_1v95, min RC
+     - 1.380
+     - 1.559
+     - 1.836
+   * - ``hclk``
+     - ss_100C_1v60, max RC
+     - 2.342
+     - 2.707
+     - 3.035
+   * - ``hclk``
+     - ff_n40C_1v95, min RC
+     - 0.863
+     - 0.998
+     - 1.109
+
+The plan holds the latest ``clk_core`` arrival to 4.5 ns at ss, which this route misses.
 
 Resets
 ------

@@ -361,6 +361,36 @@ The stage-margin check takes the global-route WNS from the stage's summary (+0.0
 the correlation check its own estimate from the global-route database with the fitted layer
 RC (+0.237 ns), which is why the two differ.
 
+Antenna repair on the clean route (trial)
+-----------------------------------------
+
+The same repair with one iteration in place of five ran on a copy of the clean route,
+followed by four router passes at 10 threads. It found the same 164 violations (148 nets),
+put 251 diodes on them, moved no other cell and inserted no jumper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - Run E, five iterations
+     - One iteration
+   * - 0
+     - 11,409
+     - 4,166
+   * - 1
+     - 3,919
+     - 843
+   * - 2
+     - 3,458
+     - 688
+   * - 3
+     - 1,219
+     - 336
+
+The route stage and the ECO rounds now repair antennas with one iteration (the tool also warns
+that a repair on a detailed route should make one, GRT-0121). The antennas left after the
+trial's passes were not counted, and the trial did not route to the end.
+
 The layout picture ``layout_run_e.png`` is of this clean route, streamed by the flow's
 ``flow/handoff/gds.tcl`` and drawn by ``flow/handoff/layout_picture.py``, without fill and
 before the antenna repair.

@@ -411,6 +411,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
 
   # Rerouted long nets can break the antenna rule again, so antennas are repaired in every
   # round, also where the router left violations, and the repair is repeated while nets remain.
+  # Each repair makes one iteration, as on the route stage's clean route.
   set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
   for {set round 1} {$round <= 4} {incr round} {
     set drc_file [open $report_dir/${eco_stage}_drc.rpt]
@@ -419,7 +420,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
     set antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas_${eco_round}_$round.rpt]
     puts "ECO: antenna round $round, $antennas nets over the ratio, $drc_count router violations"
     if {$antennas == 0 || $round == 4} break
-    repair_antennas $diode -iterations 5 -ratio_margin 10
+    repair_antennas $diode -iterations 1 -ratio_margin 10
     eco_detailed_route $report_dir/${eco_stage}_drc.rpt
   }
 

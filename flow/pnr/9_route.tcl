@@ -23,8 +23,11 @@ close $drc_file
 set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
 set violations [check_antennas -report_file $report_dir/9_route_antennas_1.rpt]
 puts "antenna check: $violations nets over the ratio, $drc_count router violations"
+# On a detailed route the repair makes one iteration. On run E's clean route, five iterations
+# added 266 diodes and 7 jumpers and legalized all 68,209 cells, which reopened 11,409 router
+# violations. One iteration put 251 diodes on the same nets, moved no cell and reopened 4,166.
 if {$violations > 0 && $drc_count == 0} {
-  repair_antennas $diode -iterations 5 -ratio_margin 10
+  repair_antennas $diode -iterations 1 -ratio_margin 10
   detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
     -output_drc $report_dir/9_route_drc.rpt -verbose 1
 }

@@ -46,8 +46,7 @@ one:
   ss). With the pending rows renewed, a second run on the same databases read **SIGNOFF
   OPEN**.
 
-The current flow, from commit 9f17422 on, has been run once from synthesis to a clean
-detailed route (**run E**, `make signoff` with the committed defaults `PNR_THREADS=4
+The flow of commit 9f17422 has been run once from synthesis to a clean detailed route (**run E**, `make signoff` with the committed defaults `PNR_THREADS=4
 ROUTE_THREADS=14 ROUTE_ITERATIONS=64 ECO_ROUNDS=2`; runs/run_e.rst). Since run A it reads
 the fitted layer RC in every stage, builds the clock tree by plan (delay-buffer chains
 removed, branches brought to the register mean, macro clock pins on register-tree leaves,
@@ -61,7 +60,12 @@ of it in passes held on one thread by one region. Extracted without an ECO round
 route gave setup -0.072 ns at ss on one endpoint and hold +0.013 ns at ff. The route stage's
 antenna repair then put 266 diodes on 148 nets and reopened 11,409 router violations, and
 the run was stopped in the router's fourth pass after it (at 1,219), so run E has no ECO
-round, hand-off views or sign-off run, and no figure in the table below comes from it.
+round, hand-off views or sign-off run. On a copy of its clean route, the same repair with one
+iteration in place of five reopened 4,166 violations instead of 11,409, and 336 after four
+passes instead of 1,219, so the route stage and the ECO rounds repair antennas with one
+iteration from commit 4f3f449. The stages up to global route are unchanged since run E, so
+its figures up to there stand for the current flow; the changed route stage and the ECO
+rounds have not run.
 
 Figures by layout: the last clean route (flow of e787183) and run A (flow of be50e47), both
 from the netlist of commit 893fbf6, and run E's clean route (flow and netlist of 9f17422,

@@ -271,3 +271,23 @@ row says otherwise. The record of each run is in this folder.
      - 0 on the clean route; 1,219 when stopped
      -
      - ``run_e.rst``
+   * - Data-pin edges of the banks moved to mid-gcell (trial on run E's flow)
+     - 9f17422 and a floorplan change not taken
+     - global route
+     - +0.112 (-0.464 before repair); +0.044 after the tree
+     - 0
+     - +0.029
+     - 178
+     - not routed
+     -
+     - ``run_e.rst``
+   * - Antenna repair with one iteration on run E's clean route (trial)
+     - 9f17422, taken in 4f3f449
+     - four router passes after the repair
+     -
+     -
+     -
+     -
+     - 4,166 after the first pass, 336 after the fourth
+     -
+     - ``run_e.rst``

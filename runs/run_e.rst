@@ -387,11 +387,12 @@ put 251 diodes on them, moved no other cell and inserted no jumper.
      - 1,219
      - 336
 
-The route stage and the ECO rounds now repair antennas with one iteration (the tool also warns
-that a repair on a detailed route should make one, GRT-0121). The antennas left after the
-trial's passes were not counted, and the trial did not route to the end.
+After the fourth pass, with 336 router violations still open, 8 nets were over the antenna
+ratio. The trial did not route to the end. The route stage and the ECO rounds now repair
+antennas with one iteration (the tool also warns that a repair on a detailed route should
+make one, GRT-0121).
 
-The layout picture ``layout_run_e.png`` is of this clean route, streamed by the flow's
+The layout picture ``layout_run_e.png`` is of run E's clean route, streamed by the flow's
 ``flow/handoff/gds.tcl`` and drawn by ``flow/handoff/layout_picture.py``, without fill and
 before the antenna repair.
 

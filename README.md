@@ -28,15 +28,15 @@ than the frozen outline); the layouts below, of the netlist of 893fbf6, had core
 Die). **The requirements' 48% utilization is not met.** The design is **not signed off**
 and is **not a hand-off**.
 
-Two layouts stand, both of the netlist of commit 893fbf6 and of flows before the current
-one:
+Two layouts have had a whole sign-off run, both of the netlist of commit 893fbf6 and of
+flows before the current one:
 
 - **The last clean route**, of the flow of commit e787183: routed without violations, DRC,
   LVS, antenna and the router's check pass; setup misses by 0.710 ns at ss on 13 endpoints,
   port skew is 0.844 ns at ss against 0.5, and 246 pins are over the slew limit at ss. Its
   whole sign-off run after the pending rows were renewed read **SIGNOFF OPEN** (27 checks
-  pass); `runs/signoff.csv` is its record, and the layout picture above and
-  `runs/sram_pins.rst` are of it.
+  pass); `runs/signoff.csv` is its record, and `runs/layout.png` and `runs/sram_pins.rst` are of
+  it.
 - **Run A** (flow of be50e47; `runs/eco_round.rst`), made with `PNR_THREADS=4
   ROUTE_THREADS=14 ROUTE_ITERATIONS=20`: CUGR global route with overflow 0, and an ECO round
   whose router left 54 markers at the south-west corner of `u_sram_s0_b0`, so it repaired no

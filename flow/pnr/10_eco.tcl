@@ -340,14 +340,12 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Repairs see every wire. The nets that a repair adds or changes get estimates from their
-  # placement, and the others keep their extracted parasitics. On extracted parasitics alone,
-  # the first round's slew repair put a buf_1 on a 0.166 pF net without seeing its wire, which
-  # left 3.05 ns of slew and the worst setup path of run A.
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $last_spef($corner)
-  }
+  # Repairs read the extracted parasitics alone. The nets that a repair adds have no wire
+  # until the round's own extraction, so a new buffer can be too weak for its wire (a buf_1 on
+  # 0.166 pF gave run A's worst path); the next round extracts and repairs again. Placement
+  # estimates would see those wires, but on a routed database this OpenROAD stops every repair
+  # once they are in (EST-0104, inconsistent parasitics state), and with the detailed-routing or
+  # global-routing source its new nets have no global route (RSZ-0074).
 
   remove_fillers
   set_routing_layers -signal met1-met4 -clock met3-met4

@@ -349,6 +349,11 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
 
   remove_fillers
   set_routing_layers -signal met1-met4 -clock met3-met4
+  # A global route of the whole design comes first, so that the incremental one knows the
+  # other nets' usage. Without it the round's 216 rerouted nets on run E's route were guided
+  # through full gcells, and the router went from 8,838 violations to 3,630 in three passes
+  # and 1,574 in nine; with it, from 5,152 to 615 in three.
+  global_route -allow_congestion
   global_route -start_incremental
   set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
   if {$electrical > 0} {

@@ -349,10 +349,10 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
 
   remove_fillers
   set_routing_layers -signal met1-met4 -clock met3-met4
-  # A global route of the whole design comes first, so that the incremental one knows the
-  # other nets' usage. Without it the round's 216 rerouted nets on run E's route were guided
-  # through full gcells, and the router went from 8,838 violations to 3,630 in three passes
-  # and 1,574 in nine; with it, from 5,152 to 615 in three.
+  # The incremental global route may end with congestion. On run E's route, the round's 216
+  # rerouted nets took the router from 8,838 violations to 3,630 in three passes and 1,574 in
+  # nine when the incremental route ended without it, and from 5,152 to 615 in three with it
+  # and a whole global route ahead of the incremental one.
   global_route -allow_congestion
   global_route -start_incremental
   set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
@@ -399,7 +399,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
     }
   }
   puts "ECO: [dict size $touched] nets rerouted"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   reroute_around_macros $crossing
   eco_detailed_route $report_dir/${eco_stage}_drc.rpt
   # Violations left after the passes get the router's passes once more on the wiring as it

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] procs.tcl]
+
+open_stage $pnr_dir/9_route_wires.odb
+set ::clock_tree_built 1
+read_constraints
+source $::env(RC_FILE)
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# ANTENNAS
+# A repair round reroutes the nets that got diodes. On a route that still has violations the
+# router then reopens the whole design, so the round runs only on a clean route.
+set drc_file [open $report_dir/9_route_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
+set violations [check_antennas -report_file $report_dir/9_route_antennas_1.rpt]
+puts "antenna check: $violations nets over the ratio, $drc_count router violations"
+# On a detailed route the repair makes one iteration. On run E's clean route, five iterations
+# added 266 diodes and 7 jumpers and legalized all 68,209 cells, which reopened 11,409 router
+# violations. One iteration put 251 diodes on the same nets, moved no cell and reopened 4,166.
+if {$violations > 0 && $drc_count == 0} {
+  repair_antennas $diode -iterations 1 -ratio_margin 10
+  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
+    -output_drc $report_dir/9_route_drc.rpt -verbose 1
+}
+
+if {![design_is_routed]} {
+  error "detailed route left nets unrouted"
+}
+
+# FILL
+# Only plain fill goes in after routing, because decap cells can break spacing to the wires.
+# Fill cells have no Liberty view, so they are found among the LEF masters.
+set fill_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+      lappend fill_cells [$master getName]
+    }
+  }
+}
+if {[llength $fill_cells] == 0} {
+  error "no sky130_fd_sc_hd fill cells among the LEF masters"
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# REPORTS
+set file [open $report_dir/9_route_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $file]]
+close $file
+set antenna_count [check_antennas -report_file $report_dir/9_route_antennas.rpt]
+write_report 9_route [list \
+  [format "%-32s %10d" "router violations" $drc_count] \
+  [format "%-32s %10d" "nets over the antenna ratio" $antenna_count]]
+
+write_stage 9_route

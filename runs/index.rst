@@ -291,3 +291,45 @@ row says otherwise. The record of each run is in this folder.
      - 4,166 after the first pass, 336 after the fourth
      -
      - ``run_e.rst``
+   * - Pins three tracks apart and clear of the strips' corners, pair shift of the edge trial
+       (overflow run 1)
+     - 02fa380
+     - global route
+     - +0.276 (-3.386 before repair); +0.041 after the tree
+     - 0
+     - +0.032
+     - 51
+     - not routed
+     -
+     - ``grt_overflow.rst``
+   * - Write gaps of seven gcells from the east channel, partial blockage at the AHB end
+       (overflow run 2)
+     - 845d4a9
+     - global route
+     - +0.292 (-1.173 before repair); +0.187 after the tree
+     - 0
+     - -0.010
+     - 31
+     - not routed
+     -
+     - ``grt_overflow.rst``
+   * - Clock tree targets, late gates fed from higher in the tree (run E's placement)
+     - fb9d494
+     - global route
+     - +0.148 (-5.462 before repair); +0.051 after the tree
+     - 0
+     - +0.022
+     - 153
+     - not routed
+     -
+     - ``clock_targets.rst``
+   * - Clock tree targets, early port registers from 0.15 ns (run E's placement)
+     - 00b32eb
+     - global route
+     - -0.549 (one path, -4.131 before repair); +0.051 after the tree
+     - -0.549
+     - +0.036
+     - 131
+     - not routed
+     -
+     - ``clock_targets.rst``

@@ -320,10 +320,10 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - The 4.5 ns insertion target leaves the map-out outputs little of their 5.3 ns,
        and at the cross trial's latest arrival (5.43 ns) none.
      - Moderate
-     - Open. The map-link port registers' arrival is judged by the tree check's port
-       groups and by sign-off's port paths on the final layout. On run E's clean route the
-       map port registers arrive from 4.296 to 4.658 ns at ss, 0.417 ns at most from the
-       register mean, within their 0.5 ns; sign-off has not judged the port paths.
+     - Closed on the rehearsal's final layout (run record "Run F"): sign-off's output paths
+       pass in both modes at every corner, the worst at ss with +2.078 ns on
+       ``mapout_valid``, and the tree check's map group spreads 0.347 ns at ss. It is
+       judged again on the next ``make signoff`` layout.
      - ``make check-clock-tree`` (port group ``map``); signoff slack and clocks on the
        final layout.
    * - R3-6
@@ -331,18 +331,20 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        without the stage failing.
      - Moderate
      - Open. The stage checks cell types and the macro pins, and the targets are judged
-       by the project's own check on the routed layout, where a miss is listed. On run E's
-       clean route the check misses six targets at ss (latest arrival 5.046 ns, skew
-       1.308 ns, gates 0.918 ns, burst, scan and AHB groups) and meets all at ff.
+       by the project's own check on the routed layout, where a miss is listed. On the
+       rehearsal's final layout (run record "Run F") the check misses six targets at ss
+       (latest arrival 5.045 ns, skew 1.311 ns, gates 0.978 ns, burst, scan and AHB groups)
+       and meets all at ff.
      - ``make check-clock-tree`` on the final layout; pending row ``clock_tree``.
    * - R3-7
      - The port-register groups centre the port registers on their own mean, while the
        limit is each register's distance from its clock's register mean.
      - Moderate
-     - Open. The tree check measures each interface's spread, and sign-off measures port
-       skew. The two are compared on the next routed layout. On run E's clean route the
-       groups lie at most 0.417 ns (map), 0.343 ns (burst) and 0.292 ns (reports) from the
-       register mean at ss; sign-off's port skew has not been run on it.
+     - Closed on the rehearsal's final layout: sign-off's port skew, measured from each
+       clock's register mean, is 0.436 ns for ``clk_core`` and 0.367 ns for ``hclk`` at ss,
+       within 0.5 and 0.6 ns, while the tree check's own spreads of the burst, scan and AHB
+       groups (0.543, 0.782 and 0.657 ns) miss. The two measures differ, and the limit is
+       sign-off's.
      - ``make check-clock-tree``; signoff clocks.
    * - R3-8
      - Feeding a gated port register from higher in the tree could bypass its clock
@@ -357,10 +359,9 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        capture register's leaf, which can take up to 1.25 ns of the half-cycle read
        path.
      - Moderate
-     - Open. The tree stage holds each macro pin within 0.75 ns of the register mean,
-       and the read paths are timed at sign-off. On run E's clean route the 16 macro clock
-       pins lie within 0.289 ns of the register mean at ss, and no map read path failed
-       setup when extracted; sign-off has not judged it.
+     - Closed on the rehearsal's final layout: setup passes at every corner in both modes
+       (worst +0.185 ns at ss, not on a map read path), and the macro clock pins spread
+       0.451 ns at ss. The SRAM paths rest on typical-only views and are estimates.
      - signoff slack on the map read paths of the final layout.
    * - R3-10
      - The AHB read path from ``ahb_haddr`` to ``ahb_hrdata`` fails setup at the tree

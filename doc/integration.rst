@@ -50,9 +50,10 @@ parasitics and the functional constraints. Each arrival is taken from the clock 
 midway between early and late, so the derates cancel. For each clock the ``registers`` row
 of the report gives the earliest, mean and latest arrival.
 
-No final layout exists yet. The table gives the figures of run E's clean route (commit
-9f17422, before its antenna repair and any ECO round), so they will move with the ECO
-rounds. At the typical corner no arrival is measured.
+No ``make signoff`` layout of the current flow exists yet. The table gives the figures of
+the rehearsal's final layout (run E's clean route taken through the route stage's antenna
+repair and the ECO stage of commit ecc2257, ``runs/run_f.rst``). At the typical corner no
+arrival is measured.
 
 .. list-table::
    :header-rows: 1
@@ -64,26 +65,26 @@ rounds. At the typical corner no arrival is measured.
      - Latest (ns)
    * - ``clk_core``
      - ss_100C_1v60, max RC
-     - 3.739
-     - 4.241
-     - 5.046
+     - 3.734
+     - 4.242
+     - 5.045
    * - ``clk_core``
      - ff_n40C_1v95, min RC
-     - 1.380
+     - 1.378
      - 1.559
-     - 1.836
+     - 1.834
    * - ``hclk``
      - ss_100C_1v60, max RC
-     - 2.342
-     - 2.707
-     - 3.035
+     - 2.343
+     - 2.710
+     - 3.038
    * - ``hclk``
      - ff_n40C_1v95, min RC
      - 0.863
-     - 0.998
-     - 1.109
+     - 0.999
+     - 1.111
 
-The plan holds the latest ``clk_core`` arrival to 4.5 ns at ss, which this route misses.
+The plan holds the latest ``clk_core`` arrival to 4.5 ns at ss, which this layout misses.
 
 Resets
 ------
@@ -679,32 +680,28 @@ netlist.
   specification's 48% and its frozen outline of at most 3,345,000 um². No floorplan at 48%
   routed on met1 to met4 (``runs/route_capacity.rst``, ``runs/floorplan_48.rst``). The
   chip's floorplan must hold the larger outline.
-- Setup and hold (``mtd:slack``). Setup -0.999 ns at ss in functional mode on 2 endpoints
-  and hold -0.004 ns at ff, run A. The route of e787183 read setup -0.710 ns.
-- Port skew (``mtd:clocks``). 0.963 ns at ss and 0.565 ns at tt against 0.5 ns, with 31 of
-  430 port registers over, run A. The tree's port-register groups, now on by default,
-  narrowed the spread to 0.48 ns on their own route (run B) by the project's own timing, not
-  yet by sign-off.
+- Setup and hold, routing, LVS and antennas. All pass sign-off on the rehearsal's final
+  layout (setup +0.185 ns at ss, hold +0.005 ns at ff), as does port skew (0.436 ns for
+  ``clk_core`` and 0.367 ns for ``hclk`` at ss). They are judged again on the ``make
+  signoff`` layout.
+- Clock-pin slew (``mtd:clocks``). 119 of 9,704 clock pins over 150 ps at tt on the
+  rehearsal, worst 250.4 ps.
 - AHB read path. The path from ``ahb_haddr`` to ``ahb_hrdata`` has 2.97 ns of logic after
-  its 10 ns input delay, and the wires of the address fan-out added about 4.2 ns on a 48%
-  placement (``runs/ahb_read_path.rst``). It is not yet timed on a route of the current
-  flow.
-- Slew and capacitance (``mtd:electrical``). 200 pins over the 1.2 ns slew limit at ss and 3
-  over their capacitance limit, run A.
-- Antennas (``mtd:antenna``). 129 nets over the ratio, run A, whose ECO stage repaired
-  antennas only on a clean route.
-- Routing and LVS (``mtd:routing``, ``mtd:lvs``). One met1 short at the south-west corner
-  of ``u_sram_s0_b0``, run A. The route of e787183 was clean. The current flow has been
-  taken to the end of global route only, where run D (a3bf103) left 145 tracks of overflow
-  (``runs/grt_35.rst``).
-- Clock tree targets (``clock_tree``). On run A, ``make check-clock-tree`` missed at ss the
-  latest ``clk_core`` register arrival (5.734 ns against 4.5), the register skew (1.670 ns
-  against 1.0) and the clock gates' skew (1.203 ns against 0.5), and the fast corner met
-  every target. Run D at the end of global route, with placement estimates, read a latest
-  ``clk_core`` register arrival of 5.113 ns and a register spread of 1.344 ns. The insertion delays of these notes
-  come from the same check on the final layout.
-- Stage margins and correlation (``stage_margins``, ``correlation``). Run A missed both.
-  They concern the flow's estimates, not the block's boundary.
-- Hand-off views. The hand-off steps of the current flow and their read-back (Views) have
-  so far run only on a global-route database, with placement estimates in place of SPEF.
-  The pin table above comes from run D's global-route database.
+  its 10 ns input delay. It passes on the rehearsal, whose worst setup path at ss has
+  +0.185 ns.
+- Slew and capacitance (``mtd:electrical``). 303 pins over the 1.2 ns slew limit at ss and 3
+  over their capacitance limit on the rehearsal, most on long nets whose ECO buffers were
+  placed without their wires in view.
+- Global-route overflow. Run E, whose stages the rehearsal shares, left 136 tracks of
+  overflow at global route (``make check-grt`` fails); its router still reached a clean
+  route.
+- Clock tree targets (``clock_tree``). On the rehearsal, ``make check-clock-tree`` misses at
+  ss the latest ``clk_core`` register arrival (5.045 ns against 4.5), the register skew
+  (1.311 ns against 1.0) and the clock gates' skew (0.978 ns against 0.5), and the fast
+  corner meets every target. The insertion delays of these notes come from the same check.
+- Stage margins and correlation. The stage margins are met on the rehearsal; the
+  correlation check passes there on an incomplete global-route estimate (``correlation``).
+  Both concern the flow's estimates, not the block's boundary.
+- Hand-off views. The views were built from the rehearsal's final database, and each was
+  read back with extracted SPEF at every corner. They are rebuilt from the ``make signoff``
+  layout. The pin table above comes from run D's global-route database.

@@ -333,3 +333,34 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      -
      - ``clock_targets.rst``
+   * - Run F, ``make signoff`` with the committed defaults
+     - 80ab256
+     - route stage, stopped in the router's first pass after the antenna repair
+     - as run E up to global route
+     -
+     -
+     - 136
+     - 0 after 30 passes; 11,351 after the repair
+     -
+     - ``run_f.rst``
+   * - ECO round on the rehearsal's route, incremental global route without and with
+       ``-allow_congestion``
+     - c3d1f9b, 653335c
+     - first router passes of the round
+     -
+     -
+     -
+     -
+     - 8,838, 3,987, 3,630; with the flag 5,152, 814, 615
+     -
+     - ``run_f.rst``
+   * - Rehearsal: route and ECO stages of ecc2257 on run E's clean route, hand-off, sign-off
+     - ecc2257, 92190c6
+     - sign-off run: SIGNOFF FAIL on stale rows, then SIGNOFF OPEN
+     - +0.185 (extracted, ss)
+     - 0
+     - +0.005 (ff)
+     - 136 (run E's)
+     - 0; DRC and LVS clean
+     - 624,490
+     - ``run_f.rst``

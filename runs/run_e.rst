@@ -392,6 +392,11 @@ ratio. The trial did not route to the end. The route stage and the ECO rounds no
 antennas with one iteration (the tool also warns that a repair on a detailed route should
 make one, GRT-0121).
 
+The trial differed from run E in a second way: it read the clean route from disk in a new
+session, where run E repaired in the router's own session. Run F repaired with one iteration
+in the router's session and reopened 11,351, so the new session, not the iteration count,
+made most of the difference (``run_f.rst``).
+
 The layout picture ``layout_run_e.png`` is of run E's clean route, streamed by the flow's
 ``flow/handoff/gds.tcl`` and drawn by ``flow/handoff/layout_picture.py``, without fill and
 before the antenna repair.

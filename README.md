@@ -6,13 +6,13 @@ power, and a clutter-map CFAR with notch. The clutter map is averaged scan to sc
 held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block is one flat level in
 sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
-![routed layout](runs/layout_run_e.png)
+![routed layout](runs/layout_rehearsal.png)
 
-The picture is run E's clean detailed route, of the current netlist and of the flow of
-9f17422, before its antenna repair and without fill (runs/run_e.rst): the west region with
-input stage, windows, FFTs, map links and AHB slave, the two SRAM strips with the macro
-registers in the gaps, and the middle band with power, log, detect and map control. The
-last clean route of an older flow is in `runs/layout.png` (e787183).
+The picture is the rehearsal's final layout after the ECO stage, with fill (runs/run_f.rst):
+the west region with input stage, windows, FFTs, map links and AHB slave, the two SRAM strips
+with the macro registers in the gaps, and the middle band with power, log, detect and map
+control. Run E's clean route is in `runs/layout_run_e.png` and the last clean route of an
+older flow in `runs/layout.png` (e787183).
 
 ## Status
 
@@ -23,129 +23,117 @@ RTL freeze). The outline fixed at the freeze from 48% utilization did not route 
 met4, nor did four further floorplans at 48% with unit bounds and the map bus change
 (runs/floorplan_48.rst). The outline stays at 35%. For the current netlist the floorplan stage
 derives core 2178.10 x 1700.00 um and die 2189.14 x 1710.88 um (3,745,400 um², 12.0% larger
-than the frozen outline); the layouts below, of the netlist of 893fbf6, had core 2167.52 x
+than the frozen outline); the layouts of e787183 and run A, of the netlist of 893fbf6, had core 2167.52 x
 1700.00 um and die 2178.56 x 1710.88 um (plan, sections Floorplan, Floorplans at 48% and
 Die). **The requirements' 48% utilization is not met.** The design is **not signed off**
 and is **not a hand-off**.
 
-Two layouts have had a whole sign-off run, both of the netlist of commit 893fbf6 and of
-flows before the current one:
+Three layouts have had a whole sign-off run. Two are of the netlist of commit 893fbf6 and of
+older flows:
 
-- **The last clean route**, of the flow of commit e787183: routed without violations, DRC,
-  LVS, antenna and the router's check pass; setup misses by 0.710 ns at ss on 13 endpoints,
-  port skew is 0.844 ns at ss against 0.5, and 246 pins are over the slew limit at ss. Its
-  whole sign-off run after the pending rows were renewed read **SIGNOFF OPEN** (27 checks
-  pass); `runs/signoff.csv` is its record, and `runs/layout.png` and `runs/sram_pins.rst` are of
-  it.
-- **Run A** (flow of be50e47; `runs/eco_round.rst`), made with `PNR_THREADS=4
-  ROUTE_THREADS=14 ROUTE_ITERATIONS=20`: CUGR global route with overflow 0, and an ECO round
-  whose router left 54 markers at the south-west corner of `u_sram_s0_b0`, so it repaired no
-  antennas and ran no second round. One whole sign-off run, in both modes, read **SIGNOFF
-  FAIL** (23 checks pass; failed: routing and lvs, one short at that corner; antenna, 129
-  nets; record; open: slack -0.999 ns, clocks 0.963 ns port skew, electrical 200 slew pins at
-  ss). With the pending rows renewed, a second run on the same databases read **SIGNOFF
-  OPEN**.
+- **The last clean route**, of the flow of commit e787183: DRC, LVS, antenna and routing
+  pass; setup misses by 0.710 ns at ss on 13 endpoints, port skew is 0.844 ns at ss, and 246
+  pins are over the slew limit at ss. With the pending rows renewed it read **SIGNOFF OPEN**
+  (`runs/signoff.csv`, `runs/layout.png`, `runs/sram_pins.rst`).
+- **Run A** (flow of be50e47, `runs/eco_round.rst`): one short left by its ECO round's router,
+  129 antenna nets, setup -0.999 ns, port skew 0.963 ns; **SIGNOFF FAIL**, and OPEN with the
+  rows renewed.
 
-The flow of commit 9f17422 has been run once from synthesis to a clean detailed route (**run E**, `make signoff` with the committed defaults `PNR_THREADS=4
-ROUTE_THREADS=14 ROUTE_ITERATIONS=64 ECO_ROUNDS=2`; runs/run_e.rst). Since run A it reads
-the fitted layer RC in every stage, builds the clock tree by plan (delay-buffer chains
-removed, branches brought to the register mean, macro clock pins on register-tree leaves,
-port-register groups on), keeps the macro corners free in placement, brings `clk_core` in
-under the middle of the south edge, and repeats ECO rounds with wire estimates for the nets
-they change and antenna repair in every round (plan, section Clock tree;
-runs/clock_tree_plan.rst). Run E ended global route with setup +0.015 ns and 136 tracks of
-overflow (`make check-grt` fails), 73 of them along bank 2's data-pin edge, which lies 0.1 um
-past a gcell boundary. Its router reached zero violations after 30 passes in 2 h 47 min, most
-of it in passes held on one thread by one region. Extracted without an ECO round, that clean
-route gave setup -0.072 ns at ss on one endpoint and hold +0.013 ns at ff. The route stage's
-antenna repair then put 266 diodes on 148 nets and reopened 11,409 router violations, and
-the run was stopped in the router's fourth pass after it (at 1,219), so run E has no ECO
-round, hand-off views or sign-off run. On a copy of its clean route, the same repair with one
-iteration in place of five reopened 4,166 violations instead of 11,409, and 336 after four
-passes instead of 1,219, so the route stage and the ECO rounds repair antennas with one
-iteration from commit 4f3f449. The stages up to global route are unchanged since run E, so
-its figures up to there stand for the current flow; the changed route stage and the ECO
-rounds have not run.
+The third is the **rehearsal** of the current netlist (runs/run_f.rst): run E's clean route,
+which is bit for bit the route of run F, taken through the route stage's antenna repair and
+the ECO stage of the flow of commit ecc2257, then the hand-off views, the signoff command and
+the own checks in a checkout of 92190c6. It is not a `make signoff` run, since the route
+stage's first router call was not repeated for it.
 
-Figures by layout: the last clean route (flow of e787183) and run A (flow of be50e47), both
-from the netlist of commit 893fbf6, and run E's clean route (flow and netlist of 9f17422,
-before its antenna repair and without an ECO round), timed and checked with the project's
-own scripts, since no sign-off run has been made on it. Bench, mutants, coverage, gate simulation,
-equivalence, crossings and structure passed in both sign-off runs.
+Its sign-off run read **SIGNOFF FAIL**: 22 checks passed, and routing, antenna, LVS and
+slack failed only because their pending rows had nothing left to cover. With those rows
+removed, a second run on the same databases read **SIGNOFF OPEN** (26 passed; open: clocks,
+electrical, goals, record). What stays open is electrical (303 pins over the slew limit at
+ss), the clock-pin slew at tt (119 pins over 150 ps), the die-area goal and the record.
 
-| Target | Limit | e787183 | Run E, 9f17422, clean route | Run A, be50e47 | Source |
+Run E (`make signoff` on 9f17422, runs/run_e.rst) and run F (`make signoff` on 80ab256) built
+the current netlist to a clean detailed route with the committed defaults `PNR_THREADS=4
+ROUTE_THREADS=14 ROUTE_ITERATIONS=64 ECO_ROUNDS=2`: core 2178.10 x 1700.00 um, 35.0%
+utilization, global route with setup +0.015 ns and 136 tracks of overflow (`make check-grt`
+fails), 30 router passes in about 3 h, most of them on one thread at the band's west mouth.
+Both were stopped in the route stage's antenna repair, which reopened about 11,400 router
+violations in the router's own session. Run F showed that a new session from the routed
+database, not the repair's iteration count, keeps that to 4,166. From commit ecc2257 the
+route stage repairs antennas in a session of its own. The ECO stage works around two stops
+of this OpenROAD on a routed database (EST-0104 with placement estimates, DRT-0352 after an
+antenna repair) and ends each round's incremental global route with `-allow_congestion`,
+which took its router from 3,630 to 615 violations after three passes. These are the flow's
+changes since run E's global route; the flow of the current commit has not been run end to
+end by `make signoff`.
+
+Figures by layout. The rehearsal's come from its sign-off run and from the own checks on its
+final database; its stages up to global route are run E's. Run E's clean route was timed
+with the project's own scripts before any ECO round.
+
+| Target | Limit | Rehearsal (route and ECO of ecc2257 on run E's route) | Run E, 9f17422, clean route | e787183 | Source |
 | --- | --- | --- | --- | --- | --- |
-| Throughput | 16 cycles per range cell | 16.000 | 16 (CI of 9f17422) | 16 | signoff bench, workload run |
-| Latency, last sample to last report | 36 cycles | 32 | 32 (CI of 9f17422) | 32 | same |
-| Cells | about 37,000 (planned) | 54,089 at FFT_WIDTH 16 | 54,635 at FFT_WIDTH 16 | same netlist | `make synth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | pass (CI of 9f17422) | pass | signoff mutants |
-| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | pass (CI of 9f17422) | pass | signoff coverage |
-| Final netlist against the RTL | proved | PASS (214 of 29,720 points on random runs) | not run | PASS (219 of 29,720 on random runs) | signoff rtl |
+| Throughput | 16 cycles per range cell | 16 (signoff bench) | 16 (CI of 9f17422) | 16.000 | signoff bench, workload run |
+| Latency, last sample to last report | 36 cycles | 32 (signoff bench) | 32 (CI of 9f17422) | 32 | same |
+| Cells | about 37,000 (planned) | 54,635 at FFT_WIDTH 16 | same netlist | 54,089 | `make synth` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass | pass (CI of 9f17422) | 90%, 85% | signoff mutants |
+| Coverage (in CI from RTL freeze) | 90% of lines and branches | pass | pass (CI of 9f17422) | 99.3%, 98.5% | signoff coverage |
+| Final netlist against the RTL | proved | PASS (182 of 30,230 points on random runs) | not run | PASS (214 of 29,720) | signoff rtl |
 | Control outputs known after reset (Icarus, four-state) | no x or z | PASS | PASS (CI of 9f17422) | PASS | `make fourstate` |
-| Scan shift through all eight chains | every bit | PASS (9,536 flops) | not run | PASS | `make scan-sim` on the routed database |
+| Scan shift through all eight chains | every bit | PASS | not run | PASS (9,536 flops) | `make scan-sim` on the routed database |
 | Cells on the approved lists | only those | PASS | not run | PASS | `make check-cells` on the routed database |
-| Utilization (cells over core less macros) | 48% | **34.6%, not met** | **35.0%, not met** | 34.6% | `make check-floorplan` (plan target 35%) |
-| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.7% west, 46.2% band | not run | same | same |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +1.119 ns | +0.437 ns | +1.119 ns | `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | +1.001 ns | +0.063 ns | +0.980 ns | same |
-| Global-route setup WNS | +0.25 ns | -0.524 ns | +0.015 ns | +0.182 ns | same |
-| Global-route overflow | 0 | 785 | **136** | **0** | `make check-grt` |
-| Detailed route | no violation | 0 | 0; **11,409** reopened by the antenna repair | **1 short** (54 router markers) | signoff routing |
-| Setup and hold, extracted, every mode and corner | not negative | setup -0.710 ns (13 endpoints); hold met | setup **-0.072 ns** (1 endpoint), hold +0.013 ns, func only, OpenROAD, before any ECO | setup **-0.999 ns** (2 endpoints); hold -0.004 ns | signoff slack |
-| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | met; 0.844 ns at ss, 0.505 at tt | not run | met; **0.963 ns** at ss, 0.565 at tt | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | 246 and 4 pins over at ss | 595 and 12 over both corners (OpenSTA count) | 200 and 3 pins over at ss | signoff electrical |
-| Antennas | none | none | **148 nets** | **129 nets** | signoff antenna |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (146.7 mW) | not run | pass (147.5 mW) | signoff power, ir |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.97%, 0.156 ns | 3.81%, **0.309 ns** | **6.22%, 1.045 ns** | `make correlation` |
-| Stage margins | 0.50, 0.30, 0.25 ns | 0.118, 1.525, 0.156 ns | 0.374, 0.048, 0.087 ns | 0.139, **0.798, 1.181** ns | `make stage-margins` |
+| Utilization (cells over core less macros) | 48% | **34.8%, not met** | **35.0%, not met** | **34.6%, not met** | `make check-floorplan` (plan target 35%) |
+| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.8% west, 47.3% band | same placement | 50.7% west, 46.2% band | same |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +0.437 ns (run E's stage) | +0.437 ns | +1.119 ns | `make stage-margins` |
+| Clock-tree setup WNS | +0.55 ns | +0.063 ns (run E's stage) | +0.063 ns | +1.001 ns | same |
+| Global-route setup WNS | +0.25 ns | +0.015 ns (run E's stage) | +0.015 ns | -0.524 ns | same |
+| Global-route overflow | 0 | **136** (run E's stage) | **136** | **785** | `make check-grt` |
+| Detailed route | no violation | 0 | 0 before the antenna repair | 0 | signoff routing |
+| Setup and hold, extracted, every mode and corner | not negative | met (setup +0.185 ns at ss, hold +0.005 ns at ff) | setup **-0.072 ns** (1 endpoint), hold +0.013 ns, func only, OpenROAD, before any ECO | setup **-0.710 ns** (13 endpoints) | signoff slack |
+| Clock-pin slew at tt, port skew | 150 ps, 0.5 ns | **250.4 ps, 119 of 9,704 pins over**; port skew met (0.436 ns at ss) | not run | met; **0.844 ns** at ss | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | **303 and 3 pins over at ss** (170 and 1 at tt, 48 and 1 at ff) | 595 and 12 over both corners (OpenSTA count) | **246 and 4** at ss | signoff electrical |
+| Antennas | none | none | **148 nets** | none | signoff antenna |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.86% (146.5 mW) | not run | 0.85% (146.7 mW) | signoff power, ir |
+| Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **5.045 ns, 1.311 ns; gates 0.978, burst 0.543, scan 0.782, AHB 0.657 ns at ss**; all met at ff | **5.046 ns, 1.308 ns** and the same groups at ss | not run | `make check-clock-tree` |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 3.64%, 0.052 ns, **on an estimate with 1,000+ nets unrouted** (stage's own WNS 0.170 ns off) | 3.81%, **0.309 ns** | 4.97%, 0.156 ns | `make correlation` |
+| Stage margins | 0.50, 0.30, 0.25 ns | 0.374, 0.048, -0.170 ns | 0.374, 0.048, 0.087 ns | 0.118, **1.525**, 0.156 ns | `make stage-margins` |
 | DRC | clean | clean | not run | clean | signoff drc |
-| LVS | clean | clean | not run | **1 short** | signoff lvs |
+| LVS | clean | clean | not run | clean | signoff lvs |
 
 ## Open
 
-- An ECO round, hand-off views and a sign-off run of the current flow. Run E reached a clean
-  route, and the route stage's antenna repair (266 diodes on 148 nets) reopened 11,409 router
-  violations, so the next run needs an antenna repair that does not reopen the route, or its
-  repair left to the ECO rounds (runs/run_e.rst).
-- Router run time: run E's router spent 2 h of its 2 h 47 min in passes held on one thread
-  by a box of 50 x 100 um inside the first channel's FFT at the band's west end (171 of the
-  179 violations left after pass 13, met1 and met2). The cause is not found.
-- Global-route overflow: run E ended global route with 136 tracks in 124 gcells, so `make
-  check-grt` fails. 73 of them are met3 gcells along bank 2's data-pin edge, which lies 0.1
-  um past a gcell boundary, so the pin band falls in gcells that the macro fills. Moving the
-  banks to put their pin edges mid-gcell removed those, but the placement moved with them
-  and the overflow rose to 178 elsewhere, so that change is not in the flow (runs/run_e.rst).
-- The ECO stage on a route. Run A's router could not finish at the south-west corner of
-  `u_sram_s0_b0` (54 markers, one real short; runs/eco_round.rst). Each macro corner now gets
-  a 10 um placement keep-out while the cells are spread, and a round goes on while the
-  router leaves violations (commits f32eb24 and b5c27f2). A larger met1 and met2 reserve at
-  the corners in global route was tried and removed, since CUGR does not read it (commit
-  c7fd1a3). Not yet run on a route.
-- Antennas: 129 nets on run A, since its ECO stage repaired antennas only on a clean route.
-  Every round now repairs them. Run E's clean route had 148 nets over the ratio after the
-  global-route repair.
-- Setup: -0.999 ns on run A, through a `buf_1` that the round's slew repair placed without
-  seeing its wire; with placement estimates for the changed nets, the same repair chose a
-  `buf_4` on run A's database. -0.710 ns on e787183. Run E's clean route, extracted before any
-  ECO round, read -0.072 ns on one counter bit and hold +0.013 ns; sign-off has not judged it.
+- Release 1.0 is not declared. The design is not signed off, and no `make signoff` run of
+  the current flow has shown that a clean checkout reproduces the figures above, which the
+  release note is to name.
+- A `make signoff` of the current flow from a clean build. The route stage needs about 3 h
+  for its first router call (run E, run F), the antenna repair about 50 min and the ECO
+  stage about 1 h (rehearsal), so the figures above for the route and ECO stages come from
+  the rehearsal and not from a `make signoff` run (runs/run_f.rst).
+- Slew and capacitance (row `mtd:electrical`): 303 pins over 1.2 ns at ss on the rehearsal.
+  The worst, `wire11078/A` at 7.56 ns, is the input of a wire buffer that the first ECO round
+  placed on a 1.033 pF net without seeing its wire; the rounds repair on extracted parasitics
+  alone, since this OpenROAD stops a repair on a routed database once placement estimates
+  are in (EST-0104). Legalization in the rounds moved a cell up to 205 um.
+- Clock-pin slew at tt (row `mtd:clocks`): 119 of 9,704 clock pins over 150 ps on the
+  rehearsal, worst 250.4 ps. Port skew now passes (0.436 ns at ss).
+- The clock tree's own targets (row `clock_tree`): the rehearsal misses at ss the latest
+  `clk_core` arrival (5.045 ns against 4.5), the register skew (1.311 ns against 1.0), the
+  gates (0.978 ns) and the burst, scan and AHB port groups (0.543, 0.782 and 0.657 ns). A
+  tree change on run E's placement (commits fb9d494 and 00b32eb, runs/clock_targets.rst)
+  brought the latest arrival to about 4.37 ns and the skew to 0.83 ns at global route, with
+  the gates worse (1.27 ns); it is not in the flow and has not been routed.
+- Global-route overflow: 136 tracks on run E and the rehearsal, so `make check-grt` fails.
+  Pin edges off the macro-filled gcells, pins three tracks apart, write gaps of seven gcells
+  and a partial blockage at the AHB end (commits 02fa380 and 845d4a9, runs/grt_overflow.rst)
+  left 31 tracks at global route, 4 of them over north gap 3's budget. Not in the flow.
+- Router run time at the band's west mouth: the band's first two met4 straps drop via stacks
+  where the band's pins are densest and its met1 is fullest (runs/band_mouth.rst). Leaving
+  those two straps out (commit 954058d) is proposed and has not been run.
 - The AHB read path from `ahb_haddr` to `ahb_hrdata`: 2.97 ns of logic after its 10 ns
   input delay, but about 4.2 ns of wire on the 48% strips placement, most of it in the
   address fan-out into the register file. The tree stage of that trial ended at -0.060 ns
   on it (design review R3-10, runs/ahb_read_path.rst). The AHB slave's placement near its
   pins is the fix to try; zero wait states leave no room in the RTL. On run E's clean route at
   35%, extracted, the path has +0.744 ns.
-- Port skew: 0.963 ns at ss on run A, from the input stage's and map stream's port registers
-  on a late subtree of the west region. The tree stage's port-register groups
-  (`flow/pnr/port_groups.tcl`, `PORT_GROUPS=1`) brought that spread to 0.48 ns on their own
-  route by the project's own timing (run B); that route then gave setup -0.819 ns before any
-  ECO round and kept 6 router violations near the same corner, so it has not been signed off.
-  The groups are now part of the planned tree and on by default.
-- Slew and capacitance: 200 pins at ss on run A, 246 on e787183. Run A's ECO round repaired
-  slew on extracted parasitics alone, so its new buffers had no wire until the next
-  extraction; a round now estimates the nets it changes.
-- Stage margins and correlation on run A: the clock tree to global route loses 0.798 ns
-  (margin 0.30) and global route to extracted 1.181 ns (margin 0.25); the mean path-delay
-  error is 6.22% (limit 5%).
 - The requirements' 48% utilization. The first 48% and 42% floorplans did not route
   (runs/route_capacity.rst). Four more at 48%, the strips and a cross with a central column,
   with unit bounds, with and without the map bus change and one with open channels, all
@@ -158,22 +146,22 @@ equivalence, crossings and structure passed in both sign-off runs.
 - The fitted layer RC (`flow/tech/layer_rc.tcl`, `make layer-rc`) is read by placement,
   repair, the clock tree, global route and the ECO stage from commit f32eb24. It is fitted
   to run A's global-route guides, weighted by net, with the kit's via resistances restored
-  in extraction (runs/layer_rc.rst). Its met1 and met2 resistance of 1.67 ohm/um is the kit's
-  maximum rule, not absorbed via resistance. On run A's global route the mean path error
-  fell from 6.23% to 5.06%. No full run has used it yet, and the fit from the final layout
-  is still to be made.
+  in extraction (runs/layer_rc.rst). Run E's stages read it, and on the rehearsal the
+  stage margins are met. The fit from the final layout is not made: `make layer-rc` reads
+  the global-route estimate from `8_grt.odb` in a new session, as the correlation check
+  does, and meets the same missing routes (below), which the fit from run A's guides may
+  have met too.
+- Correlation (row `correlation`): `make correlation` passes on the rehearsal (3.64%, WNS
+  0.052 ns off), but its global-route estimate reads `8_grt.odb` in a new session, where
+  OpenROAD finds no route for pins on more than 1,000 nets (EST-0026), so it does not time
+  the estimate that the stage used. The stage's own WNS (+0.015 ns) lies 0.170 ns from the
+  extracted +0.185 ns. The check must read the estimate as the stage made it, or fail.
 - The locked limits hold the frozen outline as a goal (die area at most 3,345,000 um2). The
   35% outline misses it (row `mtd:goals:die_area_um2`).
-- The clock tree's own targets (`make check-clock-tree`, plan section Clock tree). On run E's
-  clean route the check misses at ss the latest `clk_core` arrival (5.046 ns against 4.5),
-  the register skew (1.308 ns against 1.0), the clock gates (0.918 ns against 0.5) and the
-  burst, scan and AHB port groups (0.519, 0.794 and 0.654 ns), and meets the macro pins, the
-  map and report groups and every target at ff (row `clock_tree`, runs/run_e.rst). Run A
-  missed by more (5.734 ns, 1.670 ns).
-- From the review of the changed plan (doc/design_review.rst): the map-out port registers'
-  arrival against their output budget (R3-5), the tree targets that the stage does not
-  enforce (R3-6), the port-skew reference (R3-7) and the macro clock taps on the half-cycle
-  read path (R3-9) wait for the next routed layout.
+- From the review of the changed plan (doc/design_review.rst): the tree targets that the
+  stage does not enforce (R3-6) are still missed. The map-out port paths (R3-5), the
+  port-skew reference (R3-7) and the macro clock taps on the half-cycle read path (R3-9)
+  passed sign-off on the rehearsal.
 - Mutants that survive the testbench: the guard that stops the configuration sender while
   the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first stage reset of
   the core reset synchronizer, the skid flag's reset, the preset fill level's source, and
@@ -185,6 +173,13 @@ equivalence, crossings and structure passed in both sign-off runs.
 - The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
 
 ## Closed in the last runs
+
+- On the rehearsal (runs/run_f.rst) sign-off passes routing, DRC, LVS and antennas, setup
+  and hold in both modes at every corner (setup +0.185 ns at ss, hold +0.005 ns at ff) and
+  port skew (0.436 ns at ss), and the own checks pass stage margins, scan shift, approved
+  cells, four-state reset and the IR feed points. The rows `mtd:slack`, `mtd:routing`,
+  `mtd:lvs`, `mtd:antenna` and `stage_margins` are removed. The hand-off views were built from its final database and each read back
+  (pins and timing with extracted SPEF at every corner).
 
 - The bench judges each counter snapshot by the core's state at the `SNAPSHOT` write, as the
   interface document's Registers section states; its old bound failed `core_reset` from seed

@@ -231,8 +231,8 @@ and reports for the stages up to global route):
        0.657 ns; PASS at ff
 
 The correlation check reads ``8_grt.odb`` in a new session and calls ``estimate_parasitics
--global_routing`` there. OpenROAD then finds no route for pins on more than 1,000 nets before
-its message limit::
+-global_routing`` there. OpenROAD then reports 500 distinct pins without a route, each twice,
+before its message limit stops the count::
 
    [WARNING EST-0026] Missing route to pin g_channel\[0\].u_fft/_12965_/B1 in net g_channel\[0\].u_fft/_05279_.
    [WARNING EST-0026] message limit (1000) reached. This message will no longer print.

@@ -94,7 +94,7 @@ with the project's own scripts before any ECO round.
 | Antennas | none | none | **148 nets** | none | signoff antenna |
 | Static IR drop, 6 mW per macro | 3% per rail | 0.86% (146.5 mW) | not run | 0.85% (146.7 mW) | signoff power, ir |
 | Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **5.045 ns, 1.311 ns; gates 0.978, burst 0.543, scan 0.782, AHB 0.657 ns at ss**; all met at ff | **5.046 ns, 1.308 ns** and the same groups at ss | not run | `make check-clock-tree` |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 3.64%, 0.052 ns, **on an estimate with 1,000+ nets unrouted** (stage's own WNS 0.170 ns off) | 3.81%, **0.309 ns** | 4.97%, 0.156 ns | `make correlation` |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 3.64%, 0.052 ns, **on an estimate missing routes to 500 or more pins** (stage's own WNS 0.170 ns off) | 3.81%, **0.309 ns** | 4.97%, 0.156 ns | `make correlation` |
 | Stage margins | 0.50, 0.30, 0.25 ns | 0.374, 0.048, -0.170 ns | 0.374, 0.048, 0.087 ns | 0.118, **1.525**, 0.156 ns | `make stage-margins` |
 | DRC | clean | clean | not run | clean | signoff drc |
 | LVS | clean | clean | not run | clean | signoff lvs |
@@ -153,7 +153,7 @@ with the project's own scripts before any ECO round.
   have met too.
 - Correlation (row `correlation`): `make correlation` passes on the rehearsal (3.64%, WNS
   0.052 ns off), but its global-route estimate reads `8_grt.odb` in a new session, where
-  OpenROAD finds no route for pins on more than 1,000 nets (EST-0026), so it does not time
+  OpenROAD finds no route to 500 pins or more (EST-0026), so it does not time
   the estimate that the stage used. The stage's own WNS (+0.015 ns) lies 0.170 ns from the
   extracted +0.185 ns. The check must read the estimate as the stage made it, or fail.
 - The locked limits hold the frozen outline as a goal (die area at most 3,345,000 um2). The

@@ -8,8 +8,11 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 set_routing_layers -signal met1-met4 -clock met3-met4
+# The router writes its violations after every pass (9_route_drc.rpt-N.rpt), so that passes
+# that run long on few violations can be located; run G's passes 10 to 15 took 16 to 21
+# minutes each on one thread, and the router reports only at its end.
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-  -output_drc $report_dir/9_route_drc.rpt -verbose 1
+  -output_drc $report_dir/9_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # The routed database is kept before the later steps, so that a fault there loses no routing.
 write_db $pnr_dir/9_route_wires.odb

@@ -338,6 +338,42 @@ threads beside run G's route stage, and set it against the current flow on run G
 
 As in the trial above, global route cannot show the met1 crowding that the change is meant
 to relieve, and the router's time at the mouth is what it is for. No detailed route of it was
-run. Sign-off's IR check was not run on the longer rail span, and the committed feed points
-(``signoff/mtd.sources.toml``) would have to be generated again. The change stays out of the
-flow until a detailed route shows its effect.
+run at first. Sign-off's IR check was not run on the longer rail span, and the committed feed
+points (``signoff/mtd.sources.toml``) would have to be generated again.
+
+Detailed route of the change
+----------------------------
+
+We then ran the route stage of commit 491e8fd (the router writes its violations after every
+pass) on that global-route database, on 7 threads at a lower priority beside run H
+(``run_h.rst``), whose route stage started from the current flow's database on run G's
+placement. The two placements differ, so the comparison is of the router's progress, not of
+one net. Passes are counted from 1; times are CPU time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - Run H, violations (box x 300-400, y 950-1001.3 um)
+     - Without the two straps, violations (same box)
+   * - 4
+     - 11,366 (1,044)
+     - 13,324 (1,774)
+   * - 8
+     - 2,541 (854)
+     - 4,493 (1,326)
+   * - 10
+     - 1,890 (639)
+     - 3,174 (739)
+   * - 12
+     - 688 (316)
+     - 1,363 (541)
+   * - CPU time of pass 12
+     - 21 min 14 s
+     - 34 min 23 s
+
+Without the straps the router had about twice the violations at every pass, and they lay in
+the same place as run H's: not at the straps (x 358 and 385 um, y 712-1001 um) but at the
+band's north-west corner, under the south-west corner of ``u_sram_s0_b0``. The run was stopped
+after pass 12. The straps are not what holds the router at the mouth, and the change stays
+out of the flow (``mouth_corners.rst`` follows the corner).

@@ -490,3 +490,14 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      -
      - ``band_mouth.rst``
+   * - Global-route reserves of 0.6, 0.45, 0.1, 0.1 (A1) and 0.6, 0.45, 0.2, 0.15 (A2) on met1 to
+       met4, on the tree stage's database of the current flow
+     - 491e8fd with the reserves changed (not in the flow)
+     - global route
+     - -0.342; -0.100
+     - -0.474; -0.100
+     - -0.031; -0.064
+     - 142; 421
+     - not routed
+     -
+     - ``grt_adjustments.rst``

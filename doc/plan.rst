@@ -593,6 +593,12 @@ sized for 35%.
   reserve (0.45 of met1, 0.1 of met3).
 - The west region and the band hold at most 72% cell density before the clock tree, and
   every other region at most 60%. At 35% they hold 51% and 46%.
+- Where the band meets the west region, its top and bottom rows turn round the first macro
+  of each strip. A box 35 um west and 55 um east of that macro's west edge and 45 um deep
+  into the band beyond the halo holds no cell in any placement from global placement on, so
+  that its met1 and met2 carry only the wires that turn there. The detailed router spent its
+  longest passes at the north corner when cells and repair buffers filled it (run record
+  ``runs/mouth_corners.rst``).
 - The macros' met4 signal pins lie on the edges that the rotation turns to the west and
   east, so the router must leave each pin across met4's preferred direction. The kit's LEF
   obstructs met3 and met4 from 0.62 um inside those edges, but the macro's layout, read from

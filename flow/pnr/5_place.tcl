@@ -165,6 +165,69 @@ foreach inst [macros] {
   }
 }
 
+# MOUTH CORNER KEEP-OUTS
+# Where the band meets the west region, the band's top and bottom rows turn round the first
+# macro of each strip. In run H's first detailed route the north corner held most of the
+# violations from pass 5 on (854 of 2,541 after pass 8 in x 300-400, y 950-1001 um), on met1
+# and met2 between the map stream's and map control's nets and repair buffers, and from pass
+# 11 on the router worked there on one thread. The corners keep no cells, in every later
+# placement too, so that their met1 and met2 carry only the wires that turn there. The
+# keep-outs are cut at the taps in each row, since a blockage over a tap fails the placement
+# check.
+set mouth_keepouts {}
+set north_first {}
+set south_first {}
+foreach inst [macros] {
+  set box [$inst getBBox]
+  if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    if {$north_first eq "" || [$box xMin] < [$north_first xMin]} {
+      set north_first $box
+    }
+  } elseif {$south_first eq "" || [$box xMin] < [$south_first xMin]} {
+    set south_first $box
+  }
+}
+set keepout_west [dbu 35.0]
+set keepout_east [dbu 55.0]
+set keepout_depth [dbu 45.0]
+set boxes [list \
+  [list [expr {[$north_first xMin] - $keepout_west}] [expr {[$north_first yMin] - $halo - $keepout_depth}] \
+    [expr {[$north_first xMin] + $keepout_east}] [$north_first yMin]] \
+  [list [expr {[$south_first xMin] - $keepout_west}] [$south_first yMax] \
+    [expr {[$south_first xMin] + $keepout_east}] [expr {[$south_first yMax] + $halo + $keepout_depth}]]]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {tapvpwrvgnd} [[$inst getMaster] getName]]} {
+    lappend taps [$inst getBBox]
+  }
+}
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+    set cuts {}
+    foreach tap $taps {
+      if {[$tap yMin] == [$row_box yMin] && [$tap xMax] > $x0 && [$tap xMin] < $x1} {
+        lappend cuts [list [$tap xMin] [$tap xMax]]
+      }
+    }
+    set start [expr {max($x0, [$row_box xMin])}]
+    set end [expr {min($x1, [$row_box xMax])}]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cut_low cut_high
+      if {$cut_low > $start} {
+        lappend mouth_keepouts [odb::dbBlockage_create $block $start [$row_box yMin] $cut_low [$row_box yMax]]
+      }
+      set start [expr {max($start, $cut_high)}]
+    }
+    if {$end > $start} {
+      lappend mouth_keepouts [odb::dbBlockage_create $block $start [$row_box yMin] $end [$row_box yMax]]
+    }
+  }
+}
+puts "[llength $mouth_keepouts] keep-out segments at the band's west corners"
+
 # GLOBAL PLACEMENT
 # The target density is set a little above the cells' share of the sites left open, since a
 # target below that share cannot be met.
@@ -173,7 +236,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set open_area [expr {$open_area + double([$box dx]) * [$box dy]}]
 }
-foreach blockage $gap_blockages {
+foreach blockage [concat $gap_blockages $mouth_keepouts] {
   set box [$blockage getBBox]
   set open_area [expr {$open_area - double([$box getDX]) * [$box getDY]}]
 }

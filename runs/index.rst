@@ -482,12 +482,12 @@ row says otherwise. The record of each run is in this folder.
      - ``tree_targets.rst``
    * - Band mouth without the first two straps, current flow from the floorplan
      - e1cbca1 with 954058d (not in the flow)
-     - global route
+     - first detailed route, stopped after pass 12
      - +0.126
      - 0
      - +0.018
      - 63
-     - not routed
+     - 1,363 after pass 12 (run H: 688)
      -
      - ``band_mouth.rst``
    * - Global-route reserves of 0.6, 0.45, 0.1, 0.1 (A1) and 0.6, 0.45, 0.2, 0.15 (A2) on met1 to
@@ -501,3 +501,23 @@ row says otherwise. The record of each run is in this folder.
      - not routed
      -
      - ``grt_adjustments.rst``
+   * - Run H, ``make signoff`` of 491e8fd from a clean checkout
+     - 491e8fd
+     - first detailed route, stopped for the landing
+     - +0.021 at global route (+0.394 placed, +0.341 after the tree)
+     - 0
+     - +0.005
+     - 58
+     - 119 after 21 passes (3 h 29 min), stopped
+     -
+     - ``run_h.rst``
+   * - Mouth corner keep-outs, stages 5 to 9 from run H's ``4_scan.odb``
+     - 99eaa55
+     - first detailed route, running at this commit (117 violations after pass 33)
+     - +0.358 at global route (+0.205 placed, +0.453 after the tree)
+     - 0
+     - +0.022
+     - 70
+     - 935 after pass 10 (run H: 1,890), 117 after pass 33
+     -
+     - ``mouth_corners.rst``

@@ -19,24 +19,31 @@ older flow in `runs/layout.png` (e787183).
 The design is **not signed off**, and **release 1.0 is not declared**: no `make signoff` run
 has yet finished, so no run has shown that a clean checkout rebuilds the figures below.
 
-**Run G** was the first `make signoff` from a clean checkout: commit 45ecde0 in a new clone
-with an empty build folder and the committed defaults (runs/run_g.rst). Its layout left run
-E's at the repair stage, where `optimize_mirroring` gave a different placement of the same
-input. This OpenROAD's mirroring step depends on more than its input: from two folders the
-same stage gave the two databases, and without the step both gave one. Run G reached global
-route with setup -0.435 ns and hold -0.104 ns (run E: +0.015 and +0.030 ns). Its first
-detailed route ended clean after 47 passes and 5 h 3 min (run F: 30 passes, 3 h 1 min), with
-passes 10 to 15 at 16 to 21 minutes each on one thread, and run G was stopped in the route
-stage's antenna session, at 14:46, with 135 router violations left (runs/run_g.rst). The routed figures
-below therefore remain those of the **rehearsal** (runs/run_f.rst): run E's clean route taken
-through the route stage's antenna repair and the ECO stage of commit ecc2257, then the
-hand-off views, the signoff command and the own checks. The rehearsal's sign-off run read
-**SIGNOFF OPEN** (26 checks passed; open: clocks, electrical, goals, record).
+**Runs G and H** were `make signoff` from clean checkouts: a new clone, an empty build folder
+and the committed defaults. Neither has finished.
 
-The flow of the current commit differs from run G's (section Flow after run G): the repair
-and tree stages no longer mirror cells, and the tree stage holds its leaf nets to the
-clock-pin slew limit. At global route on run G's placement it gives setup +0.021 ns, hold
-+0.005 ns and 58 tracks of overflow (runs/next_flow.rst). It has not been routed by `make`.
+- Run G (commit 45ecde0, runs/run_g.rst) left run E's layout at the repair stage, where this
+  OpenROAD's `optimize_mirroring` gave a different placement of the same input from a
+  different folder. It reached global route with setup -0.435 ns and hold -0.104 ns. Its
+  first detailed route ended clean after 47 passes and 5 h 3 min, with passes 10 to 15 at 16
+  to 21 minutes each on one thread, and it was stopped in the route stage's antenna session.
+- Run H (commit 491e8fd, runs/run_h.rst) is the flow after run G, without the mirroring
+  step, and with the router writing its violations after every pass. Every stage database
+  from placement to global route was byte for byte the one that the same flow gave in
+  another folder, so the flow repeats from a clean checkout up to global route: setup
+  +0.021 ns, hold +0.005 ns, 58 tracks of overflow. From pass 11 on its router took 13 to 18
+  minutes a pass on one thread, at the band's north-west corner under `u_sram_s0_b0`. Run H
+  was stopped in its first detailed route for this commit (section Open).
+
+The routed figures below therefore remain those of the **rehearsal** (runs/run_f.rst): run
+E's clean route taken through the route stage's antenna repair and the ECO stage of commit
+ecc2257, then the hand-off views, the signoff command and the own checks. The rehearsal's
+sign-off run read **SIGNOFF OPEN** (26 checks passed; open: clocks, electrical, goals,
+record).
+
+The flow of the current commit adds keep-outs at the band's two west corners to run H's
+(section Flow after runs G and H). On run H's floorplan its router's passes fell from 13 to
+18 minutes to 1 to 5 (runs/mouth_corners.rst). No `make signoff` of it has been run.
 
 RTL freeze is declared at commit 94751ae. One change has followed, with its reason from the
 global-route census of the 35% route: one chained read bus per SRAM set and a write register
@@ -50,9 +57,9 @@ the frozen outline). **The requirements' 48% utilization is not met.**
 
 Misses are in bold. The rehearsal's figures come from its sign-off run and from the own
 checks on its final database; its stages up to global route are run E's (commit 9f17422).
-Run G's come from its stage reports.
+Run H's come from its stage reports and its router log; run G's are in runs/run_g.rst.
 
-| Target | Limit | Rehearsal (route and ECO of ecc2257 on run E's route) | Run G (`make signoff` of 45ecde0, stopped in the route stage's antenna session) | Source |
+| Target | Limit | Rehearsal (route and ECO of ecc2257 on run E's route) | Run H (`make signoff` of 491e8fd, stopped in its first detailed route) | Source |
 | --- | --- | --- | --- | --- |
 | Throughput | 16 cycles per range cell | 16 (signoff bench) | not reached | signoff bench, workload run |
 | Latency, last sample to last report | 36 cycles | 32 (signoff bench) | not reached | same |
@@ -66,14 +73,14 @@ Run G's come from its stage reports.
 | Utilization (cells over core less macros) | 48% | **34.8%, not met** | **35.0%, not met** | `make check-floorplan` (plan target 35%) |
 | Die area (goal of the frozen outline) | 3,345,000 um² | **3,745,400 um²** | **the same** | signoff goals |
 | Region density before the clock tree | 72% west and band, 60% elsewhere | 50.8% west, 47.3% band | not read | `make check-floorplan` |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +0.437 ns (run E's stage) | +0.441 ns (stage report) | `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | +0.063 ns (run E's stage) | +0.227 ns (stage report) | same |
-| Global-route setup WNS | +0.25 ns | +0.015 ns (run E's stage) | **-0.435 ns** (stage report; hold **-0.104 ns**) | same |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +0.437 ns (run E's stage) | +0.394 ns (stage report) | `make stage-margins` |
+| Clock-tree setup WNS | +0.55 ns | +0.063 ns (run E's stage) | +0.341 ns (stage report) | same |
+| Global-route setup WNS | +0.25 ns | +0.015 ns (run E's stage) | +0.021 ns (stage report; hold +0.005 ns) | same |
 | Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns | 0.374, 0.048, -0.170 ns | not reached | same |
-| Global-route overflow | 0 | **136** (run E's stage) | **121** | `make check-grt` |
+| Global-route overflow | 0 | **136** (run E's stage) | **58** | `make check-grt` |
 | Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 3.59%, 0.169 ns | not reached | `make correlation` |
-| Detailed route | no violation | 0 | 0 after 47 passes (first route, before the antenna repair) | signoff routing |
-| Antennas | none | none | **142 nets** on the clean route, before the repair | signoff antenna |
+| Detailed route | no violation | 0 | **119 after 21 passes** (3 h 29 min), stopped | signoff routing |
+| Antennas | none | none | not reached | signoff antenna |
 | Setup and hold, extracted, both modes, every corner | not negative | met (setup +0.185 ns at ss, hold +0.005 ns at ff) | not reached | signoff slack |
 | Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.436 ns, 0.367 ns | not reached | signoff clocks |
 | Clock-pin slew at tt | 150 ps | **250.4 ps, 119 of 9,704 pins over** | not reached | signoff clocks |
@@ -83,7 +90,7 @@ Run G's come from its stage reports.
 | DRC | clean | clean | not reached | signoff drc |
 | LVS | clean | clean | not reached | signoff lvs |
 
-## Flow after run G
+## Flow after runs G and H
 
 Two changes were made after run G and judged at global route on its placement
 (runs/next_flow.rst), and are in the flow of the current commit:
@@ -103,23 +110,33 @@ default, that widens the die beyond the rows at the north and south edges for wi
 both slacks worse, so it stays off. The correlation check and the layer RC fit now read the
 global-route estimate as the stage made it (runs/grt_estimate.rst).
 
+After run H, the placement stage keeps two boxes free of cells in every placement: at the
+first macro of each strip, 35 um west and 55 um east of its west edge and 45 um into the
+band beyond the halo, laid as blockages a row and cut at the taps (runs/mouth_corners.rst).
+Run H's router had spent its longest passes at the north one, where the west region's
+wiring turns round `u_sram_s0_b0` into the band's full top rows, and where cells and repair
+buffers had filled the placement stage's smaller corner keep-outs again. The route stage
+writes the router's violations after every pass (`9_route_drc.rpt-N.rpt`), so that such a
+place can be read while it runs.
+
 ## Open
 
 - Release 1.0 is not declared. The design is not signed off, and no `make signoff` run has
   finished, so none has shown that a clean checkout reproduces the figures above, which the
   release note is to name.
-- A `make signoff` that finishes. Run G's first detailed route took 47 passes and 5 h 3 min
-  (run F: 30 passes, 3 h 1 min), with passes 10 to 15 at 16 to 21 minutes each on one
-  thread. With the stages before it (about 35 min), the antenna session (about 50 min), the
-  ECO stage (about 1 h) and the sign-off run (about 30 min), such a run takes seven to eight
-  hours. The router's time must come down first: at the band's west mouth in run E, the band's first two met4
-  straps drop via stacks where the band's pins are densest and its met1 is fullest
-  (runs/band_mouth.rst). Leaving those two straps out (commit 954058d) is proposed and has
-  not been run. Where run G's router spent its last passes was not read.
-- Reproducibility: the repair and tree stages of run G's flow gave different layouts of the
-  same input from different folders (`optimize_mirroring`). The current flow leaves the step
-  out, and its repair, tree and global-route stages then repeat from any folder. The route and
-  ECO stages have not been tried from two folders.
+- A `make signoff` that finishes. Runs G and H were stopped in their route stages: run G
+  after its first detailed route (47 passes, 5 h 3 min), run H in its first detailed route
+  (runs/run_h.rst). In both the router's last passes ran on one thread for 13 to 21 minutes
+  each, at the band's north-west corner in run H. The mouth corner keep-outs of the current
+  commit cut those passes to 1 to 5 minutes on run H's floorplan, where the trial's router
+  moved on to the macros' pin edges (runs/mouth_corners.rst). Stages up to global route take
+  about 25 minutes, the antenna session about 50, the ECO stage about an hour and the
+  sign-off run about 30 minutes. A `make signoff` of the current commit from a clean
+  checkout is the next run.
+- Reproducibility: the current flow's stage databases from placement to global route were
+  the same from two folders (run H and the route trial beside run G), and so were the
+  router's violation counts over the 13 passes that both made. The ECO stage has not been
+  tried from two folders.
 - Slew and capacitance (row `mtd:electrical`): 303 pins over 1.2 ns at ss on the rehearsal,
   on 30 nets. Eighteen of them, with 231 of the pins, were laid by global route at 2 to 5
   times their half-perimeter, from the north strip's gaps and edge channel down a gap, along
@@ -129,10 +146,13 @@ global-route estimate as the stage made it (runs/grt_estimate.rst).
   trees, not to the ECO stage. A wiring margin at the north and south edges cut the edge
   channel's detours at global route but not the gap-to-gap ones (runs/edge_detours.rst).
 - Clock-pin slew at tt (row `mtd:clocks`): 119 of 9,704 clock pins over 150 ps on the
-  rehearsal, worst 250.4 ps, all on 15 leaf nets of clkbuf_16. The current flow's leaf load
-  step leaves 15 clock pins over the ss bound at global route and none over 150 ps at tt by
-  estimate (runs/clock_leaves.rst); it has not been routed. Port skew passes on the
-  rehearsal (0.436 ns at ss).
+  rehearsal, worst 250.4 ps, all on 15 leaf nets of clkbuf_16. The leaf load step leaves 15
+  clock pins over the ss bound at global route on run H and none over 150 ps at tt by
+  estimate (runs/clock_leaves.rst); with the mouth corner keep-outs 46 pins on four leaf
+  nets were over the ss bound at global route, the worst a 0.167 pF leaf at 0.276 ns
+  (runs/mouth_corners.rst). The leaf nets are held to their bound on the placement
+  estimate, and global route lengthens some. Port skew passes on the rehearsal (0.436 ns at
+  ss).
 - The clock tree's own targets (row `clock_tree`): the rehearsal misses at ss the latest
   `clk_core` arrival (5.045 ns against 4.5), the register skew (1.311 ns against 1.0), the
   gates (0.978 ns) and the burst, scan and AHB port groups (0.543, 0.782 and 0.657 ns). A
@@ -143,8 +163,8 @@ global-route estimate as the stage made it (runs/grt_estimate.rst).
   up a level) reached at best 4.683 ns latest and 1.051 ns spread at global route, against
   4.724 and 1.092 ns, with more clock pins over the leaf bound and a hold miss, and one
   stopped on an assertion in the tool (runs/tree_targets.rst). None is in the flow.
-- Global-route overflow: 136 tracks on run E and the rehearsal, 121 on run G and 58 with the
-  current flow on run G's placement, so `make check-grt` fails.
+- Global-route overflow: 136 tracks on run E and the rehearsal, 121 on run G, 58 on run H
+  and 70 with the mouth corner keep-outs, so `make check-grt` fails.
   Pin edges off the macro-filled gcells, pins three tracks apart, write gaps of seven gcells
   and a partial blockage at the AHB end (commits 02fa380 and 845d4a9, runs/grt_overflow.rst)
   left 31 tracks at global route, 4 of them over north gap 3's budget. Not in the flow.

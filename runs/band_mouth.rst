@@ -357,17 +357,17 @@ one net. Passes are counted from 1; times are CPU time.
      - Run H, violations (box x 300-400, y 950-1001.3 um)
      - Without the two straps, violations (same box)
    * - 4
-     - 11,366 (1,044)
-     - 13,324 (1,774)
+     - 11,366 (1,048)
+     - 13,324 (1,806)
    * - 8
      - 2,541 (854)
-     - 4,493 (1,326)
+     - 4,493 (1,384)
    * - 10
-     - 1,890 (639)
-     - 3,174 (739)
+     - 1,890 (686)
+     - 3,174 (988)
    * - 12
-     - 688 (316)
-     - 1,363 (541)
+     - 688 (367)
+     - 1,363 (617)
    * - CPU time of pass 12
      - 21 min 14 s
      - 34 min 23 s

@@ -5,7 +5,7 @@ Run H's route stage (``run_h.rst``) wrote the router's violations after every pa
 pass 5 on, the largest group lay in the box x 300-400, y 950-1001.3 um: the band's north-west
 corner, where its top rows meet the west region under the south-west corner of
 ``u_sram_s0_b0`` (x 337.18, y 1001.30). After pass 8 it held 854 of the 2,541 violations,
-after pass 12 316 of 688. They were met1 and met2 shorts and spacing between nets of the map
+after pass 12 367 of 688. They were met1 and met2 shorts and spacing between nets of the map
 stream and map control and the repair's buffers. From pass 11 on each pass took 13 to 17
 minutes with one thread busy: the router's last workers there decide the pass time.
 

@@ -41,8 +41,9 @@ Detailed route
 
 The router's pass counts are those of the same database's earlier route beside run G
 (66,828, 30,099, 26,995 after the first three passes), so it repeats too. Passes are counted
-from 1; the box is the 50 um square with the most violations after the pass, from the
-pass's report.
+from 1. The router writes no report after the first pass; its report after pass N is
+``9_route_drc.rpt-(N-1).rpt``, whose count equals the log's. The box is the 50 um square with
+the most violations in it.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +57,12 @@ pass's report.
      - 66,828
      - 54 min 4 s
      - 4 min 30 s
-     - x 350-400, y 850-900 um (469)
+     - (no report after the first pass)
    * - 4
      - 11,366
      - 58 min 18 s
      - 5 min 35 s
-     - x 350-400, y 950-1000 um (622)
+     - x 350-400, y 950-1000 um (620)
    * - 8
      - 2,541
      - 9 min 22 s
@@ -71,12 +72,12 @@ pass's report.
      - 1,890
      - 16 min 11 s
      - 7 min 39 s
-     - x 300-350, y 950-1000 um (385)
+     - x 300-350, y 950-1000 um (405)
    * - 12
      - 688
      - 21 min 14 s
      - 17 min 22 s
-     - x 300-350, y 950-1000 um (185)
+     - x 300-350, y 950-1000 um (213)
    * - 15
      - 248
      - 15 min 39 s
@@ -96,7 +97,7 @@ pass's report.
      - 119
      - 11 min 23 s
      - 11 min 20 s
-     - x 300-350, y 950-1000 um (36)
+     - x 300-350, y 950-1000 um (63)
 
 From pass 11 on each pass took 13 to 18 minutes with CPU time close to elapsed time, so
 one worker decided the pass. The violations that stayed lay at the band's north-west corner,

@@ -41,7 +41,11 @@ Trial
 -----
 
 Stages 5 to 9 of the flow of commit 491e8fd with the change, from run H's ``4_scan.odb``, on
-4 threads to global route and 12 threads in the route stage, beside run H's route stage.
+4 threads to global route and 12 threads in the route stage, beside run H's route stage. A
+``make signoff`` of the merged commit e0c0071 from a clean checkout (run I, stopped once
+its global route was written, since its route stage would have repeated this one) gave the
+same ``5_place.odb``, ``6_repair.odb``, ``7_cts.odb`` and ``8_grt.odb`` byte for byte (md5
+2e4d5790, d5dc7d85, e1b374f4, 70c1bbd2).
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +71,58 @@ Stages 5 to 9 of the flow of commit 491e8fd with the change, from run H's ``4_sc
    * - CPU time of passes 10, 12 (one thread busy at the end of each)
      - 16 min 11 s, 21 min 14 s
      - 6 min 10 s, 5 min 18 s
+   * - Violations in x 300-400, y 950-1001.3 um after passes 4, 8, 10, 12
+     - 1,048, 854, 686, 367
+     - 269, 69, 19, 22
+
+The corner emptied: after pass 10 the box held 19 violations against 686. From pass 7 on
+each pass took 1 to 7 minutes of CPU time (one, pass 24, took 11), where run H's passes 10 to
+21 took 11 to 21 minutes. Up to pass 21 the most violations lay just north-west of the box
+(x 250-300, y 1000-1050 um), met1 shorts between map control's nets at two places, and they
+were cleared there.
+
+The last violations: nets across the macros
+-------------------------------------------
+
+From pass 18 on most of the trial's violations were on four nets, ``sram_wr_data[8]``,
+``[16]``, ``[21]`` and ``[41]``, shorts on met1 and met2 to the obstructions of
+``u_sram_s0_b0`` and ``u_sram_s1_b0``. Global route had left each of them with met3 guides
+across a macro (``macro_crossing_nets`` on the stage's ``8_grt.odb``; run H's had two other
+such nets). Counts from the router's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - Violations
+     - On the four nets
+   * - 14
+     - 388
+     - 212
+   * - 18
+     - 512
+     - 409
+   * - 22
+     - 185
+     - 170
+   * - 26
+     - 356
+     - 345
+   * - 30
+     - 176
+     - 172
+   * - 34
+     - 159
+     - 156
+
+The router keeps to a net's guides, so it could not take these nets off the macros, and the
+count went up and down between 107 and 356 from pass 22 on. The ECO stage already gives such
+nets guides around the macros (a breadth-first path of gcells whose centres lie off every
+macro) when the router's report names them. The route stage now does the same before the
+router's first pass, with the procedure moved to ``macro_crossings.tcl``, and stops if a net
+still crosses a macro afterwards. On this trial's ``8_grt.odb`` it laid the four nets over
+168 to 190 gcells each and left no crossing; with the reroute skipped the stage's check
+failed, as intended.
+
+The trial's route was started again from the same global-route database with that step
+(commit 7acc6d8); its progress is in the section below.

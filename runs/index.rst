@@ -503,7 +503,7 @@ row says otherwise. The record of each run is in this folder.
      - ``grt_adjustments.rst``
    * - Run H, ``make signoff`` of 491e8fd from a clean checkout
      - 491e8fd
-     - first detailed route, stopped for the landing
+     - first detailed route, stopped after 21 passes
      - +0.021 at global route (+0.394 placed, +0.341 after the tree)
      - 0
      - +0.005
@@ -519,5 +519,15 @@ row says otherwise. The record of each run is in this folder.
      - +0.022
      - 70
      - 935 after pass 10 (run H: 1,890), 117 after pass 33
+     -
+     - ``mouth_corners.rst``
+   * - Run I, ``make signoff`` of e0c0071 (the keep-outs) from a clean checkout
+     - e0c0071
+     - global route, then stopped (its route would have repeated the trial's)
+     - +0.358 (the trial's databases, byte for byte)
+     - 0
+     - +0.022
+     - 70
+     - not routed
      -
      - ``mouth_corners.rst``

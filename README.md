@@ -41,9 +41,13 @@ ecc2257, then the hand-off views, the signoff command and the own checks. The re
 sign-off run read **SIGNOFF OPEN** (26 checks passed; open: clocks, electrical, goals,
 record).
 
-The flow of the current commit adds keep-outs at the band's two west corners to run H's
-(section Flow after runs G and H). On run H's floorplan its router's passes fell from 13 to
-18 minutes to 1 to 5 (runs/mouth_corners.rst). No `make signoff` of it has been run.
+The flow of the current commit adds two changes to run H's (section Flow after runs G and
+H): keep-outs at the band's two west corners, with which the router's passes on run H's
+floorplan fell from 11 to 21 minutes to 1 to 7, and guides around the macros, before the
+router starts, for nets that global route leaves across one, which were nearly all of that
+route's last violations (runs/mouth_corners.rst). Run I, a `make signoff` of the keep-outs
+from a clean checkout, repeated the trial's databases up to global route and was then
+stopped. No `make signoff` of the current commit has been run.
 
 RTL freeze is declared at commit 94751ae. One change has followed, with its reason from the
 global-route census of the 35% route: one chained read bus per SRAM set and a write register
@@ -117,7 +121,10 @@ Run H's router had spent its longest passes at the north one, where the west reg
 wiring turns round `u_sram_s0_b0` into the band's full top rows, and where cells and repair
 buffers had filled the placement stage's smaller corner keep-outs again. The route stage
 writes the router's violations after every pass (`9_route_drc.rpt-N.rpt`), so that such a
-place can be read while it runs.
+place can be read while it runs. With the keep-outs, the route's last violations were on four
+nets that global route had left with guides across two macros; the route stage now lays such
+nets' guides around the macros before the router's first pass, with the ECO stage's
+procedure (`flow/pnr/macro_crossings.tcl`), and stops if one still crosses.
 
 ## Open
 
@@ -128,8 +135,10 @@ place can be read while it runs.
   after its first detailed route (47 passes, 5 h 3 min), run H in its first detailed route
   (runs/run_h.rst). In both the router's last passes ran on one thread for 13 to 21 minutes
   each, at the band's north-west corner in run H. The mouth corner keep-outs of the current
-  commit cut those passes to 1 to 5 minutes on run H's floorplan, where the trial's router
-  moved on to the macros' pin edges (runs/mouth_corners.rst). Stages up to global route take
+  commit cut those passes to 1 to 7 minutes of CPU on run H's floorplan. That trial's last
+  violations, 107 to 356 from pass 22 on, were nearly all on four nets that global route had
+  left across two macros, which the route stage now guides around them first
+  (runs/mouth_corners.rst). Stages up to global route take
   about 25 minutes, the antenna session about 50, the ECO stage about an hour and the
   sign-off run about 30 minutes. A `make signoff` of the current commit from a clean
   checkout is the next run.

@@ -115,8 +115,9 @@ such nets). Counts from the router's reports:
      - 159
      - 156
 
-The router keeps to a net's guides, so it could not take these nets off the macros, and the
-count went up and down between 107 and 356 from pass 22 on. The ECO stage already gives such
+The router keeps to a net's guides, so it could not take these nets off the macros: the count
+went up and down between 107 and 356 from pass 22 to pass 35, and fell from 103 to 12 over
+the last 27 passes. The ECO stage already gives such
 nets guides around the macros (a breadth-first path of gcells whose centres lie off every
 macro) when the router's report names them. The route stage now does the same before the
 router's first pass, with the procedure moved to ``macro_crossings.tcl``, and stops if a net
@@ -124,5 +125,46 @@ still crosses a macro afterwards. On this trial's ``8_grt.odb`` it laid the four
 168 to 190 gcells each and left no crossing; with the reroute skipped the stage's check
 failed, as intended.
 
+The trial's route ran until the router's iteration limit (62 passes in its log, 2 h 33 min
+from 17:16 to 19:49) and ended with 12 violations, every one of them a short between one of the four nets and a
+macro (``9_route_drc.rpt``). The route stage's antenna session then found 145 nets over the
+ratio and, with router violations left, repaired none; it wrote ``9_route.odb`` all the same.
+
 The trial's route was started again from the same global-route database with that step
 (commit 7acc6d8); its progress is in the section below.
+
+Route with the macro crossings guided first
+-------------------------------------------
+
+The route stage of commit 7acc6d8 on the trial's ``8_grt.odb``, 12 threads, beside the
+trial's last passes and a CI run. It laid the four nets around the macros over 168 to 190
+gcells each, then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run H
+     - Keep-outs
+     - Keep-outs and crossings guided first
+   * - Violations after passes 4, 8, 12, 16
+     - 11,366, 2,541, 688, 248
+     - 8,823, 1,499, 499, 313
+     - 8,376, 1,211, 156, 66
+   * - End of the first detailed route
+     - stopped after 21 passes (3 h 29 min), 119 left
+     - iteration limit, 62 passes (2 h 33 min), 12 left
+     - clean after 33 passes, 1 h 12 min (5 h 34 min of CPU)
+
+The route stage's antenna session then found 143 nets over the ratio, inserted 247 diodes,
+and its router run stopped with DRT-1231 on a pin without access point
+(``u_ahb_regs/g_table[15].noise_thr_entry_q[10]$_DFF_PN1_/SET_B``), a net that the repair had
+not touched. The ECO stage already handles that stop: the named pins' nets lose their wires
+and the router runs again, up to three times. The antenna session now uses the same
+procedure (``router_runs.tcl``). Its rerun on this route's ``9_route_wires.odb`` is the last
+figure of this record.
+
+That rerun, with the antenna session of the current commit, met the same stop, took the
+wires off that pin's net (``net7014``) and went on: the router's first three passes left
+7,218, 3,825 and 3,779 violations. It was stopped there, so whether this antenna session
+ends clean is not known.

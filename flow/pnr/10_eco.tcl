@@ -58,52 +58,8 @@ puts "ECO: $electrical slew and capacitance violations before the round"
 # MACRO CROSSINGS (macro_crossings.tcl)
 source [file join [file dirname [info script]] macro_crossings.tcl]
 
-# ROUTER RUNS
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the round did
-# not touch (seen on u_sram_s1_b1/u_macro/dout1[26] in the first round on the CUGR route). The
-# pins that its messages name lose their nets' wires and the router runs again, up to three times.
-proc eco_detailed_route {drc_report} {
-  set block [ord::get_db_block]
-  set handled {}
-  for {set attempt 1} {1} {incr attempt} {
-    # The router's messages are kept, since the log file is not yet written when it stops.
-    set text ""
-    if {![catch {tee -variable text [list detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) \
-                   -save_guide_updates -output_drc $drc_report -verbose 1]} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
-      error "detailed route stopped: $message"
-    }
-    set found 0
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      if {$pin in $handled} continue
-      lappend handled $pin
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "the router names pin $pin, whose instance the database does not hold"
-      }
-      set iterm [$inst findITerm $term_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "the router names pin $pin, which has no net in the database"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "ECO: pin $pin had no access point, net [[$iterm getNet] getName] loses its wires"
-      incr found
-    }
-    if {$found == 0} {
-      error "detailed route stopped with DRT-1231 on pins already handled"
-    }
-  }
-}
+# ROUTER RUNS (router_runs.tcl)
+source [file join [file dirname [info script]] router_runs.tcl]
 
 # ECO ROUND
 # Slew and capacitance are repaired first, then setup, then hold with delay cells alone. Only the
@@ -160,7 +116,7 @@ if {$route_violations > 0 && [llength $others] > 0} {
   puts "ECO: the router runs again for $route_violations violations, [llength $others] nets off the macro crossings"
   reroute_around_macros $crossing
   set crossing {}
-  eco_detailed_route $report_dir/${eco_stage}_drc_continued.rpt
+  route_with_retries $report_dir/${eco_stage}_drc_continued.rpt
   set drc_file [open $report_dir/${eco_stage}_drc_continued.rpt]
   set route_violations [regexp -all -line {^violation type} [read $drc_file]]
   close $drc_file
@@ -242,7 +198,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
   # from 8,838 to 3,630, and 1,574 after nine.
   global_route -end_incremental -allow_congestion
   reroute_around_macros $crossing
-  eco_detailed_route $report_dir/${eco_stage}_drc.rpt
+  route_with_retries $report_dir/${eco_stage}_drc.rpt
   # Violations left after the passes get the router's passes once more on the wiring as it
   # stands, as the route stage's last violations did before the rounds.
   set drc_file [open $report_dir/${eco_stage}_drc.rpt]
@@ -250,7 +206,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
   close $drc_file
   if {$drc_count > 0} {
     puts "ECO: round $eco_round, the router runs again for $drc_count violations"
-    eco_detailed_route $report_dir/${eco_stage}_drc.rpt
+    route_with_retries $report_dir/${eco_stage}_drc.rpt
   }
 
   # Rerouted long nets can break the antenna rule again, so antennas are repaired in every
@@ -267,7 +223,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
     # The round's global route may have ended with congestion, and without -allow_congestion
     # the repair's own incremental route leaves guides that the router refuses (DRT-0352).
     repair_antennas $diode -iterations 1 -ratio_margin 10 -allow_congestion
-    eco_detailed_route $report_dir/${eco_stage}_drc.rpt
+    route_with_retries $report_dir/${eco_stage}_drc.rpt
   }
 
   set fill_cells {}

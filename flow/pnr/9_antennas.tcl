@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] router_runs.tcl]
 
 open_stage $pnr_dir/9_route_wires.odb
 set ::clock_tree_built 1
@@ -20,8 +21,7 @@ puts "antenna check: $violations nets over the ratio, $drc_count router violatio
 # violations. One iteration put 251 diodes on the same nets, moved no cell and reopened 4,166.
 if {$violations > 0 && $drc_count == 0} {
   repair_antennas $diode -iterations 1 -ratio_margin 10
-  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
-    -output_drc $report_dir/9_route_drc.rpt -verbose 1
+  route_with_retries $report_dir/9_route_drc.rpt
 }
 
 if {![design_is_routed]} {

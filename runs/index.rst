@@ -513,12 +513,12 @@ row says otherwise. The record of each run is in this folder.
      - ``run_h.rst``
    * - Mouth corner keep-outs, stages 5 to 9 from run H's ``4_scan.odb``
      - 99eaa55
-     - first detailed route, running at this commit (117 violations after pass 33)
+     - route stage: iteration limit (62 passes, 2 h 33 min) with 12 violations on four nets across macros
      - +0.358 at global route (+0.205 placed, +0.453 after the tree)
      - 0
      - +0.022
      - 70
-     - 935 after pass 10 (run H: 1,890), 117 after pass 33
+     - 935 after pass 10 (run H: 1,890), 12 at the end; 145 antenna nets, not repaired
      -
      - ``mouth_corners.rst``
    * - Run I, ``make signoff`` of e0c0071 (the keep-outs) from a clean checkout
@@ -529,5 +529,16 @@ row says otherwise. The record of each run is in this folder.
      - +0.022
      - 70
      - not routed
+     -
+     - ``mouth_corners.rst``
+   * - Keep-outs and macro crossings guided before the router, route stage on the keep-out
+       trial's ``8_grt.odb``
+     - 7acc6d8
+     - route stage: first detailed route clean, antenna session stopped on DRT-1231
+     - +0.358 at global route (the trial's)
+     - 0
+     - +0.022
+     - 70
+     - 0 after 33 passes (1 h 12 min); 143 antenna nets, 247 diodes
      -
      - ``mouth_corners.rst``

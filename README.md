@@ -45,7 +45,10 @@ The flow of the current commit adds two changes to run H's (section Flow after r
 H): keep-outs at the band's two west corners, with which the router's passes on run H's
 floorplan fell from 11 to 21 minutes to 1 to 7, and guides around the macros, before the
 router starts, for nets that global route leaves across one, which were nearly all of that
-route's last violations (runs/mouth_corners.rst). Run I, a `make signoff` of the keep-outs
+route's last violations (runs/mouth_corners.rst). With both, the first detailed route on that
+floorplan was clean after 33 passes in 1 h 12 min, against run H's 119 violations after 21
+passes in 3 h 29 min; its antenna session stopped on a pin without access point and now
+retries as the ECO stage does, which was seen to go on but not to end. Run I, a `make signoff` of the keep-outs
 from a clean checkout, repeated the trial's databases up to global route and was then
 stopped. No `make signoff` of the current commit has been run.
 
@@ -125,6 +128,8 @@ place can be read while it runs. With the keep-outs, the route's last violations
 nets that global route had left with guides across two macros; the route stage now lays such
 nets' guides around the macros before the router's first pass, with the ECO stage's
 procedure (`flow/pnr/macro_crossings.tcl`), and stops if one still crosses.
+The antenna session's router run after the diodes retries on DRT-1231 (a pin without access
+point) as the ECO stage's runs do (`flow/pnr/router_runs.tcl`).
 
 ## Open
 
@@ -137,7 +142,8 @@ procedure (`flow/pnr/macro_crossings.tcl`), and stops if one still crosses.
   each, at the band's north-west corner in run H. The mouth corner keep-outs of the current
   commit cut those passes to 1 to 7 minutes of CPU on run H's floorplan. That trial's last
   violations, 107 to 356 from pass 22 on, were nearly all on four nets that global route had
-  left across two macros, which the route stage now guides around them first
+  left across two macros, which the route stage now guides around them first; with that,
+  the trial's first detailed route was clean after 33 passes in 1 h 12 min
   (runs/mouth_corners.rst). Stages up to global route take
   about 25 minutes, the antenna session about 50, the ECO stage about an hour and the
   sign-off run about 30 minutes. A `make signoff` of the current commit from a clean

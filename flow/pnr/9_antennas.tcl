@@ -20,27 +20,16 @@ puts "antenna check: $violations nets over the ratio, $drc_count router violatio
 # added 266 diodes and 7 jumpers and legalized all 68,209 cells, which reopened 11,409 router
 # violations. One iteration put 251 diodes on the same nets, moved no cell and reopened 4,166.
 #
-# The repair takes the wires off each net that gets a diode and lays new guides for it. The
-# router then keeps every other net's wires as they are and routes those nets between them. On
-# the mouth corner trial's clean route (143 nets over the ratio, 163 repaired) that left 3,004
-# violations from the 19th pass to the 64th, nearly all on the repaired nets, and passes of no
-# time: the router did not reopen the wires it had found (runs/antenna_session.rst). Restoring
-# the nets' old guides changed nothing (2,693 left). So after a repair every signal net loses its
-# wires, keeps its guides, which the router saved as it routed, and is routed again from them,
-# as in the route stage's own detailed route.
+# The repair takes the wires off each net that gets a diode and lays new guides for it, and the
+# router routes those nets between the other nets' wires. On the mouth corner trial's clean route
+# (143 nets over the ratio, 163 repaired) that stalled at 3,004 violations; with the nets that
+# they name rerouted as well, the count fell to 6 in 17 passes (route_clearing_stalls,
+# router_runs.tcl). Routing the whole design again after the repair ended clean, but as a new
+# route with 95 other nets over the ratio (runs/antenna_session.rst), so only the repaired nets
+# and their neighbours move.
 if {$violations > 0 && $drc_count == 0} {
   repair_antennas $diode -iterations 1 -ratio_margin 10
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "antenna repair: $cleared nets lose their wires and are routed again from their guides"
-  route_with_retries $report_dir/9_route_drc.rpt
+  route_clearing_stalls $report_dir/9_route_drc.rpt
 }
 
 if {![design_is_routed]} {

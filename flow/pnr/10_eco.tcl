@@ -116,7 +116,7 @@ if {$route_violations > 0 && [llength $others] > 0} {
   puts "ECO: the router runs again for $route_violations violations, [llength $others] nets off the macro crossings"
   reroute_around_macros $crossing
   set crossing {}
-  route_clearing_stalls $report_dir/${eco_stage}_drc_continued.rpt
+  route_with_retries $report_dir/${eco_stage}_drc_continued.rpt
   set drc_file [open $report_dir/${eco_stage}_drc_continued.rpt]
   set route_violations [regexp -all -line {^violation type} [read $drc_file]]
   close $drc_file
@@ -198,7 +198,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
   # from 8,838 to 3,630, and 1,574 after nine.
   global_route -end_incremental -allow_congestion
   reroute_around_macros $crossing
-  route_clearing_stalls $report_dir/${eco_stage}_drc.rpt
+  route_with_retries $report_dir/${eco_stage}_drc.rpt
   # Violations left after the passes get the router's passes once more on the wiring as it
   # stands, as the route stage's last violations did before the rounds.
   set drc_file [open $report_dir/${eco_stage}_drc.rpt]
@@ -206,7 +206,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
   close $drc_file
   if {$drc_count > 0} {
     puts "ECO: round $eco_round, the router runs again for $drc_count violations"
-    route_clearing_stalls $report_dir/${eco_stage}_drc.rpt
+    route_with_retries $report_dir/${eco_stage}_drc.rpt
   }
 
   # Rerouted long nets can break the antenna rule again, so antennas are repaired in every
@@ -223,7 +223,7 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
     # The round's global route may have ended with congestion, and without -allow_congestion
     # the repair's own incremental route leaves guides that the router refuses (DRT-0352).
     repair_antennas $diode -iterations 1 -ratio_margin 10 -allow_congestion
-    route_clearing_stalls $report_dir/${eco_stage}_drc.rpt
+    route_with_retries $report_dir/${eco_stage}_drc.rpt
   }
 
   set fill_cells {}

@@ -31,11 +31,28 @@ detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates \
 # The routed database is kept before the later steps, so that a fault there loses no routing.
 write_db $pnr_dir/9_route_wires.odb
 
-# The antenna repair, its router passes and the fill run in a session of their own, on the
+# The antenna repair, its router passes and the fill run in sessions of their own, on the
 # database as written. In this session, after the router, one repair iteration on run E's
 # clean route reopened 11,351 router violations; from the database on disk the same 251
-# diodes reopened 4,166, and the route was clean again after 13 passes.
-exec openroad -exit -no_init -threads [sta::thread_count] \
-  -log $pnr_dir/logs/9_route_antennas.log [file join [file dirname [info script]] 9_antennas.tcl] \
-  >@ stdout 2>@ stderr
+# diodes reopened 4,166, and the route was clean again after 13 passes. The repair step writes
+# 9_route_antennas.odb. While the router leaves violations, a clear step takes the wires off the
+# nets that they name and routes again, up to three times, each in a new session: on the stalled
+# antenna route such a round went from 21,019 violations to 617 in 8 passes from the database on
+# disk, and from 24,085 to 3,524 in the session that had stalled (runs/antenna_session.rst).
+# The finish step adds the fill and writes the stage.
+proc antenna_step {step log} {
+  exec env ANTENNA_STEP=$step openroad -exit -no_init -threads [sta::thread_count] \
+    -log $::pnr_dir/logs/$log.log [file join $::script_dir 9_antennas.tcl] >@ stdout 2>@ stderr
+}
+set script_dir [file dirname [info script]]
+antenna_step repair 9_route_antennas
+for {set round 1} {$round <= 3} {incr round} {
+  set file [open $report_dir/9_route_drc.rpt]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  if {$count == 0} break
+  puts "route: $count violations after the antenna repair's router run, clear step $round"
+  antenna_step clear 9_route_clear_$round
+}
+antenna_step finish 9_route_finish
 

@@ -53,44 +53,36 @@ proc route_with_retries {drc_report} {
 # still above the hundred violations under which the router turns to its guide and "stubborn"
 # passes: after the antenna diodes on the mouth corner trial's clean route it stayed at 3,004 from
 # the 19th pass to the 64th, with passes of no time (runs/antenna_session.rst). The nets that the
-# violations name then lose their wires too and the router runs again, up to three times. On that
-# route one such round (1,390 nets) went from 21,019 violations after its first pass to 6 after
-# its 17th.
-proc route_clearing_stalls {drc_report} {
+# violations name then lose their wires too, in a new session from the database on disk, and the
+# router runs again (the route stage's clear step). Returns the number of nets.
+proc clear_named_nets {drc_report} {
   set block [ord::get_db_block]
-  route_with_retries $drc_report
-  for {set round 1} {1} {incr round} {
-    set file [open $drc_report]
-    set text [read $file]
-    close $file
-    set count [regexp -all -line {^violation type} $text]
-    if {$count == 0 || $round > 3} {
-      return $count
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set named [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    # The report keeps the escapes of a name's brackets; a plain name is looked up without.
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
     }
-    set named [dict create]
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-      # The report keeps the escapes of a name's brackets; a plain name is looked up without.
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "the router's report names net $name, which the database does not hold"
-      }
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set named [$net getName] $net
-      }
+    if {$net eq "NULL"} {
+      error "the router's report names net $name, which the database does not hold"
     }
-    if {[dict size $named] == 0} {
-      return $count
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set named [$net getName] $net
     }
-    foreach net [dict values $named] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "route: $count violations left, the [dict size $named] nets that they name lose their wires (round $round)"
-    route_with_retries $drc_report
   }
+  if {[dict size $named] == 0} {
+    error "the router's report $drc_report names no signal net"
+  }
+  foreach net [dict values $named] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route: [regexp -all -line {^violation type} $text] violations left, the [dict size $named] nets that they name lose their wires"
+  return [dict size $named]
 }

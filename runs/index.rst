@@ -542,3 +542,86 @@ row says otherwise. The record of each run is in this folder.
      - 0 after 33 passes (1 h 12 min); 143 antenna nets, 247 diodes
      -
      - ``mouth_corners.rst``
+   * - Antenna session of 262002e on that clean route (repair, then the router on the 163
+       repaired nets)
+     - 262002e
+     - antenna session: stalled at 3,004 violations from pass 19 to 64
+     - +0.358 at global route (the trial's)
+     - 0
+     - +0.022
+     - 70
+     - 3,004 after 64 passes; 7 antenna nets
+     -
+     - ``antenna_session.rst``
+   * - The same with the repaired nets' old guides kept
+     - 262002e with the guides kept (not in the flow)
+     - antenna session: stopped after 23 passes
+     - as above
+     - 0
+     - +0.022
+     - 70
+     - 2,693 after 23 passes
+     -
+     - ``antenna_session.rst``
+   * - Repair, then the whole design routed again from its guides
+     - 3715775
+     - antenna session to its end
+     - as above
+     - 0
+     - +0.022
+     - 70
+     - 0 after 43 passes; 95 antenna nets, 4 of them among the 143
+     -
+     - ``antenna_session.rst``
+   * - On the stalled route, the 1,390 nets named by its violations rerouted
+     - trial script (the clear step of the current flow does the same)
+     - one router run
+     - as above
+     - 0
+     - +0.022
+     - 70
+     - 0 after 24 passes (21,019 after the first); 31 antenna nets
+     -
+     - ``antenna_session.rst``
+   * - Run J, ``make signoff`` of 0c5129f from a clean checkout
+     - 0c5129f
+     - first detailed route, stopped in pass 16
+     - +0.358 at global route (+0.205 placed, +0.453 after the tree); run I's databases
+     - 0
+     - +0.022
+     - 70
+     - 76 after pass 15, the keep-out trial's counts pass for pass
+     -
+     - ``antenna_session.rst``
+   * - Run K, ``make signoff`` of 3715775 in run J's folder (stages up to global route kept by
+       their stamps)
+     - 3715775
+     - antenna session's full reroute, stopped after 8 passes
+     - +0.358 at global route (run J's databases)
+     - 0
+     - +0.022
+     - 70
+     - first route 0 after 33 passes (the trial's database byte for byte); 143 antenna nets
+     -
+     - ``antenna_session.rst``
+   * - Antenna session of 80cc8b1 on the keep-out trial's clean route: the clearing round in the
+       session that had stalled
+     - 80cc8b1
+     - antenna session, stopped in the clearing round
+     - as above
+     - 0
+     - +0.022
+     - 70
+     - 3,524 after 8 passes of the clearing round (24,085 after the first)
+     -
+     - ``antenna_session.rst``
+   * - The current flow's antenna steps from the clear step on, on the stalled route from disk
+     - 0c33790
+     - route stage's clear and finish steps
+     - as above
+     - 0
+     - +0.022
+     - 70
+     - 0 after 24 passes of the clear step; 31 antenna nets
+     -
+     - ``antenna_session.rst``

@@ -19,38 +19,43 @@ older flow in `runs/layout.png` (e787183).
 The design is **not signed off**, and **release 1.0 is not declared**: no `make signoff` run
 has yet finished, so no run has shown that a clean checkout rebuilds the figures below.
 
-**Runs G and H** were `make signoff` from clean checkouts: a new clone, an empty build folder
-and the committed defaults. Neither has finished.
+**Runs G to K** were `make signoff` from clean checkouts: a new clone, an empty build folder
+and the committed defaults. None has finished.
 
-- Run G (commit 45ecde0, runs/run_g.rst) left run E's layout at the repair stage, where this
-  OpenROAD's `optimize_mirroring` gave a different placement of the same input from a
-  different folder. It reached global route with setup -0.435 ns and hold -0.104 ns. Its
-  first detailed route ended clean after 47 passes and 5 h 3 min, with passes 10 to 15 at 16
-  to 21 minutes each on one thread, and it was stopped in the route stage's antenna session.
-- Run H (commit 491e8fd, runs/run_h.rst) is the flow after run G, without the mirroring
-  step, and with the router writing its violations after every pass. Every stage database
-  from placement to global route was byte for byte the one that the same flow gave in
-  another folder, so the flow repeats from a clean checkout up to global route: setup
-  +0.021 ns, hold +0.005 ns, 58 tracks of overflow. From pass 11 on its router took 13 to 18
-  minutes a pass on one thread, at the band's north-west corner under `u_sram_s0_b0`. Run H
-  was stopped in its first detailed route for this commit (section Open).
+- Run G (commit 45ecde0, runs/run_g.rst) reached global route with setup -0.435 ns, and its
+  first detailed route ended clean after 47 passes and 5 h 3 min; stopped in the antenna
+  session.
+- Run H (commit 491e8fd, runs/run_h.rst) repeated the flow's databases up to global route byte
+  for byte from another folder (setup +0.021 ns, hold +0.005 ns, overflow 58); its router took
+  13 to 21 minutes a pass at the band's north-west corner and was stopped after 21 passes with
+  119 violations.
+- Runs I and J (commits e0c0071 and 0c5129f, with the mouth corner keep-outs) repeated the
+  keep-out trial's databases up to global route byte for byte: setup +0.358 ns, hold +0.022 ns,
+  overflow 70. Run J also repeated the trial's first detailed route, pass for pass, at 14
+  threads against the trial's 12, and was stopped in it once the antenna session after that
+  route was found to stall (below).
+- Run K (commit 3715775) continued in run J's folder, where the content stamps kept synthesis
+  and the stages up to global route, since their inputs had not changed. Its first detailed
+  route was clean after 33 passes, its database byte for byte the trial's. It was stopped in
+  the antenna session's second route, after the trial of that session below.
+
+**Antenna session** (runs/antenna_session.rst). After the clean first route 143 nets are over
+the antenna ratio. The session of commit 262002e gave them diodes and let the router route the
+163 repaired nets between the other nets' wires: it stalled at 3,004 violations from pass 19 to
+64, nearly all on the repaired nets, and with the nets' old guides kept it stalled at 2,693.
+Commit 3715775 routed the whole design again after the repair instead. On the trial's route
+that ended clean after 43 passes, but with 95 other nets over the ratio, 4 of them among the
+143: a full reroute does not converge on antennas either. On the stalled route, the 1,390 nets
+that the violations named were rerouted too, and the route was clean after 24 passes with 31
+nets over the ratio. The current commit's antenna session clears a stall so, each round in a
+session of its own: run on that stalled route from disk, its clear and finish steps ended clean
+with 31 nets over the ratio for the ECO stage, whose antenna rounds have not been run on it.
 
 The routed figures below therefore remain those of the **rehearsal** (runs/run_f.rst): run
 E's clean route taken through the route stage's antenna repair and the ECO stage of commit
 ecc2257, then the hand-off views, the signoff command and the own checks. The rehearsal's
 sign-off run read **SIGNOFF OPEN** (26 checks passed; open: clocks, electrical, goals,
 record).
-
-The flow of the current commit adds two changes to run H's (section Flow after runs G and
-H): keep-outs at the band's two west corners, with which the router's passes on run H's
-floorplan fell from 11 to 21 minutes to 1 to 7, and guides around the macros, before the
-router starts, for nets that global route leaves across one, which were nearly all of that
-route's last violations (runs/mouth_corners.rst). With both, the first detailed route on that
-floorplan was clean after 33 passes in 1 h 12 min, against run H's 119 violations after 21
-passes in 3 h 29 min; its antenna session stopped on a pin without access point and now
-retries as the ECO stage does, which was seen to go on but not to end. Run I, a `make signoff` of the keep-outs
-from a clean checkout, repeated the trial's databases up to global route and was then
-stopped. No `make signoff` of the current commit has been run.
 
 RTL freeze is declared at commit 94751ae. One change has followed, with its reason from the
 global-route census of the 35% route: one chained read bus per SRAM set and a write register
@@ -64,9 +69,10 @@ the frozen outline). **The requirements' 48% utilization is not met.**
 
 Misses are in bold. The rehearsal's figures come from its sign-off run and from the own
 checks on its final database; its stages up to global route are run E's (commit 9f17422).
-Run H's come from its stage reports and its router log; run G's are in runs/run_g.rst.
+Run K's come from its stage reports, which up to global route are run J's (the same databases
+as run I's and the keep-out trial's), and from its router log; runs G and H are in their records.
 
-| Target | Limit | Rehearsal (route and ECO of ecc2257 on run E's route) | Run H (`make signoff` of 491e8fd, stopped in its first detailed route) | Source |
+| Target | Limit | Rehearsal (route and ECO of ecc2257 on run E's route) | Run K (`make signoff` of 3715775, stopped in the antenna session's second route) | Source |
 | --- | --- | --- | --- | --- |
 | Throughput | 16 cycles per range cell | 16 (signoff bench) | not reached | signoff bench, workload run |
 | Latency, last sample to last report | 36 cycles | 32 (signoff bench) | not reached | same |
@@ -77,27 +83,27 @@ Run H's come from its stage reports and its router log; run G's are in runs/run_
 | Control outputs known after reset (Icarus, four-state) | no x or z | PASS | not reached | `make fourstate` |
 | Scan shift through all eight chains | every bit | PASS | not reached | `make scan-sim` on the routed database |
 | Cells on the approved lists | only those | PASS | not reached | `make check-cells` on the routed database |
-| Utilization (cells over core less macros) | 48% | **34.8%, not met** | **35.0%, not met** | `make check-floorplan` (plan target 35%) |
+| Utilization (cells over core less macros) | 48% | **34.8%, not met** | **the 35% floorplan, not met** (not measured in run K) | `make check-floorplan` (plan target 35%) |
 | Die area (goal of the frozen outline) | 3,345,000 um² | **3,745,400 um²** | **the same** | signoff goals |
 | Region density before the clock tree | 72% west and band, 60% elsewhere | 50.8% west, 47.3% band | not read | `make check-floorplan` |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | +0.437 ns (run E's stage) | +0.394 ns (stage report) | `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | +0.063 ns (run E's stage) | +0.341 ns (stage report) | same |
-| Global-route setup WNS | +0.25 ns | +0.015 ns (run E's stage) | +0.021 ns (stage report; hold +0.005 ns) | same |
-| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns | 0.374, 0.048, -0.170 ns | not reached | same |
-| Global-route overflow | 0 | **136** (run E's stage) | **58** | `make check-grt` |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | **+0.437 ns** (run E's stage) | **+0.205 ns** (stage report) | `make stage-margins` |
+| Clock-tree setup WNS | +0.55 ns | **+0.063 ns** (run E's stage) | **+0.453 ns** (stage report) | same |
+| Global-route setup WNS | +0.25 ns | **+0.015 ns** (run E's stage) | +0.358 ns (stage report; hold +0.022 ns) | same |
+| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns | **0.374, 0.048, -0.170 ns** | not reached | same |
+| Global-route overflow | 0 | **136** (run E's stage) | **70** | `make check-grt` |
 | Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 3.59%, 0.169 ns | not reached | `make correlation` |
-| Detailed route | no violation | 0 | **119 after 21 passes** (3 h 29 min), stopped | signoff routing |
-| Antennas | none | none | not reached | signoff antenna |
+| Detailed route | no violation | 0 | 0 after the first route's 33 passes; the antenna session's second route stopped | signoff routing |
+| Antennas | none | none | **143 nets over the ratio after the first route**; repair not finished | signoff antenna |
 | Setup and hold, extracted, both modes, every corner | not negative | met (setup +0.185 ns at ss, hold +0.005 ns at ff) | not reached | signoff slack |
 | Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.436 ns, 0.367 ns | not reached | signoff clocks |
-| Clock-pin slew at tt | 150 ps | **250.4 ps, 119 of 9,704 pins over** | not reached | signoff clocks |
+| Clock-pin slew at tt | 150 ps | **250.4 ps, 119 of 9,704 pins over** | not reached (at global route 46 clock pins over the tree stage's 0.21 ns bound at ss, by estimate) | signoff clocks |
 | Slew and capacitance | Liberty and 1.2 ns | **303 and 3 pins over at ss** (170 and 1 at tt, 48 and 1 at ff) | not reached | signoff electrical |
 | Static IR drop, 6 mW per macro | 3% per rail | 0.86% (146.5 mW) | not reached | signoff power, ir |
 | Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **5.045 ns, 1.311 ns; gates 0.978, burst 0.543, scan 0.782, AHB 0.657 ns at ss**; all met at ff | not reached | `make check-clock-tree` |
 | DRC | clean | clean | not reached | signoff drc |
 | LVS | clean | clean | not reached | signoff lvs |
 
-## Flow after runs G and H
+## Flow after runs G to K
 
 Two changes were made after run G and judged at global route on its placement
 (runs/next_flow.rst), and are in the flow of the current commit:
@@ -131,27 +137,38 @@ procedure (`flow/pnr/macro_crossings.tcl`), and stops if one still crosses.
 The antenna session's router run after the diodes retries on DRT-1231 (a pin without access
 point) as the ECO stage's runs do (`flow/pnr/router_runs.tcl`).
 
+After runs J and K, the route stage's antenna session runs as steps, each a session of its own
+from the database on disk (runs/antenna_session.rst): the repair step gives the nets over the
+ratio diodes and routes them again; while the router leaves violations, up to three clear steps
+take the wires off the nets that the violations name and route again; the finish step adds the
+fill. On the keep-out trial's clean route the repair step's route of the 163 repaired nets had
+stalled at 3,004 violations, and one clearing round from the database on disk took it from
+21,019 after its first pass to none after its 24th, with 31 nets over the ratio left for the ECO
+stage. The current flow's clear and finish steps, run on that stalled route from disk, gave
+the same counts and wrote the stage clean with 31 antenna nets (commit 0c33790).
+
 ## Open
 
 - Release 1.0 is not declared. The design is not signed off, and no `make signoff` run has
   finished, so none has shown that a clean checkout reproduces the figures above, which the
   release note is to name.
-- A `make signoff` that finishes. Runs G and H were stopped in their route stages: run G
-  after its first detailed route (47 passes, 5 h 3 min), run H in its first detailed route
-  (runs/run_h.rst). In both the router's last passes ran on one thread for 13 to 21 minutes
-  each, at the band's north-west corner in run H. The mouth corner keep-outs of the current
-  commit cut those passes to 1 to 7 minutes of CPU on run H's floorplan. That trial's last
-  violations, 107 to 356 from pass 22 on, were nearly all on four nets that global route had
-  left across two macros, which the route stage now guides around them first; with that,
-  the trial's first detailed route was clean after 33 passes in 1 h 12 min
-  (runs/mouth_corners.rst). Stages up to global route take
-  about 25 minutes, the antenna session about 50, the ECO stage about an hour and the
-  sign-off run about 30 minutes. A `make signoff` of the current commit from a clean
+- A `make signoff` that finishes. Runs G to K were stopped in their route stages. Run H's
+  router took 13 to 21 minutes a pass at the band's north-west corner; with the mouth corner
+  keep-outs and the macro crossings guided first, the first detailed route is clean after 33
+  passes (runs J and K, about 1 h 30 min at 14 threads). The antenna session after it stalled
+  (3,004 violations) when it routed the 163 repaired nets alone, and a full reroute ended clean
+  with 95 new antenna nets (runs/antenna_session.rst). The current commit clears stalls by
+  rerouting the nets that the violations name, from the database on disk; on
+  the stalled route its steps ended clean with 31 antenna nets for the ECO stage, whose antenna
+  rounds route only the repaired nets in its own session and have not been run on this route.
+  Stages up to global route take about 20 minutes, the first detailed route about 1 h 30 min,
+  the antenna session about an hour (its repair step's route about 25 minutes, a clear step
+  about 35), the ECO stage about an hour and the sign-off run about 30 minutes. A `make signoff` of the current commit from a clean
   checkout is the next run.
 - Reproducibility: the current flow's stage databases from placement to global route were
-  the same from two folders (run H and the route trial beside run G), and so were the
-  router's violation counts over the 13 passes that both made. The ECO stage has not been
-  tried from two folders.
+  the same from two folders (runs I and J against the keep-out trial), and so was the first
+  detailed route (run K against the trial, at 14 and 12 threads). The antenna session and the
+  ECO stage have not been tried from two folders.
 - Slew and capacitance (row `mtd:electrical`): 303 pins over 1.2 ns at ss on the rehearsal,
   on 30 nets. Eighteen of them, with 231 of the pins, were laid by global route at 2 to 5
   times their half-perimeter, from the north strip's gaps and edge channel down a gap, along

@@ -65,8 +65,8 @@ Trials
        from its third pass); 95 nets over the ratio after it, 4 of them among the 143
      - The whole route converges as the first did, but it is a new route with new antenna
        violations: a full reroute does not converge on antennas.
-   * - On the stalled route of the first row (3,004 violations, diodes in place), the 1,390
-       nets that the violations name lose their wires and keep their guides
+   * - On the stalled route above, as written to disk with its fill (3,004 violations, diodes in
+       place), the 1,390 nets that the violations name lose their wires and keep their guides
      - 21,019, 6,075, 4,848, 2,114, 1,228, 920, 803, 617, 549, 305, 127, 67, 28, 27, 27, 14,
        6 after 17 passes, then 6, 6, 4, 4, 2, 2 and 0 after 24 passes (34 minutes on 14 threads,
        the last passes at the lowest priority beside the next trial); 31 nets over the ratio
@@ -74,12 +74,12 @@ Trials
      - The stall clears once the neighbours that the violations name can move too.
    * - The antenna session of commit 80cc8b1 on the clean route: repair, router run, then the
        same clearing round in the same session
-     - The first router run as in the first row (3,004 from pass 19 to 64); then 24,085, 9,091,
+     - The first router run as in the stall above (3,004 from pass 19 to 64); then 24,085, 9,091,
        7,850, 5,217, 4,374, 3,976, 3,764, 3,524; stopped after 8 passes
      - In the session that has stalled the round clears far less than from the database on
        disk (617 after 8 passes): each clearing round runs in a new session.
    * - The route stage's antenna steps of the current flow from the clear step on, on the stalled
-       route of the first row as written to disk
+       route above as written to disk with its fill
      - Clear step 1 (1,390 nets): 21,019, 6,075, 4,848 ... 6, 6, 6, 4, 4, 2, 2, then 0 after 24
        passes, the trial's counts pass for pass (33 minutes on 14 threads beside other runs);
        finish step: fill, ``9_route.odb`` with 0 router violations and 31 nets over the ratio
@@ -95,9 +95,9 @@ its regular passes, and in the stalled session those changed nothing from the 19
 Decision
 --------
 
-Commit 3715775 routed the whole design again after the repair, the trial of the fourth row, and
+Commit 3715775 routed the whole design again after the repair (the fourth trial), and
 run K ran with it until the trial had shown the 95 new antenna nets. Commit 80cc8b1 went back to
-routing only the repaired nets and cleared a stall in the same session, which the sixth row
+routing only the repaired nets and cleared a stall in the same session, which the sixth trial
 showed to be far weaker. The flow now runs the route stage's antenna session as steps, each a
 session of its own from the database on disk (``ANTENNA_STEP`` in ``flow/pnr/9_antennas.tcl``,
 driven by ``flow/pnr/9_route.tcl``): the repair step checks antennas, repairs and routes the
@@ -118,7 +118,7 @@ Run J, ``make signoff`` of commit 0c5129f in a new clone with an empty build fol
 first detailed route the trial's counts pass for pass (63,048, 26,890, 24,452, 8,376, 3,902,
 2,379, 1,589, 1,211, 996, 741, 307, 156, 118, 102 and 76 after passes 1 to 15, at 14 threads
 against the trial's 12). It was stopped in pass 16 at 22:20, since its antenna session would
-have stalled as in the first row.
+have stalled as in the section The stall.
 
 Run K, ``make signoff`` of commit 3715775, continued from 22:22 in run J's clone and build
 folder: the stamps kept synthesis and the stages up to global route, whose inputs had not

@@ -50,10 +50,8 @@ parasitics and the functional constraints. Each arrival is taken from the clock 
 midway between early and late, so the derates cancel. For each clock the ``registers`` row
 of the report gives the earliest, mean and latest arrival.
 
-No ``make signoff`` layout of the current flow exists yet. The table gives the figures of
-the rehearsal's final layout (run E's clean route taken through the route stage's antenna
-repair and the ECO stage of commit ecc2257, ``runs/run_f.rst``). At the typical corner no
-arrival is measured.
+The table gives the figures of run L's final layout (``make signoff`` of commit 74ea500,
+``runs/run_l.rst``), the layout of release 1.0. At the typical corner no arrival is measured.
 
 .. list-table::
    :header-rows: 1
@@ -65,24 +63,24 @@ arrival is measured.
      - Latest (ns)
    * - ``clk_core``
      - ss_100C_1v60, max RC
-     - 3.734
-     - 4.242
-     - 5.045
+     - 3.578
+     - 4.062
+     - 4.770
    * - ``clk_core``
      - ff_n40C_1v95, min RC
-     - 1.378
-     - 1.559
-     - 1.834
+     - 1.332
+     - 1.503
+     - 1.741
    * - ``hclk``
      - ss_100C_1v60, max RC
-     - 2.343
-     - 2.710
-     - 3.038
+     - 2.396
+     - 2.732
+     - 2.988
    * - ``hclk``
      - ff_n40C_1v95, min RC
-     - 0.863
-     - 0.999
-     - 1.111
+     - 0.892
+     - 1.004
+     - 1.091
 
 The plan holds the latest ``clk_core`` arrival to 4.5 ns at ss, which this layout misses.
 
@@ -668,6 +666,14 @@ figures on paths through the macros are estimates.
 
 Open items
 ----------
+
+Release 1.0 (doc/release.rst) is run L's layout. On it the signoff command fails setup at
+ss in func (-1.377 ns on two write-data registers of set 0, made by the ECO stage's last
+slew repair, ``mtd:slack``) and leaves slew and capacitance (133 and 3 pins at ss,
+``mtd:electrical``) and the die-area goal open; routing, antennas, DRC, LVS, IR, hold, port
+skew (0.425 ns ``clk_core``, 0.326 ns ``hclk`` at ss) and clock-pin slew (141.3 ps at tt)
+pass. No boundary pin is among the electrical misses. Where an item below gives the
+rehearsal's figure, run L's is in the README, section Targets and results.
 
 The block is not signed off and is not yet a hand-off. Each item below gives its figure
 and the run that gave it, as ``signoff/pending`` does where it has a row (in brackets), and

@@ -625,3 +625,13 @@ row says otherwise. The record of each run is in this folder.
      - 0 after 24 passes of the clear step; 31 antenna nets
      -
      - ``antenna_session.rst``
+   * - Run L, ``make signoff`` of 74ea500 from a clean checkout
+     - 74ea500
+     - sign-off (finished, 4 h 53 min)
+     - **-1.377** extracted (global route +0.358)
+     - -2.739
+     - +0.010 (ff, extracted)
+     - 70
+     - 0 router violations, DRC and LVS clean, no antenna net
+     - 627,747
+     - ``run_l.rst``

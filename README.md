@@ -6,56 +6,35 @@ power, and a clutter-map CFAR with notch. The clutter map is averaged scan to sc
 held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block is one flat level in
 sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
-![routed layout](runs/layout_rehearsal.png)
+![final layout of run L](runs/layout_run_l.png)
 
-The picture is the rehearsal's final layout after the ECO stage, with fill (runs/run_f.rst):
-the west region with input stage, windows, FFTs, map links and AHB slave, the two SRAM strips
-with the macro registers in the gaps, and the middle band with power, log, detect and map
-control. Run E's clean route is in `runs/layout_run_e.png` and the last clean route of an
-older flow in `runs/layout.png` (e787183).
+Run L's final layout with fill (runs/run_l.rst): the west region with input stage, windows,
+FFTs, map links and AHB slave, the two SRAM strips with the macro registers in the gaps, and
+the middle band with power, log, detect and map control.
 
 ## Status
 
-The design is **not signed off**, and **release 1.0 is not declared**: no `make signoff` run
-has yet finished, so no run has shown that a clean checkout rebuilds the figures below.
+**Release 1.0 is the commit that adds doc/release.rst, tagged `release-1.0`.** **It is not signed off.** Its layout and
+every figure below come from **run L**, `make signoff` of commit 74ea500 from a new clone
+with an empty build folder and the committed defaults (runs/run_l.rst), the first `make
+signoff` that finished: 03:10 to 07:59, 4 h 53 min. The commits after 74ea500 change records, documents and
+`signoff/pending` only, so the release's RTL and flow are run L's.
 
-**Runs G to K** were `make signoff` from clean checkouts: a new clone, an empty build folder
-and the committed defaults. None has finished.
+The signoff command on run L's databases with the release bars
+(`signoff run signoff/mtd.toml --release`, run after the record run below), as it printed its verdict:
 
-- Run G (commit 45ecde0, runs/run_g.rst) reached global route with setup -0.435 ns, and its
-  first detailed route ended clean after 47 passes and 5 h 3 min; stopped in the antenna
-  session.
-- Run H (commit 491e8fd, runs/run_h.rst) repeated the flow's databases up to global route byte
-  for byte from another folder (setup +0.021 ns, hold +0.005 ns, overflow 58); its router took
-  13 to 21 minutes a pass at the band's north-west corner and was stopped after 21 passes with
-  119 violations.
-- Runs I and J (commits e0c0071 and 0c5129f, with the mouth corner keep-outs) repeated the
-  keep-out trial's databases up to global route byte for byte: setup +0.358 ns, hold +0.022 ns,
-  overflow 70. Run J also repeated the trial's first detailed route, pass for pass, at 14
-  threads against the trial's 12, and was stopped in it once the antenna session after that
-  route was found to stall (below).
-- Run K (commit 3715775) continued in run J's folder, where the content stamps kept synthesis
-  and the stages up to global route, since their inputs had not changed. Its first detailed
-  route was clean after 33 passes, its database byte for byte the trial's. It was stopped in
-  the antenna session's second route, after the trial of that session below.
+```
+SIGNOFF FAIL mtd (not signed off): 27 passed; failed: slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults
+```
 
-**Antenna session** (runs/antenna_session.rst). After the clean first route 143 nets are over
-the antenna ratio. The session of commit 262002e gave them diodes and let the router route the
-163 repaired nets between the other nets' wires: it stalled at 3,004 violations from pass 19 to
-64, nearly all on the repaired nets, and with the nets' old guides kept it stalled at 2,693.
-Commit 3715775 routed the whole design again after the repair instead. On the trial's route
-that ended clean after 43 passes, but with 95 other nets over the ratio, 4 of them among the
-143: a full reroute does not converge on antennas either. On the stalled route, the 1,390 nets
-that the violations named were rerouted too, and the route was clean after 24 passes with 31
-nets over the ratio. The current commit's antenna session clears a stall so, each round in a
-session of its own: run on that stalled route from disk, its clear and finish steps ended clean
-with 31 nets over the ratio for the ECO stage, whose antenna rounds have not been run on it.
-
-The routed figures below therefore remain those of the **rehearsal** (runs/run_f.rst): run
-E's clean route taken through the route stage's antenna repair and the ECO stage of commit
-ecc2257, then the hand-off views, the signoff command and the own checks. The rehearsal's
-sign-off run read **SIGNOFF OPEN** (26 checks passed; open: clocks, electrical, goals,
-record).
+The release bars fail every open item, so the three open checks read as failed: setup at
+ss in func (-1.377 ns on 2 endpoints, made by the ECO stage's last slew repair), slew and
+capacitance (133 and 3 pins over at ss) and the frozen outline's die area. The run with the
+record bar (`--record`) renewed `runs/signoff.csv` from run L. Routing, antennas, DRC, LVS,
+IR, hold, port skew and clock-pin slew pass. Of the own checks, global-route overflow,
+correlation on WNS, stage margins and the clock tree's own targets at ss fail (section
+Open). Run L's verdict inside `make signoff`, before its pending rows were brought up to
+date, is in runs/run_l.rst.
 
 RTL freeze is declared at commit 94751ae. One change has followed, with its reason from the
 global-route census of the 35% route: one chained read bus per SRAM set and a write register
@@ -67,43 +46,44 @@ the frozen outline). **The requirements' 48% utilization is not met.**
 
 ## Targets and results
 
-Misses are in bold. The rehearsal's figures come from its sign-off run and from the own
-checks on its final database; its stages up to global route are run E's (commit 9f17422).
-Run K's come from its stage reports, which up to global route are run J's (the same databases
-as run I's and the keep-out trial's), and from its router log; runs G and H are in their records.
+Every figure is run L's (`make signoff` of 74ea500), from the source named in the last
+column: the signoff command's run inside `make signoff`, the own checks that ran beside it,
+or the stage reports. Misses are in bold.
 
-| Target | Limit | Rehearsal (route and ECO of ecc2257 on run E's route) | Run K (`make signoff` of 3715775, stopped in the antenna session's second route) | Source |
-| --- | --- | --- | --- | --- |
-| Throughput | 16 cycles per range cell | 16 (signoff bench) | not reached | signoff bench, workload run |
-| Latency, last sample to last report | 36 cycles | 32 (signoff bench) | not reached | same |
-| Cells | about 37,000 (planned) | **54,635** at FFT_WIDTH 16 | the same netlist | `make synth` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | not reached | signoff mutants |
-| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | not reached | signoff coverage |
-| Final netlist against the RTL | proved | PASS (182 of 30,230 points on random runs) | not reached | signoff rtl |
-| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | not reached | `make fourstate` |
-| Scan shift through all eight chains | every bit | PASS | not reached | `make scan-sim` on the routed database |
-| Cells on the approved lists | only those | PASS | not reached | `make check-cells` on the routed database |
-| Utilization (cells over core less macros) | 48% | **34.8%, not met** | **the 35% floorplan, not met** (not measured in run K) | `make check-floorplan` (plan target 35%) |
-| Die area (goal of the frozen outline) | 3,345,000 um² | **3,745,400 um²** | **the same** | signoff goals |
-| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.8% west, 47.3% band | not read | `make check-floorplan` |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | **+0.437 ns** (run E's stage) | **+0.205 ns** (stage report) | `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | **+0.063 ns** (run E's stage) | **+0.453 ns** (stage report) | same |
-| Global-route setup WNS | +0.25 ns | **+0.015 ns** (run E's stage) | +0.358 ns (stage report; hold +0.022 ns) | same |
-| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns | **0.374, 0.048, -0.170 ns** | not reached | same |
-| Global-route overflow | 0 | **136** (run E's stage) | **70** | `make check-grt` |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 3.59%, 0.169 ns | not reached | `make correlation` |
-| Detailed route | no violation | 0 | 0 after the first route's 33 passes; the antenna session's second route stopped | signoff routing |
-| Antennas | none | none | **143 nets over the ratio after the first route**; repair not finished | signoff antenna |
-| Setup and hold, extracted, both modes, every corner | not negative | met (setup +0.185 ns at ss, hold +0.005 ns at ff) | not reached | signoff slack |
-| Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.436 ns, 0.367 ns | not reached | signoff clocks |
-| Clock-pin slew at tt | 150 ps | **250.4 ps, 119 of 9,704 pins over** | not reached (at global route 46 clock pins over the tree stage's 0.21 ns bound at ss, by estimate) | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | **303 and 3 pins over at ss** (170 and 1 at tt, 48 and 1 at ff) | not reached | signoff electrical |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.86% (146.5 mW) | not reached | signoff power, ir |
-| Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **5.045 ns, 1.311 ns; gates 0.978, burst 0.543, scan 0.782, AHB 0.657 ns at ss**; all met at ff | not reached | `make check-clock-tree` |
-| DRC | clean | clean | not reached | signoff drc |
-| LVS | clean | clean | not reached | signoff lvs |
+| Target | Limit | Run L | Source |
+| --- | --- | --- | --- |
+| Throughput | 16 cycles per range cell | 16 | signoff bench |
+| Latency, last sample to last report | 36 cycles | 32 | signoff bench |
+| Cells | about 37,000 (planned) | **54,635** at FFT_WIDTH 16 | `make synth`, signoff size |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff mutants |
+| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | signoff coverage |
+| Final netlist against the RTL | proved | PASS (200 of 30,230 points on random runs) | signoff rtl |
+| Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` |
+| Scan shift through all eight chains | every bit | PASS | `make scan-sim` on the final database |
+| Cells on the approved lists | only those | PASS | `make check-cells` on the final database |
+| IR feed points | as committed | PASS | `make check-sources` |
+| Utilization (cells over core less macros) | 48% | **34.8%** (plan target 35%) | `make check-floorplan` |
+| Die area (goal of the frozen outline) | 3,345,000 um² | **3,745,400 um²** | signoff goals |
+| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.9% west, 47.2% band, 13.0% at most in the gaps | `make check-floorplan` |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | **+0.205 ns** | stage report, `make stage-margins` |
+| Clock-tree setup WNS | +0.55 ns | **+0.453 ns** | same |
+| Global-route setup WNS | +0.25 ns | +0.358 ns (hold +0.022 ns) | same |
+| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns lost | -0.248, 0.095, **1.735 ns** | `make stage-margins` |
+| Global-route overflow | 0 | **70** (band west mouth 928 of 849 tracks) | `make check-grt` |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.98%, **1.734 ns** | `make correlation` |
+| Detailed route | no violation | 0 | signoff routing |
+| Antennas | none | none | signoff antenna |
+| Setup, extracted, both modes, every corner | not negative | **-1.377 ns at ss in func** (2 endpoints); every other corner and mode met | signoff slack |
+| Hold, extracted, both modes, every corner | not negative | met (+0.010 ns at ff) | signoff slack |
+| Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.425 ns, 0.326 ns | signoff clocks |
+| Clock-pin slew at tt | 150 ps | 141.3 ps, 0 of 9,704 pins over | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | **133 and 3 pins over at ss** (84 and 3 at tt, 76 and 1 at ff) | signoff electrical |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (15.4 mV, 146.2 mW) | signoff power, ir |
+| Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **clk_core at ss: latest 4.770 ns, skew 1.192 ns, gates 0.928, reports 0.613, scan 0.569 ns**; macros, burst, map and every hclk group met; all met at ff | `make check-clock-tree` |
+| DRC | clean | clean (236 KLayout rules) | signoff drc |
+| LVS | clean | clean | signoff lvs |
 
-## Flow after runs G to K
+## Flow of run L
 
 Two changes were made after run G and judged at global route on its placement
 (runs/next_flow.rst), and are in the flow of the current commit:
@@ -147,107 +127,92 @@ stalled at 3,004 violations, and one clearing round from the database on disk to
 stage. The current flow's clear and finish steps, run on that stalled route from disk, gave
 the same counts and wrote the stage clean with 31 antenna nets (commit 0c33790).
 
+Run L ran this flow (commit 0c33790, defaults of `flow/pnr/pnr.mk`). Its ECO stage repairs slew, capacitance, setup and hold
+on extracted parasitics for at most two rounds (`ECO_ROUNDS`), reroutes only the nets that the
+repairs touched and repairs antennas in every round (runs/run_l.rst).
+
 ## Open
 
-- Release 1.0 is not declared. The design is not signed off, and no `make signoff` run has
-  finished, so none has shown that a clean checkout reproduces the figures above, which the
-  release note is to name.
-- A `make signoff` that finishes. Runs G to K were stopped in their route stages. Run H's
-  router took 13 to 21 minutes a pass at the band's north-west corner; with the mouth corner
-  keep-outs and the macro crossings guided first, the first detailed route is clean after 33
-  passes (runs J and K, about 1 h 30 min at 14 threads). The antenna session after it stalled
-  (3,004 violations) when it routed the 163 repaired nets alone, and a full reroute ended clean
-  with 95 new antenna nets (runs/antenna_session.rst). The current commit clears stalls by
-  rerouting the nets that the violations name, from the database on disk; on
-  the stalled route its steps ended clean with 31 antenna nets for the ECO stage, whose antenna
-  rounds route only the repaired nets in its own session and have not been run on this route.
-  Stages up to global route take about 20 minutes, the first detailed route about 1 h 30 min,
-  the antenna session about an hour (its repair step's route about 25 minutes, a clear step
-  about 35), the ECO stage about an hour and the sign-off run about 30 minutes. A `make signoff` of the current commit from a clean
-  checkout is the next run.
-- Reproducibility: the current flow's stage databases from placement to global route were
-  the same from two folders (runs I and J against the keep-out trial), and so was the first
-  detailed route (run K against the trial, at 14 and 12 threads). The antenna session and the
-  ECO stage have not been tried from two folders.
-- Slew and capacitance (row `mtd:electrical`): 303 pins over 1.2 ns at ss on the rehearsal,
-  on 30 nets. Eighteen of them, with 231 of the pins, were laid by global route at 2 to 5
-  times their half-perimeter, from the north strip's gaps and edge channel down a gap, along
-  the band and back; nine more were lengthened or made by the ECO rounds' incremental routes
-  (runs/electrical.rst). The slew repair finds such a net but sizes its fix on its own
-  Steiner estimate, so the fix belongs to the floorplan and the placement repair's buffer
-  trees, not to the ECO stage. A wiring margin at the north and south edges cut the edge
-  channel's detours at global route but not the gap-to-gap ones (runs/edge_detours.rst).
-- Clock-pin slew at tt (row `mtd:clocks`): 119 of 9,704 clock pins over 150 ps on the
-  rehearsal, worst 250.4 ps, all on 15 leaf nets of clkbuf_16. The leaf load step leaves 15
-  clock pins over the ss bound at global route on run H and none over 150 ps at tt by
-  estimate (runs/clock_leaves.rst); with the mouth corner keep-outs 46 pins on four leaf
-  nets were over the ss bound at global route, the worst a 0.167 pF leaf at 0.276 ns
-  (runs/mouth_corners.rst). The leaf nets are held to their bound on the placement
-  estimate, and global route lengthens some. Port skew passes on the rehearsal (0.436 ns at
-  ss).
-- The clock tree's own targets (row `clock_tree`): the rehearsal misses at ss the latest
-  `clk_core` arrival (5.045 ns against 4.5), the register skew (1.311 ns against 1.0), the
-  gates (0.978 ns) and the burst, scan and AHB port groups (0.543, 0.782 and 0.657 ns). A
-  tree change on run E's placement (commits fb9d494 and 00b32eb, runs/clock_targets.rst)
-  brought the latest arrival to about 4.37 ns and the skew to 0.83 ns at global route, with
-  the gates worse (1.27 ns); it is not in the flow and has not been routed. On the current
-  flow, three further tree stages (far gate groups judged at the gate pins, late leaves moved
-  up a level) reached at best 4.683 ns latest and 1.051 ns spread at global route, against
-  4.724 and 1.092 ns, with more clock pins over the leaf bound and a hold miss, and one
-  stopped on an assertion in the tool (runs/tree_targets.rst). None is in the flow.
-- Global-route overflow: 136 tracks on run E and the rehearsal, 121 on run G, 58 on run H
-  and 70 with the mouth corner keep-outs, so `make check-grt` fails.
-  Pin edges off the macro-filled gcells, pins three tracks apart, write gaps of seven gcells
-  and a partial blockage at the AHB end (commits 02fa380 and 845d4a9, runs/grt_overflow.rst)
-  left 31 tracks at global route, 4 of them over north gap 3's budget. Not in the flow.
-- The AHB read path from `ahb_haddr` to `ahb_hrdata`: 2.97 ns of logic after its 10 ns
-  input delay, but about 4.2 ns of wire on the 48% strips placement, most of it in the
-  address fan-out into the register file. The tree stage of that trial ended at -0.060 ns
-  on it (design review R3-10, runs/ahb_read_path.rst). The AHB slave's placement near its
-  pins is the fix to try; zero wait states leave no room in the RTL. On run E's clean route at
-  35%, extracted, the path has +0.744 ns.
-- The requirements' 48% utilization. The first 48% and 42% floorplans did not route
-  (runs/route_capacity.rst). Four more at 48%, the strips and a cross with a central column,
-  with unit bounds, with and without the map bus change and one with open channels, all
-  ended global route with 41,479 tracks of overflow or more (runs/floorplan_48.rst). Their
-  cuts stayed under their tracks; the overflow lies inside logic regions near 70% full,
-  since the macros and their channels take about 78% of the core at 48%. With the map bus
-  change, 48% also gives a die of 3,356,800 um2, above the frozen outline's 3,345,000.
-  Meeting 48% needs less wiring inside the AHB register file, the FFTs and the windows, or
-  signals on met5.
-- The fitted layer RC (`flow/tech/layer_rc.tcl`, `make layer-rc`) is read by placement,
-  repair, the clock tree, global route and the ECO stage from commit f32eb24. It is fitted
-  to run A's global-route guides, weighted by net, with the kit's via resistances restored
-  in extraction (runs/layer_rc.rst). Run E's stages read it, and on the rehearsal the
-  stage margins are met. The fit from the rehearsal's layout moves the values by up to 12%
-  and matches the extraction about as well (runs/grt_estimate.rst). It is kept in runs/ and
-  is not read by the flow, since every stage from placement on would have to run again.
-  The fit from run A's guides was made before the missing routes below were found, and may
-  have met them too.
-- Correlation: `make correlation` and `make layer-rc` now estimate from a copy of
-  `8_grt.odb` whose pins sit in the gcells where the router reached them. In a new session
-  OpenROAD placed 2,757 pins that cross a gcell edge off their route (EST-0026). The copy is
-  kept only when its estimate gives the stage's own summary figures, and a pin or net
-  without a route fails the checks. On the rehearsal the check passes with 3.59% and
-  0.169 ns, on the stage's own WNS of +0.015 ns (runs/grt_estimate.rst). Run E's
-  clean-route figures were made before the fix.
-- The locked limits hold the frozen outline as a goal (die area at most 3,345,000 um2). The
-  35% outline misses it (row `mtd:goals:die_area_um2`).
+- **Not signed off.** Run L's sign-off run fails setup at ss in func and is open on electrical
+  and goals; the own checks fail global-route overflow, correlation, stage margins and the
+  clock tree's own targets at ss. Each is below, with its row in `signoff/pending` where it
+  has one.
+- Setup at ss in func (row `mtd:slack`): -1.377 ns on 2 of 20,032 endpoints, from
+  `u_map_ctrl/sram_wr_data[22]` to the write registers of `u_sram_s0_b3` and `u_sram_s0_b2`,
+  through `wire11257`, a `buf_1` that the ECO stage's second and last round of slew repair
+  added without seeing its wire: it drives 0.498 pF at 9.1 ns of slew (runs/run_l.rst,
+  runs/run_l_paths.txt). Global route ended at +0.358 ns and the ECO stage's input at
+  +0.380 ns extracted, so the miss is the ECO stage's own. The fix to try: a second repair in
+  a session of its own on placement estimates, which a trial on another layout showed to run
+  on the routed database and to see the last round's buffer nets (runs/run_l.rst, section ECO
+  stage); or no round ends on a repair that has not been extracted.
+- Slew and capacitance (row `mtd:electrical`): 133 pins over 1.2 ns at ss, 84 at tt, 76 at
+  ff; 3, 3 and 1 over their capacitance limit. The worst are the nets of the ECO stage's own
+  buffers (above); the rehearsal's were mostly nets that global route laid at 2 to 5 times
+  their half-perimeter through the band (runs/electrical.rst), which the ECO stage's slew
+  repair, sizing on the extracted view of the net it splits, does not fix.
+- Correlation and stage margins: the mean data-path error of the 1,000 worst paths is 4.98%
+  (target 5%), but the global-route WNS (+0.358 ns) is 1.734 ns from the extracted one, and
+  global route to extraction loses 1.735 ns against its margin of 0.25 ns. Both come from the
+  path above, whose ECO buffer the estimate does not hold; the worst-correlated paths are
+  the same `sram_wr_data` nets.
+- The clock tree's own targets (row `clock_tree`), at ss on run L: latest `clk_core` register
+  arrival 4.770 ns against 4.5, register skew 1.192 ns against 1.0, gates 0.928 ns, report
+  port registers 0.613 ns and scan port registers 0.569 ns against 0.5. Macros (0.375 ns),
+  burst (0.427), map (0.185) and every `hclk` group are met, and every target at ff. Earlier
+  tree changes judged at global route (runs/clock_targets.rst, runs/tree_targets.rst) are not
+  in the flow.
+- Global-route overflow: 70 tracks, 2 of them at the band's west mouth (928 tracks used
+  against a budget of 849), so `make check-grt` fails. The router still reached a clean
+  route. Pin and gap changes that left 31 tracks (runs/grt_overflow.rst) are not in the flow.
+- The requirements' 48% utilization (row `utilization`) and the frozen outline's die area
+  (row `mtd:goals:die_area_um2`): the first 48% and 42% floorplans did not route
+  (runs/route_capacity.rst), nor did four more at 48% (runs/floorplan_48.rst), whose
+  overflow lay inside logic regions near 70% full. Meeting 48% needs less wiring inside the
+  AHB register file, the FFTs and the windows, or signals on met5.
+- The fitted layer RC (`flow/tech/layer_rc.tcl`) is read by placement, repair, the clock
+  tree, global route and the ECO stage. It is fitted to run A's global-route guides
+  (runs/layer_rc.rst) and has not been fitted again from run L's layout; a new fit changes
+  every stage from placement on, so it is the input of the next full run, not of this
+  release.
+- Reproducibility: from floorplan to the first detailed route run L's databases were byte
+  for byte those of runs I to K and the keep-out trial, and its antenna repair step repeated
+  the stall counts of the trial pass for pass. The clear step, the ECO stage and the hand-off
+  views have been made once by the flow (run L); a second `make signoff` from another
+  folder has not been run.
+- The AHB read path from `ahb_haddr` to `ahb_hrdata`: 2.97 ns of logic after its 10 ns input
+  delay; about 4.2 ns of wire on the 48% strips placement (design review R3-10,
+  runs/ahb_read_path.rst). It meets timing on run L at 35%.
 - From the review of the changed plan (doc/design_review.rst): the tree targets that the
-  stage does not enforce (R3-6) are still missed. The map-out port paths (R3-5), the
+  stage does not enforce (R3-6) are still missed (above). The map-out port paths (R3-5), the
   port-skew reference (R3-7) and the macro clock taps on the half-cycle read path (R3-9)
-  passed sign-off on the rehearsal.
+  pass sign-off on run L.
 - Mutants that survive the testbench: the guard that stops the configuration sender while
   the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first stage reset of
   the core reset synchronizer, the skid flag's reset, the preset fill level's source, and
-  the AHB address-phase term on `hreadyout`. The bench's `reset_sweep` run asserts the core
-  reset at each of 19 hclk cycles of a configuration word's handshake, at the minimum reset
-  length, and the first mutant still survives at the specification's clocks; a scratch run
-  caught it only with an hclk period of 21.6 ns or more. doc/verification.rst, section
-  Mutants that no run can show, gives the reason for each survivor.
+  the AHB address-phase term on `hreadyout` (run L's mutant run, 90% and 85% caught). The
+  bench's `reset_sweep` run asserts the core reset at each of 19 hclk cycles of a
+  configuration word's handshake, at the minimum reset length, and the first mutant still
+  survives at the specification's clocks; a scratch run caught it only with an hclk period
+  of 21.6 ns or more. doc/verification.rst, section Mutants that no run can show, gives the
+  reason for each survivor.
 - The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
 
-## Closed in the last runs
+## Closed by run L
+
+- A `make signoff` from a clean checkout finished (run L, 4 h 53 min), and its route and ECO
+  stages converged: the antenna session's stall (3,004 violations) was cleared by its clear
+  step from the database on disk, and every router run of the ECO stage ended clean.
+- Detailed route, antennas, DRC and LVS pass sign-off on run L's final database.
+- Clock-pin slew at tt: 141.3 ps at worst, no pin of 9,704 over 150 ps; port skew 0.425 ns
+  (`clk_core`) and 0.326 ns (`hclk`) at ss. The row `mtd:clocks` is removed.
+- Hold at every corner in both modes (+0.010 ns at ff), and setup at tt and ff and in shift.
+- The record (`runs/signoff.csv`) is renewed from run L's databases by
+  `signoff run signoff/mtd.toml --record`; the row `mtd:record` is removed.
+- Scan shift through all eight chains, approved cells, four-state reset, the IR feed points
+  and the floorplan checks pass on run L.
+
+## Closed before run L
 
 - On the rehearsal (runs/run_f.rst) sign-off passes routing, DRC, LVS and antennas, setup
   and hold in both modes at every corner (setup +0.185 ns at ss, hold +0.005 ns at ff) and

@@ -343,6 +343,43 @@ def build_maplink():
     return case
 
 
+def build_droplast():
+    case = Case("droplast", 1, 0x91F8)
+    scene = Scene(131, 500, [Target(4, 10, 7.7, 3500, speed=1)], [Clutter(18, 8, 7000, 0.05)])
+    noise = noise_level(500, HAMMING, HANN)
+    case.phase(settings(col_len=1, weight=120, clutter=noise + 3000, offset=768,
+                        noise=thresholds(noise + 2500), window0=HAMMING, window1=HANN, control=1), commit())
+
+    rng = random.Random(132)
+
+    def send(offset, index):
+        for cell in sorted(rng.sample(range(32), rng.randint(5, 9))):
+            case.cell(case.tag(offset), cell, scene.cell(index, cell))
+
+    # a lost burst after tag 5, then a restart that requests tags 10 and 11 again
+    for index, offset in enumerate([0, 1, 2, 3, 4, 5, 7, 8, 9]):
+        send(offset, index)
+    case.phase(commit(restart=True))
+    for index, offset in enumerate(range(10, 18), start=9):
+        send(offset, index)
+
+    # answers: 0 to 8 tags 0 to 8, 9 tag 8 again, 10 to 12 tags 9, 10 and 10 again (the
+    # restart), 13 to 20 tags 11 to 18
+    case.faults = [
+        (model.FAULT_DROP_LAST, 0, 0),
+        (model.FAULT_DROP_LAST, 1, 0),
+        (model.FAULT_DROP_LAST, 4, 0),
+        (model.FAULT_DROP_LAST, 6, 0),
+        (model.FAULT_WRONG_TAG, 8, 0),
+        (model.FAULT_DROP_LAST, 12, 0),
+        (model.FAULT_DROP_LAST, 13, 0),
+        (model.FAULT_MISSING_LAST, 15, 0),
+        (model.FAULT_DROP_LAST, 17, 0),
+    ]
+    case.columns = [random_column(rng, 1, noise - 500, noise + 5000) for _ in range(19)]
+    return case
+
+
 def build_preset():
     case = Case("preset", 4, 0x5A5A)
     scene = Scene(71, 500, [Target(40, 8, 12.2, 6000)])
@@ -486,6 +523,7 @@ CASES = [
     ("detect_all", build_detect_all),
     ("framing", build_framing),
     ("maplink", build_maplink),
+    ("droplast", build_droplast),
     ("preset", build_preset),
     ("config", build_config),
     ("restart", build_restart),
@@ -501,6 +539,8 @@ EXPECTS = {
     "framing": lambda case, result: result.counters[model.CNT_FRAME_ERR] == 3 and result.counters[model.CNT_DROPPED] == 8,
     "maplink": lambda case, result: (result.counters[model.CNT_MAPIN_TAG], result.counters[model.CNT_MAPIN_FRAME],
                                      result.counters[model.CNT_TAG_JUMP]) == (1, 2, 2),
+    "droplast": lambda case, result: (result.counters[model.CNT_MAPIN_TAG], result.counters[model.CNT_MAPIN_FRAME],
+                                      result.counters[model.CNT_BURSTS]) == (1, 8, 17),
     "short_l1": lambda case, result: result.counters[model.CNT_BURSTS] == 6,
     "config": lambda case, result: result.counters[model.CNT_DROPPED] == 4,
     "restart": lambda case, result: result.counters[model.CNT_BURSTS] == 3,

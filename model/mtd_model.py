@@ -57,6 +57,7 @@ COUNTER_NAMES = ["CELLS", "REPORTS", "GAPS", "FRAME_ERR", "DROPPED", "MAPIN_TAG"
 FAULT_EARLY_LAST = 1
 FAULT_WRONG_TAG = 2
 FAULT_MISSING_LAST = 3
+FAULT_DROP_LAST = 4
 
 # W16^e as (round(16384 cos), round(16384 sin))
 TWIDDLE = {
@@ -284,6 +285,8 @@ class Controller:
         elif kind == FAULT_MISSING_LAST:
             words[-1][1] = False
             words.append([0, True])
+        elif kind == FAULT_DROP_LAST:
+            words[-1][1] = False
         elif kind:
             raise CaseError(f"unknown fault kind {kind}")
         self.answer_count += 1
@@ -427,7 +430,7 @@ class Block:
                 consumed = 1
             elif header & TAG_MASK != tag:
                 self.count(CNT_MAPIN_TAG)
-                consumed = next(n for n, (_, flag) in enumerate(answer) if flag) + 1
+                consumed = min(next((n + 1 for n, (_, flag) in enumerate(answer) if flag), len(answer)), size + 1)
             else:
                 consumed = 1
                 for word, end in answer[1:]:
@@ -437,7 +440,11 @@ class Block:
                         complete = True
                         if not end:
                             self.count(CNT_MAPIN_FRAME)
-                            consumed += next(n for n, (_, flag) in enumerate(answer[consumed:]) if flag) + 1
+
+                            # The next word taken is discarded as the answer's tail only if it
+                            # carries mapin_last, otherwise it is the next answer's header.
+                            if consumed < len(answer) and answer[consumed][1]:
+                                consumed += 1
                         break
                     if end:
                         self.count(CNT_MAPIN_FRAME)
@@ -704,6 +711,42 @@ def self_test():
     print(f"visit mean of equal levels: {'ok' if means else 'FAIL'}")
     if not means:
         failures.append("mean")
+
+    # map-in fault kinds on the first of two answers, back to back where the column is kept
+    expected_counts = {
+        0: (0, 0, 2),
+        FAULT_EARLY_LAST: (0, 1, 3),
+        FAULT_WRONG_TAG: (1, 0, 3),
+        FAULT_MISSING_LAST: (0, 1, 2),
+        FAULT_DROP_LAST: (0, 1, 2),
+    }
+    framing = True
+    for kind, (tag_errors, frame_errors, answers) in expected_counts.items():
+        columns = [[generator.getrandbits(64) for _ in range(4)] for _ in range(2)]
+        controller = Controller(0x10, 1, columns, [(kind, 0, 1)] if kind else [])
+        block = Block(controller)
+        block.length = 1
+        back_to_back = answers == 2
+        try:
+            block.send(header_word(0x10, 0, False, 1), True)
+            if back_to_back:
+                block.send(header_word(0x11, 0, False, 1), True)
+            block.load(0, 0x10)
+            if not back_to_back:
+                block.send(header_word(0x11, 0, False, 1), True)
+            block.load(1, 0x11)
+            controller.check_done()
+        except CaseError as error:
+            print(f"map-in fault kind {kind}: {error}")
+            framing = False
+            continue
+        loaded = all(block.sets[index].levels == column_levels(columns[index]) for index in range(2))
+        counts = (block.counters[CNT_MAPIN_TAG], block.counters[CNT_MAPIN_FRAME], controller.answer_count)
+        if not loaded or counts != (tag_errors, frame_errors, answers):
+            framing = False
+    print(f"map-in fault kinds: {'ok' if framing else 'FAIL'}")
+    if not framing:
+        failures.append("map-in")
 
     if failures:
         print("SELF-TEST FAIL: " + ", ".join(failures))

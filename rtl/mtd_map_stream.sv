@@ -97,7 +97,8 @@ module mtd_map_stream (
   typedef enum logic [1:0] {
     IN_HEADER,
     IN_DATA,
-    IN_DISCARD
+    IN_DISCARD,
+    IN_RESYNC                    // an answer ended without its last
   } in_state_t;
 
   in_state_t   in_state_q;
@@ -111,6 +112,7 @@ module mtd_map_stream (
   logic        in_take;
   logic        in_header;
   logic        in_discard;
+  logic        in_tail;
   logic        in_write;
   logic        in_consume;
   logic        in_full_d;
@@ -329,11 +331,12 @@ module mtd_map_stream (
   // written in two cycles, one half to each address of its bank, after map-out has read
   // that word of the same set.
   assign in_take = mapin_valid && in_ready_q;
-  assign in_header = in_full_q && in_state_q == IN_HEADER;
+  assign in_header = in_full_q && (in_state_q == IN_HEADER || (in_state_q == IN_RESYNC && !in_last_q));
+  assign in_tail = in_full_q && in_state_q == IN_RESYNC && in_last_q;
   assign in_discard = in_full_q && (in_state_q == IN_DISCARD || (in_state_q == IN_DATA && flush));
   assign in_write = in_full_q && in_state_q == IN_DATA && !flush
                  && ({1'b0, in_word_q} < words_read_q || in_half_q);
-  assign in_consume = in_header || in_discard || (in_write && in_half_q);
+  assign in_consume = in_header || in_tail || in_discard || (in_write && in_half_q);
 
   assign tag_error = in_header && !flush && !in_last_q && in_data_q[15:0] != job_next_tag_q;
   assign frame_error = (in_header && !flush && in_last_q)
@@ -342,10 +345,13 @@ module mtd_map_stream (
   assign ask_again = (in_header && !flush && (in_last_q || tag_error))
                   || (in_write && in_half_q && in_last_q && in_word_q != last_word);
 
-  // An answer ends at its last word. After a missing last the words up to the next
-  // last are discarded, and the column already written is kept.
-  assign in_end = in_consume && in_last_q;
-  assign in_end_next = in_write && !in_half_q && in_last_q;
+  // An answer ends at its last or, when that is missing, after data word 4L-1, whether it
+  // is written or discarded. The word after a missing last is taken as the faulty answer's
+  // tail when it carries a last, and otherwise as the next answer's header, so an answer
+  // that follows at once is neither lost nor waited for.
+  assign in_end = (in_header && in_last_q)
+               || ((in_discard || (in_write && in_half_q)) && (in_last_q || in_word_q == last_word));
+  assign in_end_next = in_write && !in_half_q && (in_last_q || in_word_q == last_word);
   assign answers_d = answers_q + 8'(header_sent_q) - 8'(in_end);
   assign in_full_d = (in_full_q && !in_consume) || in_take;
 
@@ -374,21 +380,30 @@ module mtd_map_stream (
           end
         end
         IN_DATA: begin
-          if (in_discard && in_last_q) begin
-            in_state_q <= IN_HEADER;
-          end else if (in_discard) begin
-            in_state_q <= IN_DISCARD;
-          end else if (in_write && in_half_q) begin
+          if (in_discard || (in_write && in_half_q)) begin
             if (in_last_q) begin
               in_state_q <= IN_HEADER;
             end else if (in_word_q == last_word) begin
+              in_state_q <= IN_RESYNC;
+            end else if (in_discard) begin
               in_state_q <= IN_DISCARD;
             end
           end
         end
-        default: begin
+        IN_DISCARD: begin
           if (in_discard && in_last_q) begin
             in_state_q <= IN_HEADER;
+          end else if (in_discard && in_word_q == last_word) begin
+            in_state_q <= IN_RESYNC;
+          end
+        end
+        default: begin
+          if (in_tail) begin
+            in_state_q <= IN_HEADER;
+          end else if (in_header && !in_last_q && (flush || tag_error)) begin
+            in_state_q <= IN_DISCARD;
+          end else if (in_header && !in_last_q) begin
+            in_state_q <= IN_DATA;
           end
         end
       endcase
@@ -410,7 +425,7 @@ module mtd_map_stream (
   always_ff @(posedge clk) begin
     if (in_header) begin
       in_word_q <= '0;
-    end else if (in_write && in_half_q) begin
+    end else if (in_discard || (in_write && in_half_q)) begin
       in_word_q <= in_word_q + 10'd1;
     end
   end
@@ -445,7 +460,7 @@ module mtd_map_stream (
 
   // STATUS
   assign quiet = !job_q && !fill_q && out_idle && !out_valid_q && !stage_full_q && answers_q == '0
-              && !header_sent_q && !in_full_q && in_state_q == IN_HEADER;
+              && !header_sent_q && !in_full_q && (in_state_q == IN_HEADER || in_state_q == IN_RESYNC);
 
   assign tag_error_event = tag_error;
   assign frame_error_event = frame_error;

@@ -978,7 +978,7 @@ module mtd_tb;
       mapin_data = dram_word(ans_tag, ans_pos);
       case (ans_kind)
         1: mapin_last = (ans_pos == ans_fault_word);
-        3: mapin_last = 1'b0;
+        3, 4: mapin_last = 1'b0;
         default: mapin_last = (ans_pos == 4 * ans_len - 1);
       endcase
     end else begin
@@ -1005,7 +1005,7 @@ module mtd_tb;
     if (e_mi_valid && e_mi_ready) begin
       last_progress = core_cycle;
       if (trace) $display("%0d mapin %h %0d", core_cycle, mapin_data, mapin_last);
-      if (mapin_last) begin
+      if (mapin_last || (ans_kind == 4 && ans_pos == 4 * ans_len - 1)) begin
         ans_active = 1'b0;
         answers_done++;
       end else begin
@@ -1888,6 +1888,14 @@ module mtd_tb;
     src_idle_pct = 20;
     src_idle_max = 30;
     case_start("framing");
+    case_finish();
+
+    // answers without mapin_last, every header answered at once
+    power_on();
+    default_modes();
+    mi_gap_pct = 0;
+    mi_delay_max = 0;
+    case_start("droplast");
     case_finish();
   endtask
 

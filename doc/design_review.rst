@@ -31,7 +31,9 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        report comes 32 + G cycles after its last sample.
      - Serious
      - The corner-turn buffer sends a cell's 16 samples on consecutive cycles. Gaps are
-       tolerated and counted, and the latency limit holds for gap-free cells.
+       tolerated and counted. A gap, or a range cell cut short, stops the whole pipeline
+       and delays every range cell in it by as long, so the latency limit holds for a
+       stream without gaps.
      - ``gaps`` checks reports and ``CNT_GAPS``; ``workload`` measures latency.
    * - DR-3
      - A column length changed by ``COMMIT`` reads stale map cells of the idle set or
@@ -45,8 +47,11 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - Serious
      - The controller's link state resets with ``rst_core_n``. ``_last`` ends every
        column, a misplaced one is counted and the block realigns, and map-out sends no
-       data before a processed column exists.
-     - ``core_reset``, ``maplink``.
+       data before a processed column exists. A map-in answer also ends after data word
+       4L-1 when its ``mapin_last`` is missing, so an answer that follows at once is
+       loaded.
+     - ``core_reset``, ``maplink``; ``framing`` with the cases ``framing`` (one extra word
+       after a missing last) and ``droplast`` (the next answer at once).
    * - DR-5
      - A controller that fetches map-in before it accepts map-out deadlocks against
        read-before-write.

@@ -32,7 +32,8 @@ Clocks
 
 The two clocks are asynchronous. Every crossing between them lies inside the block, through
 two-flop synchronizers and held words that a synchronized handshake qualifies, so the chip
-needs no phase or frequency relation between them. Both enter on the
+needs no phase or frequency relation between them. ``hclk`` may stop between AHB
+transfers, and the core runs on. Both enter on the
 south edge, ``clk_core`` near the middle under the root of its tree and ``hclk`` near the
 west end under the AHB slave (Pins). Like every input, each clock pin is timed as driven by
 a ``sky130_fd_sc_hd__buf_4``.
@@ -116,7 +117,8 @@ must run while a reset is held.
      - A synchronous AHB input with 10 ns maximum and 0 minimum delay, so recovery and
        removal are checked.
      - Returns the register file to its reset values and abandons a configuration
-       transfer. The core runs on with the configuration it holds.
+       transfer whose last word the core has not taken. The core runs on with the
+       configuration it holds.
    * - Both
      - The longer of the two
      -
@@ -234,7 +236,8 @@ Corner-turn buffer
 ------------------
 
 - Once a range cell's first sample is taken, the other 15 samples come on consecutive
-  cycles. Gaps are tolerated and counted, but the latency limit holds only without them.
+  cycles. Gaps are tolerated and counted, but the latency limit holds only for a stream
+  without them.
 - ``in_cell`` increases within a burst and ``in_burst`` changes only between range
   cells. One burst is one azimuth column.
 - A sustained stream of one range cell every 16 cycles is taken without a stop,
@@ -248,14 +251,19 @@ DRAM controller
 - Answer every map-out header, in order, with one map-in column for its next tag. Store
   a data column under its stored tag.
 - Send a map-in column only as the answer to a header.
+- When a header's next tag equals its stored tag, answer with the column that follows
+  the header. Map-out never waits for map-in, so waiting for those data words cannot
+  deadlock.
 - ``mapin_last`` marks the last data word of each column.
 
 Plot extractor
 --------------
 
 - Reports of a range cell leave within 36 ``clk_core`` cycles of its last sample when
-  ``rpt_ready`` is high and the cell had no gap. Azimuth can therefore be stamped at a
-  fixed offset.
+  ``rpt_ready`` is high and the input comes one sample per cycle. A gap, or a range cell
+  cut short, stops the whole pipeline and delays every range cell in it by as long, so
+  the limit holds for a stream without gaps. Azimuth can then be stamped at a fixed
+  offset.
 - ``rpt_ready`` may be low for any time. The block stops taking samples rather than lose
   a report.
 

@@ -73,10 +73,12 @@ Burst input (west edge, ``clk_core``)
      - {ch1 Q, ch1 I, ch0 Q, ch0 I}, each 16-bit two's complement (ch0 I in bits 15:0).
    * - ``in_cell[12:0]``
      - in
-     - Range cell number, held for all 16 samples of the range cell.
+     - Range cell number, held for all 16 samples of the range cell and read only with
+       ``in_valid`` high.
    * - ``in_burst[15:0]``
      - in
-     - Burst tag, held for all samples of a burst. It names the azimuth column.
+     - Burst tag, held for all samples of a burst and read only with ``in_valid`` high.
+       It names the azimuth column.
 
 A range cell is 16 samples, pulses 0 to 15 in order, with one ``in_cell`` and one
 ``in_burst``. The block processes range cells in frames of 16 pipeline cycles. A range
@@ -93,15 +95,17 @@ Rules for the corner-turn buffer:
 - Once a range cell's first sample is taken, the buffer presents the other 15 samples on
   consecutive cycles. A gap (``in_valid`` low inside a range cell) is tolerated: the
   whole pipeline stops until the sample arrives, the range cell is processed correctly,
-  and the gap is counted. The latency limit is stated for range cells without gaps.
+  and the gap is counted. A gap, or a range cell cut short, delays every range cell in
+  the pipeline by as long, so the latency limit holds for a stream without gaps.
 - Within a burst, ``in_cell`` increases from range cell to range cell. A range cell
   whose ``in_cell`` is not greater than that of the last range cell accepted in the same
   burst is dropped and counted (``CNT_DROPPED``).
 - A change of ``in_cell`` or ``in_burst`` inside a range cell ends that frame as an
-  error. The partial range cell is discarded (no report, no map update) and the rest of
-  the frame runs empty. The offered sample is taken, held, and becomes the first sample
-  of a new range cell at the next frame boundary. The event is counted (``CNT_FRAME_ERR``). A 15-sample range cell
-  followed by the next range cell is such a case.
+  error. The partial range cell is discarded (no report, no map update) and counts as
+  never accepted (``in_cell`` order, the 32L count, visits). The rest of the frame runs
+  empty. The offered sample is taken, held, and becomes the first sample of a new range
+  cell at the next frame boundary. The event is counted (``CNT_FRAME_ERR``). A 15-sample
+  range cell followed by the next range cell is such a case.
 
 Map links (north edge, ``clk_core``)
 ------------------------------------
@@ -175,15 +179,23 @@ Block behaviour on the links:
   (read before write). Map-out may lead map-in by any amount. A map-in header can be
   taken at any time after its request, so map-in may start ahead of map-out, and its data
   words then wait.
-- A map-in column whose header tag differs from the requested tag is discarded up to its
-  ``mapin_last`` and counted (``CNT_MAPIN_TAG``). The block requests the tag again with
-  a header-only column.
+- An answer ends at its ``mapin_last`` or, where that is missing, after data word 4L-1,
+  whichever comes first. This holds for answers that are written and for answers that
+  are discarded.
+- A map-in column whose header tag differs from the requested tag is discarded and
+  counted (``CNT_MAPIN_TAG``). The block requests the tag again with a header-only
+  column.
 - A ``mapin_last`` on any word but data word 4L-1 (the header included) is a framing
   error, counted in ``CNT_MAPIN_FRAME``. The column is incomplete, so the block requests
-  the tag again. A missing ``mapin_last`` on word 4L-1 is also a framing error. The
-  block then keeps the 4L words it has written and discards the following words up to and
-  including the next ``mapin_last``. In both cases the block is aligned again from the
-  next column.
+  the tag again.
+- A missing ``mapin_last`` on data word 4L-1 is also a framing error. The block keeps the
+  4L words it has written. If the next word that it takes carries ``mapin_last``, that
+  word is the faulty column's last and is discarded without a further count. Any other
+  word is the header of the next answer. A controller that drops one ``mapin_last`` and
+  goes on with its next answer therefore loses no column. Two or more extra words after
+  a faulty column are not realigned. The first is taken as a header, and the block then
+  stays one answer behind the controller, so each later column is discarded once as a
+  wrong tag and requested again.
 
 Reports (east edge, ``clk_core``)
 ---------------------------------
@@ -246,9 +258,12 @@ AHB-Lite slave (south edge, ``hclk``)
 
 Accesses are 32-bit (``ahb_hsize`` = 2) at word-aligned addresses. Any other size, and a
 word access at an unaligned address, gets a two-cycle ERROR response and has no effect. A
-read right behind a write of the same register returns the new value. Addresses that are not in the register table
-read as 0 and ignore writes, with an OKAY response. Transfers complete with zero wait
-states, except the first transfer after ``hresetn`` as stated under resets.
+read right behind a write of the same register returns the new value, and a ``STATUS``
+read right behind a ``COMMIT`` or ``SNAPSHOT`` write shows the bit that it sets.
+Addresses that are not in the register table read as 0 and ignore writes, with an OKAY
+response. Writes to RO registers are ignored with an OKAY response. Transfers complete
+with zero wait states, except the first transfer after ``hresetn`` as stated under
+resets.
 
 Registers
 ---------
@@ -289,7 +304,8 @@ the next ``COMMIT``. Reads of a configuration register return the working copy.
      - ``STATUS``
      - RO
      - 
-     - [0] COMMIT_BUSY: a configuration transfer is in progress. [1] SNAPSHOT_BUSY.
+     - [0] COMMIT_BUSY: a configuration transfer is in progress. [1] SNAPSHOT_BUSY: set
+       from an accepted ``SNAPSHOT`` until the counter registers hold the copy.
        [2] CORE_ACTIVE: the core is out of reset. [3] CORE_CONFIGURED: the core holds a
        complete configuration.
    * - 0x010
@@ -336,7 +352,7 @@ the next ``COMMIT``. Reads of a configuration register return the working copy.
      - ``SNAPSHOT``
      - WO
      - 
-     - [0] copy all counters into the counter registers.
+     - [0] copy all counters, at one ``clk_core`` edge, into the counter registers.
    * - 0x104 + 4i
      - ``CNT[i]``
      - RO
@@ -353,19 +369,22 @@ Unused bits read as 0. Reads of a write-only register return 0.
      - Counts
    * - 0
      - ``CNT_CELLS``
-     - Range cells processed (reports may follow).
+     - Range cells processed in full (cut and dropped range cells are not counted).
    * - 1
      - ``CNT_REPORTS``
      - Reports sent.
    * - 2
      - ``CNT_GAPS``
-     - Range cells that had one or more gaps.
+     - Range cells in which the pipeline stopped for their next sample, dropped and cut
+       range cells included. ``in_valid`` low while the input stage already holds that
+       sample is no gap.
    * - 3
      - ``CNT_FRAME_ERR``
      - Frames ended by a change of ``in_cell`` or ``in_burst``.
    * - 4
      - ``CNT_DROPPED``
-     - Range cells dropped: ``in_cell`` at or beyond 32L, or not increasing.
+     - Range cells dropped: ``in_cell`` at or beyond 32L, or not increasing. A dropped
+       range cell that is cut short is counted in ``CNT_FRAME_ERR`` instead.
    * - 5
      - ``CNT_MAPIN_TAG``
      - Map-in columns with a wrong tag.
@@ -374,7 +393,7 @@ Unused bits read as 0. Reads of a write-only register return 0.
      - Map-in framing errors.
    * - 7
      - ``CNT_BURSTS``
-     - Set swaps (columns started).
+     - Columns started: set swaps and the first column after a map restart.
    * - 8
      - ``CNT_TAG_JUMP``
      - Bursts whose tag was not the tag loaded in advance.
@@ -393,7 +412,7 @@ Processing
 ----------
 
 All arithmetic is on integers. ``>>>`` is an arithmetic shift right (rounding toward
-minus infinity). W is the FFT word width, the parameter ``FFT_WIDTH`` (18 unless stated).
+minus infinity). W is the FFT word width, the parameter ``FFT_WIDTH`` (16 unless stated).
 
 Window. For channel c, pulse n (0 to 15), sample x (I or Q, 16-bit signed) and coefficient
 C = ``WINc[n]`` (12-bit unsigned)::
@@ -497,7 +516,9 @@ A map restart happens when ENABLE is applied after having been low, and when a `
 with RESTART is applied. ENABLE is low in the core after a core reset until a
 configuration arrives. A restart command first lets the range cells in the pipeline
 finish (input is held), and takes in and discards the answers to outstanding requests.
-The active column is discarded.
+These answers are not checked, and their errors are not counted. One range cell can still
+start, on the new bank and in the old column, in the cycle after the bank switch. The
+active column is discarded.
 
 A map-out column that has started is always sent complete. One that has not started when
 the restart (or ENABLE low) is applied is dropped together with its header, so the request
@@ -510,8 +531,9 @@ always dropped.
 Then both sets are empty and the committed column length is applied. The block waits for
 the first sample offered, takes its tag T, and either loads column T into set 0 (a
 header-only column with next tag T) or, with PRESET, writes ``PRESET_LEVEL`` into every
-bin of set 0. Then it accepts the sample, and requests column T + 1 for set 1 with a
-header-only column. Map-out sends no data column until a processed column exists.
+bin of set 0. Then it requests column T + 1 for set 1 with a header-only column and
+accepts the sample, in either order. Map-out sends no data column until a processed
+column exists.
 
 Configuration banks
 -------------------
@@ -527,7 +549,8 @@ open visit holds no bank and a transfer never waits for a later range cell. When
 range cells use the new bank. ENABLE, PRESET, ``COL_LEN`` and ``PRESET_LEVEL`` are held
 once in the core. ``COL_LEN`` and ``PRESET_LEVEL`` take effect at the next map restart,
 and ENABLE at the next frame boundary. With ENABLE low, no new range cell and no new map
-request starts, and range cells and streams in progress finish.
+request starts. Range cells and streams in progress finish, and the answers to
+outstanding requests are taken and discarded.
 
 Resets
 ------
@@ -547,8 +570,9 @@ Resets
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles
      - Returns the register file to its reset values and forgets the committed copy. A
-       transfer in progress is abandoned. The core keeps running with the configuration
-       it holds. A partly written bank is never selected.
+       transfer in progress is abandoned, unless the core takes its last word before it
+       sees the reset, in which case it takes effect. The core keeps running with the
+       configuration it holds. A partly written bank is never selected.
    * - Both
      - The longer of the two
      - The core holds no configuration. It takes no sample and sends no map word until a

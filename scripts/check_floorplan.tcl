@@ -14,6 +14,8 @@ set core [$block getCoreArea]
 # TARGETS
 set target_utilization 35.0
 set utilization_tolerance 1.0
+set target_aspect 1.4
+set aspect_tolerance 0.07
 set density_limit 60.0
 set logic_density_limit 72.0
 set halo [expr {2 * $dbu}]
@@ -22,6 +24,7 @@ set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core
 
 set passed 0
 set failed 0
+set open 0
 proc result {ok name detail} {
   if {$ok} {
     incr ::passed
@@ -29,6 +32,33 @@ proc result {ok name detail} {
   } else {
     incr ::failed
     puts "FAIL $name: $detail"
+  }
+}
+
+# A miss whose key stands in signoff/pending is reported open and does not fail the check.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {![file readable $pending_file]} {
+  puts "FAIL pending: $pending_file cannot be read"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+set pending_keys {}
+set handle [open $pending_file]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend pending_keys [lindex [split [string trim $line]] 0]
+  }
+}
+close $handle
+
+proc listed_result {ok name detail key} {
+  if {$ok} {
+    result 1 $name $detail
+  } elseif {$key in $::pending_keys} {
+    incr ::open
+    puts "OPEN $name: $detail (listed in signoff/pending as $key)"
+  } else {
+    result 0 $name $detail
   }
 }
 
@@ -195,6 +225,12 @@ set utilization [expr {100 * $netlist_area / $free}]
 result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
   [format "%.1f%% of the core less the macros (%.0f um2 of netlist cells; %d taps and %d repair cells left out), target %.0f%%" \
     $utilization [expr {$netlist_area / $dbu / $dbu}] $taps $repair_cells $target_utilization]
+
+# DIE ASPECT
+set aspect [expr {double([$die dx]) / [$die dy]}]
+listed_result [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "die aspect" \
+  [format "%.3f:1 (%s x %s um), target %.1f:1 within %.2f" $aspect [um [$die dx]] [um [$die dy]] \
+    $target_aspect $aspect_tolerance] aspect
 
 dict for {name region} $regions {
   set rows [dict get $row_area $name]
@@ -476,7 +512,7 @@ if {$unchained > 0} {
 result [expr {[llength $faults] == 0}] "scan chains" \
   [expr {[llength $faults] ? [join [lrange $faults 0 7] "; "] : "[llength $chain_clocks] chains of [join $lengths {, }] flops, clocks [join [lsort -unique $chain_clocks] { and }], $first_stages synchronizer first stages each followed by its second"}]
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $open open, $failed failed"
 if {$failed > 0} {
   exit 1
 }

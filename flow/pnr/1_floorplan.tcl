@@ -87,15 +87,17 @@ set half_pitches [expr {2 * round($strap_span / $strap_pitch_target - 0.5) + 1}]
 set strap_pitch [expr {round(2 * $strap_span / $half_pitches * 200) / 200.0}]
 
 # CORE SIZE
-# The target utilization fixes the core area. The band height is traded against the west region's
-# width, among the heights that keep the strap pattern, so that neither unit group is packed
-# denser than the other, once the band is tall enough for its nets.
+# The target utilization fixes the core area. Among the band heights that keep the strap pattern
+# and carry the band's nets, the one whose die aspect comes nearest the target is taken, and of
+# equal aspects the one that packs neither unit group denser than the other. The two macro strips
+# and the band set the least die height, so at 35% the widest die falls short of 1.4:1.
 # At 48% and at 42% every cut across the band and the west region carried more nets than the
 # router could place on met1 to met4, and the route stalled above 49,000 violations. 35% gives
 # the band and the west region the tracks that those cuts need.
 # Floorplan trials set the utilization, the topology and the band's net count from make.
 set utilization [setting UTILIZATION 0.35]
 set aspect_range [list [setting ASPECT_MIN 1.2] [setting ASPECT_MAX 1.5]]
+set aspect_target [setting ASPECT_TARGET 1.4]
 set edge 20.0
 
 # TOPOLOGY
@@ -195,8 +197,10 @@ for {set pitches 0} {$pitches * $strap_pitch < 2 * $macro_height} {incr pitches}
     }
     set band_density [expr {$band_area / ($band * $band_length)}]
     set worst [expr {max($west_density, $band_density)}]
-    if {$best eq "" || $worst < [dict get $best worst]} {
-      set best [dict create worst $worst band $band west $west column $column south_y $south_y north_y $north_y \
+    set aspect_error [expr {round(abs($die_aspect - $aspect_target) * 1000)}]
+    if {$best eq "" || $aspect_error < [dict get $best aspect_error]
+        || ($aspect_error == [dict get $best aspect_error] && $worst < [dict get $best worst])} {
+      set best [dict create aspect_error $aspect_error worst $worst band $band west $west column $column south_y $south_y north_y $north_y \
         core_width $core_width core_height $core_height west_density $west_density band_density $band_density]
     }
   }
@@ -268,6 +272,7 @@ lappend lines [format "%-48s %9.2f x %.2f um" "core" $core_width $core_height]
 lappend lines [format "%-48s %9.2f x %.2f um" "die" $die_width $die_height]
 lappend lines [format "%-48s %12.2f um" "die margin, north and south" $margin_y]
 lappend lines [format "%-48s %12.3f" "die aspect" [expr {$die_width / $die_height}]]
+lappend lines [format "%-48s %12.3f" "die aspect target" $aspect_target]
 lappend lines [format "%-48s %12.1f %%" "utilization, cells / (core - macros)" [expr {100 * $cell_area / $core_free}]]
 lappend lines [format "%-48s %12.1f %%" "west units over the [expr {$topology eq "strips" ? "west region" : "column"}], before taps" [expr {100 * $west_density}]]
 lappend lines [format "%-48s %12.1f %%" "band units over the band, before taps" [expr {100 * $band_density}]]

@@ -13,13 +13,14 @@ ECO_ROUNDS ?= 2
 # 0 leaves them on the balanced tree.
 PORT_GROUPS ?= 1
 # Floorplan: topology (strips or cross), utilization, nets that the band must carry, die aspect
-# range, unit bounds in placement, the share of the channels open to the placer, and the wiring
+# range and target, unit bounds in placement, the share of the channels open to the placer, and the wiring
 # strip beyond the rows on the north and south edges (um).
 FLOORPLAN ?= strips
 UTILIZATION ?= 0.35
 BAND_NETS ?= 680
 ASPECT_MIN ?= 1.2
 ASPECT_MAX ?= 1.5
+ASPECT_TARGET ?= 1.4
 UNIT_BOUNDS ?= 0
 CHANNEL_OPEN ?= 0
 EDGE_MARGIN ?= 0
@@ -28,7 +29,7 @@ PYTHON_EXE ?= python3
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) TECH_SETUP=$(TECH_SETUP) RC_FILE=$(PNR_RC) \
 	FLOORPLAN=$(FLOORPLAN) UTILIZATION=$(UTILIZATION) BAND_NETS=$(BAND_NETS) ASPECT_MIN=$(ASPECT_MIN) \
-	ASPECT_MAX=$(ASPECT_MAX) UNIT_BOUNDS=$(UNIT_BOUNDS) CHANNEL_OPEN=$(CHANNEL_OPEN) \
+	ASPECT_MAX=$(ASPECT_MAX) ASPECT_TARGET=$(ASPECT_TARGET) UNIT_BOUNDS=$(UNIT_BOUNDS) CHANNEL_OPEN=$(CHANNEL_OPEN) \
 	EDGE_MARGIN=$(EDGE_MARGIN)
 PNR_TECH_FILES = $(wildcard $(dir $(TECH_SETUP))*.lef $(dir $(TECH_SETUP))*.lib)
 PNR_COMMON = flow/pnr/procs.tcl flow/pnr/pnr.mk $(TECH_SETUP) $(PNR_TECH_FILES) $(wildcard flow/sdc/*.sdc)

@@ -55,6 +55,31 @@ set before [timing_summary ${eco_stage}_before]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $electrical slew and capacitance violations before the round"
 
+# WIRE LOADS OF NEW NETS
+proc load_new_nets {old_nets loaded_nets} {
+  set capacitance_per_um [expr {[est::wire_signal_capacitance [sta::find_scene slow]] * 1e6}]
+  set new_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $old_nets $name] || $name in $loaded_nets || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set_load [expr {2 * $length * $capacitance_per_um}] [get_nets $name]
+    lappend new_nets $name
+  }
+  return $new_nets
+}
+
 # MACRO CROSSINGS (macro_crossings.tcl)
 source [file join [file dirname [info script]] macro_crossings.tcl]
 
@@ -139,12 +164,18 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Repairs read the extracted parasitics alone. The nets that a repair adds have no wire
-  # until the round's own extraction, so a new buffer can be too weak for its wire (a buf_1 on
-  # 0.166 pF gave run A's worst path); the next round extracts and repairs again. Placement
-  # estimates would see those wires, but on a routed database this OpenROAD stops every repair
-  # once they are in (EST-0104, inconsistent parasitics state), and with the detailed-routing or
-  # global-routing source its new nets have no global route (RSZ-0074).
+  # Repairs read the extracted parasitics, in which the nets that a repair adds have no wire,
+  # so a new buffer could be too weak for its wire (a buf_1 on 0.498 pF gave run L's worst
+  # path, and no round followed to extract it). Each new net therefore gets a wire load from
+  # its pins' bounding box at twice the half-perimeter, since global route laid such nets
+  # through the band at 2 to 5 times it, and the repairs run again until they add no net.
+  # Placement estimates would see those wires, but on a routed database this OpenROAD stops
+  # every repair once they are in (EST-0104, inconsistent parasitics state).
+  set old_nets [dict create]
+  foreach net [$block getNets] {
+    dict set old_nets [$net getName] 1
+  }
+  set loaded_nets {}
 
   remove_fillers
   set_routing_layers -signal met1-met4 -clock met3-met4
@@ -155,6 +186,19 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
   }
   if {[dict get $before setup] < 0} {
     repair_timing -setup -repair_tns 100
+  }
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set new_nets [load_new_nets $old_nets $loaded_nets]
+    puts "ECO: round $eco_round, wire loads on [llength $new_nets] new nets (pass $pass)"
+    if {[llength $new_nets] == 0} break
+    lappend loaded_nets {*}$new_nets
+    repair_design {*}$eco_design_options
+    if {[dict get $before setup] < 0} {
+      repair_timing -setup -repair_tns 100
+    }
+  }
+  foreach name $loaded_nets {
+    set_load 0 [get_nets $name]
   }
   if {[dict get $before hold] < 0} {
     set hold_barred {}

@@ -694,6 +694,10 @@ netlist.
   specification's 48% and its frozen outline of at most 3,345,000 um². No floorplan at 48%
   routed on met1 to met4 (``runs/route_capacity.rst``, ``runs/floorplan_48.rst``). The
   chip's floorplan must hold the larger outline.
+- Die aspect (``aspect``). The die is 1.280:1 wide, not the specification's rectangle of
+  about 1.4:1, so the block's slot is taller and narrower than planned. The two SRAM strips,
+  with the macros standing, and the band set the least die height of 1710.88 um, and 1.4:1
+  would need a die 2395 um wide, 9.4% more area.
 - Setup and hold, routing, LVS and antennas. All pass sign-off on the rehearsal's final
   layout (setup +0.185 ns at ss, hold +0.005 ns at ff), as does port skew (0.436 ns for
   ``clk_core`` and 0.367 ns for ``hclk`` at ss). They are judged again on the ``make

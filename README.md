@@ -36,10 +36,18 @@ correlation on WNS, stage margins and the clock tree's own targets at ss fail (s
 Open). Run L's verdict inside `make signoff`, before its pending rows were brought up to
 date, is in runs/run_l.rst.
 
-RTL freeze is declared at commit 94751ae. One change has followed, with its reason from the
-global-route census of the 35% route: one chained read bus per SRAM set and a write register
-on the map update path (commit 423ac07, merged in 87be004; plan, sections Clutter map and
-RTL freeze). The outline fixed at the freeze from 48% utilization did not route on met1 to
+**The head of main is not run L's design.** After the release, commit d78d206 changed the
+RTL for a failing test (a DRAM controller that drops one `mapin_last` and goes on with its
+next answer hung the block; case `droplast`), commit f890e6d made the floorplan stage and
+check hold the die aspect to 1.4:1 (the die stays 1.280:1, row `aspect`), and commit 144d4c1
+gives the ECO rounds' new nets a wire load before a second repair. The layout of that RTL and
+flow has not finished; until it has, every layout figure below is run L's.
+
+RTL freeze is declared at commit 94751ae. Two changes have followed. One, with its reason
+from the global-route census of the 35% route, gives each SRAM set one chained read bus and
+puts a write register on the map update path (commit 423ac07, merged in 87be004; plan,
+sections Clutter map and RTL freeze). The other ends every map-in answer at its `mapin_last`
+or after data word 4L-1 (commit d78d206, for the failing case `droplast`). The outline fixed at the freeze from 48% utilization did not route on met1 to
 met4, nor did four further floorplans at 48% (runs/floorplan_48.rst), so the outline stays at
 35%: core 2178.10 x 1700.00 um and die 2189.14 x 1710.88 um (3,745,400 um², 12.0% more than
 the frozen outline). **The requirements' 48% utilization is not met.**
@@ -64,6 +72,7 @@ or the stage reports. Misses are in bold.
 | IR feed points | as committed | PASS | `make check-sources` |
 | Utilization (cells over core less macros) | 48% | **34.8%** (plan target 35%) | `make check-floorplan` |
 | Die area (goal of the frozen outline) | 3,345,000 um² | **3,745,400 um²** | signoff goals |
+| Die aspect | about 1.4:1 | **1.280:1** (2189.14 x 1710.88 um) | floorplan stage report, `make check-floorplan` (open) |
 | Region density before the clock tree | 72% west and band, 60% elsewhere | 50.9% west, 47.2% band, 13.0% at most in the gaps | `make check-floorplan` |
 | Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | **+0.205 ns** | stage report, `make stage-margins` |
 | Clock-tree setup WNS | +0.55 ns | **+0.453 ns** | same |
@@ -142,16 +151,15 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   through `wire11257`, a `buf_1` that the ECO stage's second and last round of slew repair
   added without seeing its wire: it drives 0.498 pF at 9.1 ns of slew (runs/run_l.rst,
   runs/run_l_paths.txt). Global route ended at +0.358 ns and the ECO stage's input at
-  +0.380 ns extracted, so the miss is the ECO stage's own. The fix to try: a second repair in
-  a session of its own on placement estimates, which a trial on another layout showed to run
-  on the routed database and to see the last round's buffer nets (runs/run_l.rst, section ECO
-  stage); or no round ends on a repair that has not been extracted.
+  +0.380 ns extracted, so the miss is the ECO stage's own. Since commit 144d4c1 each round
+  gives the nets that its repairs add a wire load of twice their half-perimeter and repairs
+  again before it reroutes; that flow has not yet been run on the block.
 - Slew and capacitance (row `mtd:electrical`): 133 pins over 1.2 ns at ss, 84 at tt, 76 at
   ff; 3, 3 and 1 over their capacitance limit. The worst are the nets of the ECO stage's own
   buffers (above); the rehearsal's were mostly nets that global route laid at 2 to 5 times
   their half-perimeter through the band (runs/electrical.rst), which the ECO stage's slew
   repair, sizing on the extracted view of the net it splits, does not fix.
-- Correlation and stage margins: the mean data-path error of the 1,000 worst paths is 4.98%
+- Correlation and stage margins (rows `correlation` and `stage_margins`): the mean data-path error of the 1,000 worst paths is 4.98%
   (target 5%), but the global-route WNS (+0.358 ns) is 1.734 ns from the extracted one, and
   global route to extraction loses 1.735 ns against its margin of 0.25 ns. Both come from the
   path above, whose ECO buffer the estimate does not hold; the worst-correlated paths are
@@ -162,9 +170,16 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   burst (0.427), map (0.185) and every `hclk` group are met, and every target at ff. Earlier
   tree changes judged at global route (runs/clock_targets.rst, runs/tree_targets.rst) are not
   in the flow.
-- Global-route overflow: 70 tracks, 2 of them at the band's west mouth (928 tracks used
+- Global-route overflow (row `grt_overflow`): 70 tracks, 2 of them at the band's west mouth (928 tracks used
   against a budget of 849), so `make check-grt` fails. The router still reached a clean
   route. Pin and gap changes that left 31 tracks (runs/grt_overflow.rst) are not in the flow.
+- Die aspect (row `aspect`): 1.280:1 against the requirements' rectangle of about 1.4:1.
+  The two SRAM strips, with the macros standing, and the band (289.3 um, the least height
+  on the strap pattern that carries its 680 nets) set the least die height of 1710.88 um,
+  and the cells at 35% fill 2189.14 um of width. 1.4:1 would need a die 2395 um wide, 9.4%
+  more area on a die-area goal that is already missed, so the floorplan stage takes the
+  aspect nearest 1.4 that the band allows and `make check-floorplan` reports the miss as
+  open.
 - The requirements' 48% utilization (row `utilization`) and the frozen outline's die area
   (row `mtd:goals:die_area_um2`): the first 48% and 42% floorplans did not route
   (runs/route_capacity.rst), nor did four more at 48% (runs/floorplan_48.rst), whose

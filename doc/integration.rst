@@ -675,56 +675,40 @@ figures on paths through the macros are estimates.
 Open items
 ----------
 
-Release 1.0 (doc/release.rst) is run L's layout. On it the signoff command fails setup at
-ss in func (-1.377 ns on two write-data registers of set 0, made by the ECO stage's last
-slew repair, ``mtd:slack``) and leaves slew and capacitance (133 and 3 pins at ss,
-``mtd:electrical``) and the die-area goal open; routing, antennas, DRC, LVS, IR, hold, port
-skew (0.425 ns ``clk_core``, 0.326 ns ``hclk`` at ss) and clock-pin slew (141.3 ps at tt)
-pass. No boundary pin is among the electrical misses. Where an item below gives the
-rehearsal's figure, run L's is in the README, section Targets and results.
+Release 1.0 (doc/release.rst) is run L's layout (``make signoff`` of commit 74ea500,
+``runs/run_l.rst``), and every figure below is run L's. The block is not signed off and is
+not yet a hand-off. Each item names its row in ``signoff/pending`` in brackets. Routing,
+antennas, DRC, LVS, IR drop (0.85%), hold (+0.010 ns at ff), port skew (0.425 ns
+``clk_core``, 0.326 ns ``hclk`` at ss) and clock-pin slew (141.3 ps at tt) pass sign-off.
 
-The block is not signed off and is not yet a hand-off. Each item below gives its figure
-and the run that gave it, as ``signoff/pending`` does where it has a row (in brackets), and
-is brought up to date with the final run or closed by it. Run A is the flow of be50e47 on the
-netlist of 893fbf6 (``runs/eco_round.rst``), and e787183 the last clean route of the same
-netlist.
+The RTL after the release ends every map-in answer at its ``mapin_last`` or after data word
+4L-1 (interface document, Map links). Its layout has not been signed off, so the views of
+release 1.0 hold the earlier map-in behaviour, in which a controller that drops a
+``mapin_last`` and goes on with its next answer stops the block until ``rst_core_n``.
 
 - Outline (``mtd:goals:die_area_um2``, ``utilization``). The die is derived at 35%
-  utilization, 2189.14 x 1710.88 um (3,745,400 um²) for the current netlist, against the
-  specification's 48% and its frozen outline of at most 3,345,000 um². No floorplan at 48%
-  routed on met1 to met4 (``runs/route_capacity.rst``, ``runs/floorplan_48.rst``). The
-  chip's floorplan must hold the larger outline.
+  utilization, 2189.14 x 1710.88 um (3,745,400 um²), against the specification's 48% and
+  its frozen outline of at most 3,345,000 um². No floorplan at 48% routed on met1 to met4
+  (``runs/route_capacity.rst``, ``runs/floorplan_48.rst``). The chip's floorplan must hold
+  the larger outline.
 - Die aspect (``aspect``). The die is 1.280:1 wide, not the specification's rectangle of
   about 1.4:1, so the block's slot is taller and narrower than planned. The two SRAM strips,
   with the macros standing, and the band set the least die height of 1710.88 um, and 1.4:1
   would need a die 2395 um wide, 9.4% more area.
-- Setup and hold, routing, LVS and antennas. All pass sign-off on the rehearsal's final
-  layout (setup +0.185 ns at ss, hold +0.005 ns at ff), as does port skew (0.436 ns for
-  ``clk_core`` and 0.367 ns for ``hclk`` at ss). They are judged again on the ``make
-  signoff`` layout.
-- Clock-pin slew (``mtd:clocks``). 119 of 9,704 clock pins over 150 ps at tt on the
-  rehearsal, worst 250.4 ps. The tree stage of the current flow holds each leaf to the
-  limit; it has not been routed.
+- Setup (``mtd:slack``). -1.377 ns at ss in func on two write-data registers of set 0,
+  through a buffer that the ECO stage's last slew repair added. Every other corner and mode
+  meets setup. No boundary path is among the misses.
+- Slew and capacitance (``mtd:electrical``). 133 pins over the 1.2 ns slew limit at ss and 3
+  over their capacitance limit, on nets inside the block. No boundary pin is among them.
+- Clock tree targets (``clock_tree``). ``make check-clock-tree`` misses at ss the latest
+  ``clk_core`` register arrival (4.770 ns against 4.5), the register skew (1.192 ns against
+  1.0), and the clock gates, report port registers and scan port registers (0.928, 0.613
+  and 0.569 ns against 0.5). The fast corner meets every target. The insertion delays of
+  these notes come from the same check.
+- Global-route overflow, correlation and stage margins (``grt_overflow``, ``correlation``,
+  ``stage_margins``). They concern the flow's estimates, not the block's boundary.
 - AHB read path. The path from ``ahb_haddr`` to ``ahb_hrdata`` has 2.97 ns of logic after
-  its 10 ns input delay. It passes on the rehearsal, whose worst setup path at ss has
-  +0.185 ns.
-- Slew and capacitance (``mtd:electrical``). 303 pins over the 1.2 ns slew limit at ss and 3
-  over their capacitance limit on the rehearsal. They lie on 30 nets inside the block, most
-  of them routed at 2 to 5 times their pins' half-perimeter (``runs/electrical.rst``). No
-  boundary pin is among them.
-- Global-route overflow. Run E, whose stages the rehearsal shares, left 136 tracks of
-  overflow at global route (``make check-grt`` fails); its router still reached a clean
-  route.
-- Clock tree targets (``clock_tree``). On the rehearsal, ``make check-clock-tree`` misses at
-  ss the latest ``clk_core`` register arrival (5.045 ns against 4.5), the register skew
-  (1.311 ns against 1.0) and the clock gates' skew (0.978 ns against 0.5), and the fast
-  corner meets every target. The insertion delays of these notes come from the same check.
-- Stage margins and correlation. The stage margins are met on the rehearsal, and the
-  correlation check passes there on the global-route stage's own estimate.
-  Both concern the flow's estimates, not the block's boundary.
-- Hand-off views. The views were built from the rehearsal's final database, and each was
-  read back with extracted SPEF at every corner. They are rebuilt from the ``make signoff``
-  layout. The first ``make signoff`` from a clean checkout (run G) diverged from the
-  rehearsal's layout at the repair stage and was stopped in its route stage
-  (``runs/run_g.rst``), so the insertion delays and boundary figures of these notes are
-  still the rehearsal's. The pin table above comes from run D's global-route database.
+  its 10 ns input delay, and meets timing on run L.
+- Hand-off views. ``make handoff`` built every view from run L's final database and read
+  each back with extracted SPEF at every corner. The pin table above comes from run D's
+  global-route database and has not been generated again from run L's final database.

@@ -635,3 +635,23 @@ row says otherwise. The record of each run is in this folder.
      - 0 router violations, DRC and LVS clean, no antenna net
      - 627,747
      - ``run_l.rst``
+   * - Run M, ``make signoff`` of 144d4c1 (map-in change) from a clean checkout
+     - 144d4c1
+     - first detailed route, stopped after 43 passes
+     - -0.188 at global route (one endpoint)
+     - -0.188
+     - +0.014
+     - 68
+     - first route 12 after 43 passes (stopped)
+     - 
+     - ``run_m.rst``
+   * - Unit bounds on run M's netlist, to global route
+     - 144d4c1 with ``UNIT_BOUNDS=1``
+     - global route
+     - +0.353 at global route
+     - 0
+     - -0.035
+     - 62
+     - 
+     - 
+     - ``run_m.rst``

@@ -36,12 +36,15 @@ correlation on WNS, stage margins and the clock tree's own targets at ss fail (s
 Open). Run L's verdict inside `make signoff`, before its pending rows were brought up to
 date, is in runs/run_l.rst.
 
-**The head of main is not run L's design.** After the release, commit d78d206 changed the
-RTL for a failing test (a DRAM controller that drops one `mapin_last` and goes on with its
-next answer hung the block; case `droplast`), commit f890e6d made the floorplan stage and
-check hold the die aspect to 1.4:1 (the die stays 1.280:1, row `aspect`), and commit 144d4c1
-gives the ECO rounds' new nets a wire load before a second repair. The layout of that RTL and
-flow has not finished; until it has, every layout figure below is run L's.
+**The head of main is not run L's design, and its layout has not finished.** After the
+release, commit d78d206 changed the RTL for a failing test (a DRAM controller that drops one
+`mapin_last` and goes on with its next answer hung the block; case `droplast`), commit
+f890e6d made the floorplan stage and check hold the die aspect to 1.4:1 (the die stays
+1.280:1, row `aspect`), and commit 144d4c1 gives the ECO rounds' new nets a wire load before
+a second repair. Run M, `make signoff` of 144d4c1 from a new clone (runs/run_m.rst),
+was stopped at 23:38 in its route stage, whose first detailed route had 12 violations left after 43 passes (4 h 50 min), before the antenna steps, the ECO stage and sign-off. The new RTL therefore has no routed layout and no sign-off, and every layout
+figure below is run L's, of the RTL before d78d206. Bench 16 of 16 (with `droplast`),
+mutants and coverage pass on the head in CI.
 
 RTL freeze is declared at commit 94751ae. Two changes have followed. One, with its reason
 from the global-route census of the 35% route, gives each SRAM set one chained read bus and
@@ -142,6 +145,13 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
 
 ## Open
 
+- **Layout of the head (run M).** Run M's stages to global route gave setup -0.188 ns at ss
+  (one endpoint in `g_channel[1].u_power`; run L +0.358 ns), hold +0.014 ns and 68 tracks
+  of overflow. Its first detailed route converged far more slowly than run L's (0 after 33
+  passes in 83 minutes): 69,733 violations after the first pass, 41 after the 32nd and 12 after the 43rd, when run M was stopped at 23:38, most passes from the tenth on spent on one thread. Its last violations lie at the band's west end, where
+  the placement put 30% of the FFTs' cells. The ECO stage's wire loads (commit 144d4c1) have
+  therefore not run on the block. The route stage runs as one make stage, so a stopped
+  route is made again from its first pass.
 - **Not signed off.** Run L's sign-off run fails setup at ss in func and is open on electrical
   and goals; the own checks fail global-route overflow, correlation, stage margins and the
   clock tree's own targets at ss. Each is below, with its row in `signoff/pending` where it
@@ -180,6 +190,10 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   more area on a die-area goal that is already missed, so the floorplan stage takes the
   aspect nearest 1.4 that the band allows and `make check-floorplan` reports the miss as
   open.
+- Stage setup targets (row `stage_wns`): the plan's placed WNS of +1.05 ns and tree WNS of
+  +0.55 ns are missed on run L (+0.205 and +0.453 ns); global route meets +0.25 ns.
+- Cell count (row `cell_count`): 54,635 cells on run L against the requirements' estimate of
+  about 37,000 (plan, section Size); the specification's limit of 74,000 is met.
 - The requirements' 48% utilization (row `utilization`) and the frozen outline's die area
   (row `mtd:goals:die_area_um2`): the first 48% and 42% floorplans did not route
   (runs/route_capacity.rst), nor did four more at 48% (runs/floorplan_48.rst), whose
@@ -190,8 +204,10 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   (runs/layer_rc.rst) and has not been fitted again from run L's layout; a new fit changes
   every stage from placement on, so it is the input of the next full run, not of this
   release.
-- Reproducibility: from floorplan to the first detailed route run L's databases were byte
-  for byte those of runs I to K and the keep-out trial, and its antenna repair step repeated
+- Reproducibility: on the head's flow, the netlist and the placement and repair databases
+  of run M were made byte for byte the same in two further folders (runs/run_m.rst). From
+  floorplan to the first detailed route run L's databases were byte for byte those of runs
+  I to K and the keep-out trial, and its antenna repair step repeated
   the stall counts of the trial pass for pass. The clear step, the ECO stage and the hand-off
   views have been made once by the flow (run L); a second `make signoff` from another
   folder has not been run.
@@ -212,6 +228,21 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   of 21.6 ns or more. doc/verification.rst, section Mutants that no run can show, gives the
   reason for each survivor.
 - The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
+
+## Closed after release 1.0
+
+- A DRAM controller that drops one `mapin_last` and goes on with its next answer no longer
+  stops the block: every map-in answer, written or discarded, ends at its `mapin_last` or
+  after data word 4L-1 (commit d78d206). The bench case `droplast` failed on the earlier RTL
+  and passes now; the interface document's map-link rules state the behaviour, including
+  what two or more extra words do. The layout of this RTL is open (above).
+- The die aspect is reported by the floorplan stage against its target of 1.4 and held by
+  `make check-floorplan`, which fails on a miss unless it is listed; it is listed (row
+  `aspect`). With the row taken out the check failed with `FAIL die aspect: 1.280:1`.
+- Every miss that this README marks has a row in `signoff/pending`.
+- The interface document and integration notes: the 36-cycle latency holds for a stream
+  without gaps, `FFT_WIDTH` is 16 unless stated, and the counters, busy bits, snapshot,
+  restart, ENABLE low, `hresetn` and DRAM-controller rules that they left open are stated.
 
 ## Closed by run L
 

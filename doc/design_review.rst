@@ -49,9 +49,12 @@ run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        column, a misplaced one is counted and the block realigns, and map-out sends no
        data before a processed column exists. A map-in answer also ends after data word
        4L-1 when its ``mapin_last`` is missing, so an answer that follows at once is
-       loaded.
+       loaded. A last-carrying word after a missing last is the next answer's header when
+       it carries the requested tag, so a header-only answer that follows is counted and
+       its tag requested again.
      - ``core_reset``, ``maplink``; ``framing`` with the cases ``framing`` (one extra word
-       after a missing last) and ``droplast`` (the next answer at once).
+       after a missing last) and ``droplast`` (the next answer at once, whole or cut to
+       its header with a last).
    * - DR-5
      - A controller that fetches map-in before it accepts map-out deadlocks against
        read-before-write.

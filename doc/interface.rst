@@ -189,13 +189,24 @@ Block behaviour on the links:
   error, counted in ``CNT_MAPIN_FRAME``. The column is incomplete, so the block requests
   the tag again.
 - A missing ``mapin_last`` on data word 4L-1 is also a framing error. The block keeps the
-  4L words it has written. If the next word that it takes carries ``mapin_last``, that
-  word is the faulty column's last and is discarded without a further count. Any other
-  word is the header of the next answer. A controller that drops one ``mapin_last`` and
-  goes on with its next answer therefore loses no column. Two or more extra words after
-  a faulty column are not realigned. The first is taken as a header, and the block then
-  stays one answer behind the controller, so each later column is discarded once as a
-  wrong tag and requested again.
+  4L words it has written and takes the next word as follows.
+
+  - A word without ``mapin_last`` is the header of the next answer.
+  - A word with ``mapin_last`` whose bits 15:0 equal the requested tag is the header of
+    the next answer, carrying a last. That is a framing error as above, and the tag is
+    requested again.
+  - A word with ``mapin_last`` and any other value in bits 15:0 is the faulty column's
+    last. It is discarded without a further count.
+
+  A controller that drops one ``mapin_last`` and goes on with its next answer therefore
+  loses no column, whether that answer is a whole column or a header with a last.
+- Three inputs after a missing ``mapin_last`` are not realigned. Two or more extra words
+  after the faulty column, or one extra last word whose bits 15:0 equal the requested tag,
+  are taken as a header, and the block then stays one answer behind the controller, so
+  each later column is discarded once as a wrong tag and requested again. A next answer
+  whose header carries both ``mapin_last`` and a wrong tag is taken as the faulty column's
+  last, and the block then waits for an answer that the controller has already sent. Only
+  ``rst_core_n`` ends that wait.
 
 Reports (east edge, ``clk_core``)
 ---------------------------------

@@ -364,7 +364,7 @@ def build_droplast():
         send(offset, index)
 
     # answers: 0 to 8 tags 0 to 8, 9 tag 8 again, 10 to 12 tags 9, 10 and 10 again (the
-    # restart), 13 to 20 tags 11 to 18
+    # restart), 13 to 19 tags 11 to 17, 20 tag 17 again, 21 tag 18
     case.faults = [
         (model.FAULT_DROP_LAST, 0, 0),
         (model.FAULT_DROP_LAST, 1, 0),
@@ -375,6 +375,7 @@ def build_droplast():
         (model.FAULT_DROP_LAST, 13, 0),
         (model.FAULT_MISSING_LAST, 15, 0),
         (model.FAULT_DROP_LAST, 17, 0),
+        (model.FAULT_DROP_LAST_HEADER_LAST, 18, 0),
     ]
     case.columns = [random_column(rng, 1, noise - 500, noise + 5000) for _ in range(19)]
     return case
@@ -540,7 +541,7 @@ EXPECTS = {
     "maplink": lambda case, result: (result.counters[model.CNT_MAPIN_TAG], result.counters[model.CNT_MAPIN_FRAME],
                                      result.counters[model.CNT_TAG_JUMP]) == (1, 2, 2),
     "droplast": lambda case, result: (result.counters[model.CNT_MAPIN_TAG], result.counters[model.CNT_MAPIN_FRAME],
-                                      result.counters[model.CNT_BURSTS]) == (1, 8, 17),
+                                      result.counters[model.CNT_BURSTS]) == (1, 10, 17),
     "short_l1": lambda case, result: result.counters[model.CNT_BURSTS] == 6,
     "config": lambda case, result: result.counters[model.CNT_DROPPED] == 4,
     "restart": lambda case, result: result.counters[model.CNT_BURSTS] == 3,

@@ -58,6 +58,7 @@ FAULT_EARLY_LAST = 1
 FAULT_WRONG_TAG = 2
 FAULT_MISSING_LAST = 3
 FAULT_DROP_LAST = 4
+FAULT_DROP_LAST_HEADER_LAST = 5
 
 # W16^e as (round(16384 cos), round(16384 sin))
 TWIDDLE = {
@@ -235,8 +236,9 @@ class Controller:
             if answer in self.faults:
                 raise CaseError(f"two faults on answer {answer}")
             self.faults[answer] = (kind, word)
-        self.answers = deque()
+        self.words = deque()
         self.answer_count = 0
+        self.header_last = False
         self.incoming = None
 
     def receive(self, word, last):
@@ -275,7 +277,12 @@ class Controller:
         words = [[tag, False]] + [[word, False] for word in data]
         words[-1][1] = True
         kind, position = self.faults.get(self.answer_count, (0, 0))
-        if kind == FAULT_EARLY_LAST:
+        if self.header_last:
+            if kind:
+                raise CaseError(f"fault on answer {self.answer_count}, which a kind 5 fault cuts to its header")
+            words = [[tag, True]]
+            self.header_last = False
+        elif kind == FAULT_EARLY_LAST:
             if position >= 4 * length - 1:
                 raise CaseError(f"early last on word {position} is not early")
             words = words[:position + 2]
@@ -287,16 +294,19 @@ class Controller:
             words.append([0, True])
         elif kind == FAULT_DROP_LAST:
             words[-1][1] = False
+        elif kind == FAULT_DROP_LAST_HEADER_LAST:
+            words[-1][1] = False
+            self.header_last = True
         elif kind:
             raise CaseError(f"unknown fault kind {kind}")
         self.answer_count += 1
-        self.answers.append([tuple(word) for word in words])
+        self.words.extend(tuple(word) for word in words)
 
     def check_done(self):
         unused = [answer for answer in self.faults if answer >= self.answer_count]
-        if unused:
-            raise CaseError(f"faults on answers {unused} that were never sent")
-        if self.answers or self.incoming is not None:
+        if unused or self.header_last:
+            raise CaseError(f"faults on answers {unused or [self.answer_count]} that were never sent")
+        if self.words or self.incoming is not None:
             raise CaseError("map link not idle at the end")
 
 
@@ -361,6 +371,7 @@ class Block:
         self.stats = {}
         self.outgoing = None
         self.held = False
+        self.resync = False
 
     # registers and commit
     def write(self, address, data):
@@ -418,39 +429,42 @@ class Block:
         self.send(header_word(tag, 0, False, self.length), True)
         self.load(index, tag)
 
+    def take(self):
+        if not self.controller.words:
+            raise CaseError("the block waits for a map-in word that was never sent")
+        return self.controller.words.popleft()
+
+    # The block takes the words of the link one at a time and knows answers only by their
+    # headers and lasts, so the model reads the controller's words as one stream.
     def load(self, index, tag):
         size = 4 * self.length
         while True:
-            answer = self.controller.answers.popleft()
-            header, last = answer[0]
-            data = []
-            complete = False
+            header, last = self.take()
+
+            # After a missing last, a word with a last and another tag is the faulty
+            # answer's tail. Any other word is the next answer's header.
+            if self.resync:
+                self.resync = False
+                if last and header & TAG_MASK != tag:
+                    header, last = self.take()
+
             if last:
                 self.count(CNT_MAPIN_FRAME)
-                consumed = 1
-            elif header & TAG_MASK != tag:
+                self.send(header_word(tag, 0, False, self.length), True)
+                continue
+            wrong_tag = header & TAG_MASK != tag
+            if wrong_tag:
                 self.count(CNT_MAPIN_TAG)
-                consumed = min(next((n + 1 for n, (_, flag) in enumerate(answer) if flag), len(answer)), size + 1)
-            else:
-                consumed = 1
-                for word, end in answer[1:]:
-                    consumed += 1
-                    data.append(word)
-                    if len(data) == size:
-                        complete = True
-                        if not end:
-                            self.count(CNT_MAPIN_FRAME)
-
-                            # The next word taken is discarded as the answer's tail only if it
-                            # carries mapin_last, otherwise it is the next answer's header.
-                            if consumed < len(answer) and answer[consumed][1]:
-                                consumed += 1
-                        break
-                    if end:
-                        self.count(CNT_MAPIN_FRAME)
-                        break
-            if consumed != len(answer):
-                raise CaseError("map-in answer and block disagree on the column end")
+            data = []
+            end = False
+            while len(data) < size and not end:
+                word, end = self.take()
+                data.append(word)
+            complete = not wrong_tag and len(data) == size
+            if not wrong_tag and end != complete:
+                self.count(CNT_MAPIN_FRAME)
+            if len(data) == size and not end:
+                self.resync = True
             if complete:
                 self.sets[index].tag = tag
                 self.sets[index].levels = column_levels(data)
@@ -713,36 +727,45 @@ def self_test():
         failures.append("mean")
 
     # map-in fault kinds on the first of two answers, back to back where the column is kept
-    expected_counts = {
-        0: (0, 0, 2),
-        FAULT_EARLY_LAST: (0, 1, 3),
-        FAULT_WRONG_TAG: (1, 0, 3),
-        FAULT_MISSING_LAST: (0, 1, 2),
-        FAULT_DROP_LAST: (0, 1, 2),
-    }
+    framing_items = [
+        (0, 0x10, (0, 0, 2), 0),
+        (FAULT_EARLY_LAST, 0x10, (0, 1, 3), 0),
+        (FAULT_WRONG_TAG, 0x10, (1, 0, 3), 0),
+        (FAULT_MISSING_LAST, 0x10, (0, 1, 2), 0),
+        (FAULT_DROP_LAST, 0x10, (0, 1, 2), 0),
+        (FAULT_DROP_LAST_HEADER_LAST, 0x10, (0, 2, 3), 0),
+
+        # The extra word 0 of kind 3 meets a request for tag 0, so it is taken as that
+        # request's header with a last. The block then stays one answer behind.
+        (FAULT_MISSING_LAST, 0xFFFF, (0, 2, 3), 5),
+    ]
     framing = True
-    for kind, (tag_errors, frame_errors, answers) in expected_counts.items():
+    for kind, first_tag, (tag_errors, frame_errors, answers), words_left in framing_items:
         columns = [[generator.getrandbits(64) for _ in range(4)] for _ in range(2)]
-        controller = Controller(0x10, 1, columns, [(kind, 0, 1)] if kind else [])
+        controller = Controller(first_tag, 1, columns, [(kind, 0, 1)] if kind else [])
         block = Block(controller)
         block.length = 1
         back_to_back = answers == 2
+        tags = [first_tag, (first_tag + 1) & TAG_MASK]
         try:
-            block.send(header_word(0x10, 0, False, 1), True)
+            block.send(header_word(tags[0], 0, False, 1), True)
             if back_to_back:
-                block.send(header_word(0x11, 0, False, 1), True)
-            block.load(0, 0x10)
+                block.send(header_word(tags[1], 0, False, 1), True)
+            block.load(0, tags[0])
             if not back_to_back:
-                block.send(header_word(0x11, 0, False, 1), True)
-            block.load(1, 0x11)
-            controller.check_done()
+                block.send(header_word(tags[1], 0, False, 1), True)
+            block.load(1, tags[1])
+            if not words_left:
+                controller.check_done()
         except CaseError as error:
-            print(f"map-in fault kind {kind}: {error}")
+            print(f"map-in fault kind {kind}, first tag {first_tag:#06x}: {error}")
             framing = False
             continue
         loaded = all(block.sets[index].levels == column_levels(columns[index]) for index in range(2))
         counts = (block.counters[CNT_MAPIN_TAG], block.counters[CNT_MAPIN_FRAME], controller.answer_count)
-        if not loaded or counts != (tag_errors, frame_errors, answers):
+        if not loaded or counts != (tag_errors, frame_errors, answers) or len(controller.words) != words_left:
+            print(f"map-in fault kind {kind}, first tag {first_tag:#06x}: counts {counts}, "
+                  f"{len(controller.words)} words left")
             framing = False
     print(f"map-in fault kinds: {'ok' if framing else 'FAIL'}")
     if not framing:

@@ -113,6 +113,7 @@ module mtd_map_stream (
   logic        in_header;
   logic        in_discard;
   logic        in_tail;
+  logic        in_resync_tag;
   logic        in_write;
   logic        in_consume;
   logic        in_full_d;
@@ -331,8 +332,10 @@ module mtd_map_stream (
   // written in two cycles, one half to each address of its bank, after map-out has read
   // that word of the same set.
   assign in_take = mapin_valid && in_ready_q;
-  assign in_header = in_full_q && (in_state_q == IN_HEADER || (in_state_q == IN_RESYNC && !in_last_q));
-  assign in_tail = in_full_q && in_state_q == IN_RESYNC && in_last_q;
+  assign in_resync_tag = in_data_q[15:0] == job_next_tag_q;
+  assign in_header = in_full_q && (in_state_q == IN_HEADER
+                                   || (in_state_q == IN_RESYNC && (!in_last_q || in_resync_tag)));
+  assign in_tail = in_full_q && in_state_q == IN_RESYNC && in_last_q && !in_resync_tag;
   assign in_discard = in_full_q && (in_state_q == IN_DISCARD || (in_state_q == IN_DATA && flush));
   assign in_write = in_full_q && in_state_q == IN_DATA && !flush
                  && ({1'b0, in_word_q} < words_read_q || in_half_q);
@@ -347,8 +350,9 @@ module mtd_map_stream (
 
   // An answer ends at its last or, when that is missing, after data word 4L-1, whether it
   // is written or discarded. The word after a missing last is taken as the faulty answer's
-  // tail when it carries a last, and otherwise as the next answer's header, so an answer
-  // that follows at once is neither lost nor waited for.
+  // tail when it carries a last and its bits 15:0 differ from the requested tag. Otherwise
+  // it is the next answer's header, with or without a last, so an answer that follows at
+  // once is neither lost nor waited for.
   assign in_end = (in_header && in_last_q)
                || ((in_discard || (in_write && in_half_q)) && (in_last_q || in_word_q == last_word));
   assign in_end_next = in_write && !in_half_q && (in_last_q || in_word_q == last_word);
@@ -398,7 +402,7 @@ module mtd_map_stream (
           end
         end
         default: begin
-          if (in_tail) begin
+          if (in_tail || (in_header && in_last_q)) begin
             in_state_q <= IN_HEADER;
           end else if (in_header && !in_last_q && (flush || tag_error)) begin
             in_state_q <= IN_DISCARD;

@@ -498,6 +498,8 @@ module mtd_tb;
   logic [15:0] ans_tag = '0;
   int          ans_kind = '0;
   int          ans_fault_word = '0;
+  bit          ans_header_last = '0;    // answer cut to its header, which carries mapin_last
+  bit          header_last_next = '0;
   int          ans_delay = '0;
   int          answer_count = '0;
   int          headers_seen = '0;
@@ -881,6 +883,7 @@ module mtd_tb;
     ans_active = 1'b0;
     headers_seen = 0;
     answers_done = 0;
+    header_last_next = 1'b0;
     mo_words_left = 0;
     mo_column.delete();
     mo_tail_hold = 1'b0;
@@ -963,6 +966,8 @@ module mtd_tb;
         ans_fault_word = int'(faults[i][11:0]);
       end
     end
+    ans_header_last = header_last_next;
+    header_last_next = (ans_kind == 5);
     answer_count++;
     ans_delay = urange(0, mi_delay_max);
   endfunction
@@ -973,12 +978,12 @@ module mtd_tb;
     if (ans_pos < 0) begin
       tag = (ans_kind == 2) ? ans_tag + 16'h0100 : ans_tag;
       mapin_data = (rand64() & 64'hFFFF_FFFF_FFFF_0000) | 64'(tag);
-      mapin_last = 1'b0;
+      mapin_last = ans_header_last;
     end else if (ans_pos < 4 * ans_len) begin
       mapin_data = dram_word(ans_tag, ans_pos);
       case (ans_kind)
         1: mapin_last = (ans_pos == ans_fault_word);
-        3, 4: mapin_last = 1'b0;
+        3, 4, 5: mapin_last = 1'b0;
         default: mapin_last = (ans_pos == 4 * ans_len - 1);
       endcase
     end else begin
@@ -1005,7 +1010,7 @@ module mtd_tb;
     if (e_mi_valid && e_mi_ready) begin
       last_progress = core_cycle;
       if (trace) $display("%0d mapin %h %0d", core_cycle, mapin_data, mapin_last);
-      if (mapin_last || (ans_kind == 4 && ans_pos == 4 * ans_len - 1)) begin
+      if (mapin_last || ((ans_kind == 4 || ans_kind == 5) && ans_pos == 4 * ans_len - 1)) begin
         ans_active = 1'b0;
         answers_done++;
       end else begin

@@ -7,7 +7,7 @@ set step $::env(ANTENNA_STEP)
 if {$step ni {repair clear finish}} {
   error "ANTENNA_STEP is repair, clear or finish, not $step"
 }
-open_stage [expr {$step eq "repair" ? "$pnr_dir/9_route_wires.odb" : "$pnr_dir/9_route_antennas.odb"}]
+open_stage $pnr_dir/9_route_antennas.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(RC_FILE)

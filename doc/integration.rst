@@ -682,9 +682,22 @@ antennas, DRC, LVS, IR drop (0.85%), hold (+0.010 ns at ff), port skew (0.425 ns
 ``clk_core``, 0.326 ns ``hclk`` at ss) and clock-pin slew (141.3 ps at tt) pass sign-off.
 
 The RTL after the release ends every map-in answer at its ``mapin_last`` or after data word
-4L-1 (interface document, Map links). Its layout has not been signed off, so the views of
-release 1.0 hold the earlier map-in behaviour, in which a controller that drops a
-``mapin_last`` and goes on with its next answer stops the block until ``rst_core_n``.
+4L-1, and after a missing ``mapin_last`` it takes a last-carrying word with the requested tag
+as the next answer's header (interface document, Map links). The views of release 1.0 hold
+the earlier map-in behaviour, in which a controller that drops a ``mapin_last`` and goes on
+with its next answer stops the block until ``rst_core_n``. Run N (``make signoff`` of commit
+e5e0e29, ``runs/run_n.rst``) lays out the later RTL with the same outline. It is not signed
+off either, and it differs from run L at the boundary as follows:
+
+- Setup misses by 0.487 ns at ss in func on one boundary path, from ``ahb_haddr[2]`` to the
+  AHB read-data register, after its 10 ns input delay, where run L met it.
+- 23 of 9,704 clock pins are over 150 ps of slew at tt (worst 207 ps), inside the block.
+- Port skew at ss is 0.387 ns (``clk_core``) and 0.415 ns (``hclk``), and hold +0.022 ns at
+  ff. 224 pins are over the slew limit at ss and 3 over their capacitance limit.
+- Its views are built by ``make handoff`` and read back like run L's; the insertion delays in
+  the table above are run L's.
+
+The items below give run L's figures.
 
 - Outline (``mtd:goals:die_area_um2``, ``utilization``). The die is derived at 35%
   utilization, 2189.14 x 1710.88 um (3,745,400 um²), against the specification's 48% and

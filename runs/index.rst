@@ -655,3 +655,13 @@ row says otherwise. The record of each run is in this folder.
      - 
      - 
      - ``run_m.rst``
+   * - Run N, layout of e5e0e29 (second map-in change, route stage in two stages)
+     - e5e0e29
+     - sign-off (finished, 4 h 52 min)
+     - **-0.487** extracted (global route -0.462)
+     - -0.487
+     - +0.022 (ff, extracted)
+     - 76
+     - 0 router violations, DRC and LVS clean, no antenna net
+     - 630,800
+     - ``run_n.rst``

@@ -6,69 +6,64 @@ power, and a clutter-map CFAR with notch. The clutter map is averaged scan to sc
 held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block is one flat level in
 sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
-![final layout of run L](runs/layout_run_l.png)
+![final layout of run N](runs/layout_run_n.png)
 
-Run L's final layout with fill (runs/run_l.rst): the west region with input stage, windows,
+Run N's final layout with fill (runs/run_n.rst): the west region with input stage, windows,
 FFTs, map links and AHB slave, the two SRAM strips with the macro registers in the gaps, and
 the middle band with power, log, detect and map control.
 
 ## Status
 
-**Release 1.0 is the commit that adds doc/release.rst, tagged `release-1.0`.** **It is not signed off.** Its layout and
-every figure below come from **run L**, `make signoff` of commit 74ea500 from a new clone
-with an empty build folder and the committed defaults (runs/run_l.rst), the first `make
-signoff` that finished: 03:10 to 07:59, 4 h 53 min. The commits after 74ea500 change records, documents and
-`signoff/pending` only, so the release's RTL and flow are run L's.
-
-The signoff command on run L's databases with the release bars
-(`signoff run signoff/mtd.toml --release`, run after the record run below), as it printed its verdict:
+**The head of main is laid out by run N and is not signed off.** Run N is the layout of
+commit e5e0e29 from a new clone with an empty build folder and the committed defaults
+(runs/run_n.rst): 01:20 to 06:12, 4 h 52 min. Its RTL is the head's, with both map-in
+changes after release 1.0, and its flow is the head's. The commits after e5e0e29 change
+records, documents and `signoff/pending` only. The signoff command inside run N's `make
+signoff` printed:
 
 ```
-SIGNOFF FAIL mtd (not signed off): 27 passed; failed: slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF FAIL mtd (not signed off): 25 passed; failed: clocks, record; open: slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults
 ```
 
-The release bars fail every open item, so the three open checks read as failed: setup at
-ss in func (-1.377 ns on 2 endpoints, made by the ECO stage's last slew repair), slew and
-capacitance (133 and 3 pins over at ss) and the frozen outline's die area. The run with the
-record bar (`--record`) renewed `runs/signoff.csv` from run L. Routing, antennas, DRC, LVS,
-IR, hold, port skew and clock-pin slew pass. Of the own checks, global-route overflow,
-correlation on WNS, stage margins and the clock tree's own targets at ss fail (section
-Open). Run L's verdict inside `make signoff`, before its pending rows were brought up to
-date, is in runs/run_l.rst.
+`record` failed because `runs/signoff.csv` still held run L's figures. A run with
+`--record` on run N's databases then renewed the file, with the same verdict otherwise
+(`failed: clocks; open: slack, electrical, goals`).
+`clocks` fails on clock-pin slew at tt (23 of 9,704 pins over 150 ps, row `mtd:clocks`).
+Setup at ss in func misses by 0.487 ns on one AHB read path, and 224 pins are over the slew
+limit at ss (rows `mtd:slack`, `mtd:electrical`); the die area is the frozen outline's miss.
+Routing, antennas, DRC, LVS, IR, hold, port skew, bench, mutants, coverage and the netlist
+against the RTL pass. Of the own checks, global-route overflow, stage margins and the clock
+tree's own targets at ss fail; correlation now passes (section Open). The release bars
+(`--release`) have not been run on run N.
 
-**The head of main is not run L's design, and its layout has not finished.** After the
-release, commit d78d206 changed the RTL for a failing test (a DRAM controller that drops one
-`mapin_last` and goes on with its next answer hung the block; case `droplast`), commit
-f890e6d made the floorplan stage and check hold the die aspect to 1.4:1 (the die stays
-1.280:1, row `aspect`), and commit 144d4c1 gives the ECO rounds' new nets a wire load before
-a second repair. Run M, `make signoff` of 144d4c1 from a new clone (runs/run_m.rst),
-was stopped at 23:38 in its route stage, whose first detailed route had 12 violations left after 43 passes (4 h 50 min), before the antenna steps, the ECO stage and sign-off. The new RTL therefore has no routed layout and no sign-off, and every layout
-figure below is run L's, of the RTL before d78d206. Bench 16 of 16 (with `droplast`),
-mutants and coverage pass on the head in CI.
+Release 1.0 (tag `release-1.0`, doc/release.rst) is still run L's layout of the RTL before
+the map-in changes; its views hang on a DRAM controller that drops one `mapin_last`.
 
-RTL freeze is declared at commit 94751ae. Two changes have followed. One, with its reason
+RTL freeze is declared at commit 94751ae. Three changes have followed. One, with its reason
 from the global-route census of the 35% route, gives each SRAM set one chained read bus and
 puts a write register on the map update path (commit 423ac07, merged in 87be004; plan,
-sections Clutter map and RTL freeze). The other ends every map-in answer at its `mapin_last`
-or after data word 4L-1 (commit d78d206, for the failing case `droplast`). The outline fixed at the freeze from 48% utilization did not route on met1 to
+sections Clutter map and RTL freeze). Another ends every map-in answer at its `mapin_last`
+or after data word 4L-1 (commit d78d206, for the failing case `droplast`), and a third
+takes a last-carrying word with the requested tag after a missing last as a header (commit
+3220fb3, for the failing kind 5 fault of the same case). The outline fixed at the freeze from 48% utilization did not route on met1 to
 met4, nor did four further floorplans at 48% (runs/floorplan_48.rst), so the outline stays at
 35%: core 2178.10 x 1700.00 um and die 2189.14 x 1710.88 um (3,745,400 um², 12.0% more than
 the frozen outline). **The requirements' 48% utilization is not met.**
 
 ## Targets and results
 
-Every figure is run L's (`make signoff` of 74ea500), from the source named in the last
+Every figure is run N's (`make signoff` of e5e0e29), from the source named in the last
 column: the signoff command's run inside `make signoff`, the own checks that ran beside it,
 or the stage reports. Misses are in bold.
 
-| Target | Limit | Run L | Source |
+| Target | Limit | Run N | Source |
 | --- | --- | --- | --- |
 | Throughput | 16 cycles per range cell | 16 | signoff bench |
 | Latency, last sample to last report | 36 cycles | 32 | signoff bench |
-| Cells | about 37,000 (planned) | **54,635** at FFT_WIDTH 16 | `make synth`, signoff size |
+| Cells | about 37,000 (planned) | **54,766** at FFT_WIDTH 16 | `make synth`, signoff size |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff mutants |
-| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.3%, 98.5% | signoff coverage |
-| Final netlist against the RTL | proved | PASS (200 of 30,230 points on random runs) | signoff rtl |
+| Coverage (in CI from RTL freeze) | 90% of lines and branches | 99.1%, 98.3% | signoff coverage |
+| Final netlist against the RTL | proved | PASS (210 of 30,230 points on random runs) | signoff rtl |
 | Control outputs known after reset (Icarus, four-state) | no x or z | PASS | `make fourstate` |
 | Scan shift through all eight chains | every bit | PASS | `make scan-sim` on the final database |
 | Cells on the approved lists | only those | PASS | `make check-cells` on the final database |
@@ -76,26 +71,31 @@ or the stage reports. Misses are in bold.
 | Utilization (cells over core less macros) | 48% | **34.8%** (plan target 35%) | `make check-floorplan` |
 | Die area (goal of the frozen outline) | 3,345,000 um² | **3,745,400 um²** | signoff goals |
 | Die aspect | about 1.4:1 | **1.280:1** (2189.14 x 1710.88 um) | floorplan stage report, `make check-floorplan` (open) |
-| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.9% west, 47.2% band, 13.0% at most in the gaps | `make check-floorplan` |
-| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | **+0.205 ns** | stage report, `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | **+0.453 ns** | same |
-| Global-route setup WNS | +0.25 ns | +0.358 ns (hold +0.022 ns) | same |
-| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns lost | -0.248, 0.095, **1.735 ns** | `make stage-margins` |
-| Global-route overflow | 0 | **70** (band west mouth 928 of 849 tracks) | `make check-grt` |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.98%, **1.734 ns** | `make correlation` |
+| Region density before the clock tree | 72% west and band, 60% elsewhere | 50.8% west, 47.3% band, 13.2% at most in the gaps | `make check-floorplan` |
+| Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | **+0.374 ns** | stage report, `make stage-margins` |
+| Clock-tree setup WNS | +0.55 ns | **+0.220 ns** | same |
+| Global-route setup WNS | +0.25 ns | **-0.462 ns** (hold +0.020 ns) | same |
+| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns lost | 0.154, **0.682**, 0.025 ns | `make stage-margins` |
+| Global-route overflow | 0 | **76** (band west mouth 974 of 849 tracks) | `make check-grt` |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.82%, 0.025 ns | `make correlation` |
 | Detailed route | no violation | 0 | signoff routing |
 | Antennas | none | none | signoff antenna |
-| Setup, extracted, both modes, every corner | not negative | **-1.377 ns at ss in func** (2 endpoints); every other corner and mode met | signoff slack |
-| Hold, extracted, both modes, every corner | not negative | met (+0.010 ns at ff) | signoff slack |
-| Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.425 ns, 0.326 ns | signoff clocks |
-| Clock-pin slew at tt | 150 ps | 141.3 ps, 0 of 9,704 pins over | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | **133 and 3 pins over at ss** (84 and 3 at tt, 76 and 1 at ff) | signoff electrical |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (15.4 mV, 146.2 mW) | signoff power, ir |
-| Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **clk_core at ss: latest 4.770 ns, skew 1.192 ns, gates 0.928, reports 0.613, scan 0.569 ns**; macros, burst, map and every hclk group met; all met at ff | `make check-clock-tree` |
+| Setup, extracted, both modes, every corner | not negative | **-0.487 ns at ss in func** (1 endpoint, AHB read path); every other corner and mode met | signoff slack |
+| Hold, extracted, both modes, every corner | not negative | met (+0.022 ns at ff) | signoff slack |
+| Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.387 ns, 0.415 ns | signoff clocks |
+| Clock-pin slew at tt | 150 ps | **207 ps, 23 of 9,704 pins over** | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | **224 and 3 pins over at ss** (136 and 0 at tt, 134 and 0 at ff) | signoff electrical |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (15.4 mV, 148.2 mW) | signoff power, ir |
+| Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **clk_core at ss: latest 4.822 ns, skew 1.236 ns, gates 0.556, burst 0.536, map 0.543, reports 0.600, scan 0.613 ns; hclk AHB group 0.659 ns**; macros and every other hclk group met; all met at ff | `make check-clock-tree` |
 | DRC | clean | clean (236 KLayout rules) | signoff drc |
 | LVS | clean | clean | signoff lvs |
 
 ## Flow of run L
+
+Run N used this flow with three later changes: the die aspect nearest 1.4 in the
+floorplan stage (f890e6d), wire loads on the ECO rounds' new nets (144d4c1), and the route
+stage split into the first detailed route (`9_first_route`) and the antenna and clear steps
+(`9_route`, e5e0e29), so that a stopped run restarts from the first route's database.
 
 Two changes were made after run G and judged at global route on its placement
 (runs/next_flow.rst), and are in the flow of the current commit:
@@ -145,44 +145,40 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
 
 ## Open
 
-- **Layout of the head (run M).** Run M's stages to global route gave setup -0.188 ns at ss
-  (one endpoint in `g_channel[1].u_power`; run L +0.358 ns), hold +0.014 ns and 68 tracks
-  of overflow. Its first detailed route converged far more slowly than run L's (0 after 33
-  passes in 83 minutes): 69,733 violations after the first pass, 41 after the 32nd and 12 after the 43rd, when run M was stopped at 23:38, most passes from the tenth on spent on one thread. Its last violations lie at the band's west end, where
-  the placement put 30% of the FFTs' cells. The ECO stage's wire loads (commit 144d4c1) have
-  therefore not run on the block. The route stage runs as one make stage, so a stopped
-  route is made again from its first pass.
-- **Not signed off.** Run L's sign-off run fails setup at ss in func and is open on electrical
-  and goals; the own checks fail global-route overflow, correlation, stage margins and the
-  clock tree's own targets at ss. Each is below, with its row in `signoff/pending` where it
-  has one.
-- Setup at ss in func (row `mtd:slack`): -1.377 ns on 2 of 20,032 endpoints, from
-  `u_map_ctrl/sram_wr_data[22]` to the write registers of `u_sram_s0_b3` and `u_sram_s0_b2`,
-  through `wire11257`, a `buf_1` that the ECO stage's second and last round of slew repair
-  added without seeing its wire: it drives 0.498 pF at 9.1 ns of slew (runs/run_l.rst,
-  runs/run_l_paths.txt). Global route ended at +0.358 ns and the ECO stage's input at
-  +0.380 ns extracted, so the miss is the ECO stage's own. Since commit 144d4c1 each round
-  gives the nets that its repairs add a wire load of twice their half-perimeter and repairs
-  again before it reroutes; that flow has not yet been run on the block.
-- Slew and capacitance (row `mtd:electrical`): 133 pins over 1.2 ns at ss, 84 at tt, 76 at
-  ff; 3, 3 and 1 over their capacitance limit. The worst are the nets of the ECO stage's own
-  buffers (above); the rehearsal's were mostly nets that global route laid at 2 to 5 times
-  their half-perimeter through the band (runs/electrical.rst), which the ECO stage's slew
-  repair, sizing on the extracted view of the net it splits, does not fix.
-- Correlation and stage margins (rows `correlation` and `stage_margins`): the mean data-path error of the 1,000 worst paths is 4.98%
-  (target 5%), but the global-route WNS (+0.358 ns) is 1.734 ns from the extracted one, and
-  global route to extraction loses 1.735 ns against its margin of 0.25 ns. Both come from the
-  path above, whose ECO buffer the estimate does not hold; the worst-correlated paths are
-  the same `sram_wr_data` nets.
-- The clock tree's own targets (row `clock_tree`), at ss on run L: latest `clk_core` register
-  arrival 4.770 ns against 4.5, register skew 1.192 ns against 1.0, gates 0.928 ns, report
-  port registers 0.613 ns and scan port registers 0.569 ns against 0.5. Macros (0.375 ns),
-  burst (0.427), map (0.185) and every `hclk` group are met, and every target at ff. Earlier
-  tree changes judged at global route (runs/clock_targets.rst, runs/tree_targets.rst) are not
-  in the flow.
-- Global-route overflow (row `grt_overflow`): 70 tracks, 2 of them at the band's west mouth (928 tracks used
-  against a budget of 849), so `make check-grt` fails. The router still reached a clean
-  route. Pin and gap changes that left 31 tracks (runs/grt_overflow.rst) are not in the flow.
+- **Not signed off.** Run N's sign-off run fails clock-pin slew at tt and is open on setup,
+  electrical and goals; the own checks fail global-route overflow, stage margins and the
+  clock tree's own targets at ss. Each is below, with its row in `signoff/pending`.
+- Setup at ss in func (row `mtd:slack`): -0.487 ns on 1 of 20,032 endpoints, the AHB read
+  path from `ahb_haddr[2]` (10 ns input delay) to `u_ahb_regs/ahb_hrdata[11]` (design
+  review R3-10, runs/ahb_read_path.rst). The ECO stage took the extracted WNS from -0.870 ns
+  to +0.234 ns by its own extraction in two rounds, with the wire loads of commit 144d4c1 on
+  the nets that its repairs added; no ECO buffer is on the worst path.
+- Clock-pin slew at tt (row `mtd:clocks`): 23 of 9,704 clock pins over 150 ps, worst 207 ps
+  on an AHB register-file leaf. At global route 30 clock pins were over the tree stage's
+  0.21 ns bound at ss by estimate, and the ECO stage does not repair clock nets. Run L met
+  this target (141.3 ps).
+- Slew and capacitance (row `mtd:electrical`): 224 pins over 1.2 ns at ss, 136 at tt, 134 at
+  ff; 3 over their capacitance limit at ss. The worst is a map-control net with a diode
+  (4.824 ns at ss). The ECO stage's own extraction counted 751 misses before its first round
+  and 154 after its second; the rest are mostly nets that global route laid long through
+  the band (runs/electrical.rst), which its slew repair does not fix.
+- Stage margins (row `stage_margins`): clock tree to global route loses 0.682 ns against
+  0.30 ns, where the global-route stage's hold repair took setup from -0.005 to -0.462 ns.
+  Correlation now passes (4.82% mean error, 0.025 ns on WNS), so its row is removed.
+- The clock tree's own targets (row `clock_tree`), at ss on run N: latest `clk_core`
+  register arrival 4.822 ns against 4.5, register skew 1.236 ns against 1.0, gates 0.556,
+  burst 0.536, map 0.543, report 0.600 and scan port registers 0.613 ns against 0.5, and the
+  `hclk` AHB group 0.659 ns against 0.6. Macros (0.400 ns) and the other `hclk` groups are
+  met, and every target at ff. Earlier tree changes judged at global route
+  (runs/clock_targets.rst, runs/tree_targets.rst) are not in the flow.
+- Global-route overflow (row `grt_overflow`): 76 tracks, 3 of them at the band's west mouth
+  (974 tracks used against a budget of 849), so `make check-grt` fails. The detailed router
+  still reached a clean route. Pin and gap changes that left 31 tracks (runs/grt_overflow.rst)
+  are not in the flow.
+- First detailed route: run N's was clean after 45 passes in 2 h 14 min, run L's after 33 in
+  83 minutes, and run M's (same flow before the split, 53 fewer cells) had 12 left after 43
+  passes in 4 h 50 min. Its slow passes lie at the band's west end, where the placement puts
+  about 30% of the FFTs' cells, and the time varies from run to run with the placement.
 - Die aspect (row `aspect`): 1.280:1 against the requirements' rectangle of about 1.4:1.
   The two SRAM strips, with the macros standing, and the band (289.3 um, the least height
   on the strap pattern that carries its 680 nets) set the least die height of 1710.88 um,
@@ -190,9 +186,10 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   more area on a die-area goal that is already missed, so the floorplan stage takes the
   aspect nearest 1.4 that the band allows and `make check-floorplan` reports the miss as
   open.
-- Stage setup targets (row `stage_wns`): the plan's placed WNS of +1.05 ns and tree WNS of
-  +0.55 ns are missed on run L (+0.205 and +0.453 ns); global route meets +0.25 ns.
-- Cell count (row `cell_count`): 54,635 cells on run L against the requirements' estimate of
+- Stage setup targets (row `stage_wns`): the plan's placed WNS of +1.05 ns, tree WNS of
+  +0.55 ns and global-route WNS of +0.25 ns are missed on run N (+0.374, +0.220 and
+  -0.462 ns).
+- Cell count (row `cell_count`): 54,766 cells on run N against the requirements' estimate of
   about 37,000 (plan, section Size); the specification's limit of 74,000 is met.
 - The requirements' 48% utilization (row `utilization`) and the frozen outline's die area
   (row `mtd:goals:die_area_um2`): the first 48% and 42% floorplans did not route
@@ -210,14 +207,17 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   I to K and the keep-out trial, and its antenna repair step repeated
   the stall counts of the trial pass for pass. The clear step, the ECO stage and the hand-off
   views have been made once by the flow (run L); a second `make signoff` from another
-  folder has not been run.
+  folder has not been run. Run N's netlist, `5_place.odb` and `6_repair.odb` were the same
+  byte for byte in the CI run's clone of e5e0e29; its route stages, ECO stage and hand-off
+  views have been made once.
 - The AHB read path from `ahb_haddr` to `ahb_hrdata`: 2.97 ns of logic after its 10 ns input
   delay; about 4.2 ns of wire on the 48% strips placement (design review R3-10,
-  runs/ahb_read_path.rst). It meets timing on run L at 35%.
+  runs/ahb_read_path.rst). It met timing on run L at 35% and misses by 0.487 ns on run N
+  (row `mtd:slack`, above).
 - From the review of the changed plan (doc/design_review.rst): the tree targets that the
   stage does not enforce (R3-6) are still missed (above). The map-out port paths (R3-5), the
   port-skew reference (R3-7) and the macro clock taps on the half-cycle read path (R3-9)
-  pass sign-off on run L.
+  pass sign-off on run N.
 - Mutants that survive the testbench: the guard that stops the configuration sender while
   the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first stage reset of
   the core reset synchronizer, the skid flag's reset, the preset fill level's source, and
@@ -228,6 +228,11 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   of 21.6 ns or more. doc/verification.rst, section Mutants that no run can show, gives the
   reason for each survivor.
 - The SDC sets no clock-path slew limit of its own, so no clock-path slew script is needed.
+- Map-in inputs that are not realigned (interface document, Map links): two or more extra
+  words after a missing `mapin_last`, or one extra last word whose bits 15:0 equal the
+  requested tag, leave the block one answer behind the controller; a wrong-tag header with
+  a last right after a missing last leaves it waiting until `rst_core_n`. The model's
+  self-test covers the second; no bench case covers the first or the third.
 
 ## Closed after release 1.0
 
@@ -235,7 +240,19 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   stops the block: every map-in answer, written or discarded, ends at its `mapin_last` or
   after data word 4L-1 (commit d78d206). The bench case `droplast` failed on the earlier RTL
   and passes now; the interface document's map-link rules state the behaviour, including
-  what two or more extra words do. The layout of this RTL is open (above).
+  what two or more extra words do. Run N lays out this RTL (with the change below).
+- A controller that drops one `mapin_last` and answers the next header with that header
+  alone, carrying `mapin_last`, no longer stops the block: after a missing last, a
+  last-carrying word with the requested tag is taken as the next answer's header, counted
+  as a framing error, and its tag is requested again (commit 3220fb3). The bench case
+  `droplast` gained this fault (kind 5); it failed on the earlier RTL with `mapin_ready high
+  while no map-in request is outstanding` and passes now. The map-link rules list the three
+  inputs after a missing last that are still not realigned, one of which (a wrong-tag header
+  with a last) still waits until `rst_core_n`.
+- The route stage is two make stages, the first detailed route (`9_first_route`) and the
+  antenna and clear steps (`9_route`), so a run stopped after the first route restarts
+  from its database (commit e5e0e29). Run N ran both; its first route was clean, so no
+  clear step ran.
 - The die aspect is reported by the floorplan stage against its target of 1.4 and held by
   `make check-floorplan`, which fails on a miss unless it is listed; it is listed (row
   `aspect`). With the row taken out the check failed with `FAIL die aspect: 1.280:1`.
@@ -251,10 +268,11 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   step from the database on disk, and every router run of the ECO stage ended clean.
 - Detailed route, antennas, DRC and LVS pass sign-off on run L's final database.
 - Clock-pin slew at tt: 141.3 ps at worst, no pin of 9,704 over 150 ps; port skew 0.425 ns
-  (`clk_core`) and 0.326 ns (`hclk`) at ss. The row `mtd:clocks` is removed.
+  (`clk_core`) and 0.326 ns (`hclk`) at ss. Run N misses the clock-pin slew again (section
+  Open), so the row `mtd:clocks` is back.
 - Hold at every corner in both modes (+0.010 ns at ff), and setup at tt and ff and in shift.
-- The record (`runs/signoff.csv`) is renewed from run L's databases by
-  `signoff run signoff/mtd.toml --record`; the row `mtd:record` is removed.
+- The record (`runs/signoff.csv`) is renewed by `signoff run signoff/mtd.toml --record`,
+  now from run N's databases; the row `mtd:record` is removed.
 - Scan shift through all eight chains, approved cells, four-state reset, the IR feed points
   and the floorplan checks pass on run L.
 
@@ -330,6 +348,7 @@ make place       # own stages from floorplan to repaired placement in build/pnr
 make final       # clock tree, global route, detailed route, ECO (ROUTE_ITERATIONS bounds the
                  # router's passes, ECO_ROUNDS the ECO rounds, 2 unless given; PORT_GROUPS=0
                  # leaves the port registers on the tree stage's balanced tree)
+make first-route  # up to the first detailed route (build/pnr/9_first_route.odb)
 make grt census  # global route and its census of the nets at each cut (FLOORPLAN=strips or
                  # cross, UTILIZATION, UNIT_BOUNDS=1, CHANNEL_OPEN and EDGE_MARGIN set the
                  # floorplan trials)

@@ -15,8 +15,10 @@ the middle band with power, log, detect and map control.
 ## Status
 
 **The head of main is laid out by run N and is not signed off.** Run N is the layout of
-commit e5e0e29 from a new clone with an empty build folder and the committed defaults
-(runs/run_n.rst): 01:20 to 06:12, 4 h 52 min. Its RTL is the head's, with both map-in
+commit e5e0e29 in a new clone with an empty build folder and the committed defaults
+(runs/run_n.rst): 01:20 to 06:12, 4 h 52 min. Synthesis to global route ran first from a
+working copy whose RTL and flow files were already e5e0e29's, and `make signoff` of the
+commit kept those stages by their content stamps. Its RTL is the head's, with both map-in
 changes after release 1.0, and its flow is the head's. The commits after e5e0e29 change
 records, documents and `signoff/pending` only. The signoff command inside run N's `make
 signoff` printed:

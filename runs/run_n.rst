@@ -172,3 +172,9 @@ A second run of the signoff command with ``--record`` on the same databases (05:
 beside the first) renewed ``runs/signoff.csv`` and printed ``SIGNOFF FAIL mtd (not signed
 off): 25 passed; failed: clocks; open: slack, electrical, goals``, with ``record`` not
 applicable while recording.
+
+With the pending rows of this commit, a partial run on the same databases (``--only
+clocks,slack,electrical,goals,record``) showed clocks, slack and electrical open and record
+passing against the renewed file. In that run goals failed only because ``--only`` left out
+the checks that measure its figures. A whole run with these rows has not been made, so the
+verdict ``SIGNOFF OPEN`` that they imply is not shown.

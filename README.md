@@ -29,7 +29,9 @@ SIGNOFF FAIL mtd (not signed off): 25 passed; failed: clocks, record; open: slac
 
 `record` failed because `runs/signoff.csv` still held run L's figures. A run with
 `--record` on run N's databases then renewed the file, with the same verdict otherwise
-(`failed: clocks; open: slack, electrical, goals`).
+(`failed: clocks; open: slack, electrical, goals`). With the row `mtd:clocks` added, a
+partial run (`--only clocks,slack,electrical,goals,record`) showed clocks open and record
+passing; a whole run with this commit's rows has not been made (runs/run_n.rst).
 `clocks` fails on clock-pin slew at tt (23 of 9,704 pins over 150 ps, row `mtd:clocks`).
 Setup at ss in func misses by 0.487 ns on one AHB read path, and 224 pins are over the slew
 limit at ss (rows `mtd:slack`, `mtd:electrical`); the die area is the frozen outline's miss.

@@ -251,7 +251,10 @@ the gate trees, and the tree stage then reworks them as follows:
   that load at ss. A leaf buffer more than 150 um from the centre of its sinks moves to that
   centre. A leaf over either bound is cut by place into sibling leaves, each with a copy of its
   buffer fed from the same net, so that no sink changes depth. The cut runs after the far
-  sinks, again after the macro taps, and once more after the repairs.
+  sinks, again after the macro taps, and once more after the repairs. Routing lengthens some
+  leaves past these bounds, so the ECO stage cuts a leaf with a register or gate clock pin
+  over 0.225 ns at ss on its extraction (about 141 ps at tt) in a round that another round
+  follows.
 - Balancing. The builder's delay buffers are removed. Each branch below the two H-trees,
   that is the register tree and the registers behind each gate, is then brought to the
   mean of its clock's registers at ss with whole ``clkbuf_16`` cells: in front of the
@@ -770,3 +773,9 @@ written margins are 0.50 ns from placement to clock tree, 0.30 ns from clock tre
 global route and 0.25 ns from global route to extraction. The final run therefore needs
 a placed WNS of at least +1.05 ns, a clock-tree WNS of +0.55 ns and a global-route WNS
 of +0.25 ns.
+
+The setup repairs of the tree and global-route stages aim at those targets with room to
+spare: the tree stage repairs to +0.6 ns and the global-route stage to +0.35 ns. The
+global-route stage's antenna repair inserts diodes alone, since its jumpers rerouted nets
+through other layers and could cost more setup than the margin to extraction, and no repair
+can run after it in that stage. The placement stage's repair aims at zero slack.

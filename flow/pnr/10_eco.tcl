@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # The stage starts from the route. A further ECO stage may set its own name, input, slew-repair
 # options and number of rounds first and source this script; none is in the flow. The number of
@@ -54,6 +55,18 @@ extract ${eco_stage}_before $pnr_dir/$eco_input.odb
 set before [timing_summary ${eco_stage}_before]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $electrical slew and capacitance violations before the round"
+
+# CLOCK LEAVES (clock_leaves.tcl)
+# The repairs leave clock nets alone, and the tree and global-route stages bound the leaves on
+# estimates. After run N's route four hclk leaves of 5 to 9 sinks, about 270 um across, read
+# 0.15 to 0.19 pF and 0.28 to 0.33 ns at ss, and 170 to 207 ps at tt in sign-off against its
+# limit of 150 ps; every other leaf read at most 0.217 ns at ss. Sign-off's tt slews on the
+# leaves were 1.58 to 1.63 times smaller than its ss ones, so a leaf over 0.225 ns at ss on the
+# stage's extraction (about 141 ps at tt) is cut by place in a round that another round follows,
+# which extracts the new leaves and repairs hold on them.
+set eco_leaf_slew_limit 0.225
+set leaves_slow [llength [slow_leaves $eco_leaf_slew_limit]]
+puts "ECO: $leaves_slow clock leaves over $eco_leaf_slew_limit ns at the slow corner before the round"
 
 # WIRE LOADS OF NEW NETS
 proc load_new_nets {old_nets loaded_nets} {
@@ -156,7 +169,8 @@ file copy -force $report_dir/${eco_stage}_before_summary.rpt $report_dir/${eco_s
 set eco_round 0
 set last_electrical [expr {$electrical + 1}]
 while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations > 0 || $route_antennas > 0 || [dict get $before setup] < 0 ||
-       [dict get $before hold] < 0 || ($electrical > 0 && $electrical < $last_electrical))} {
+       [dict get $before hold] < 0 || ($electrical > 0 && $electrical < $last_electrical) ||
+       ($leaves_slow > 0 && $eco_round + 1 < $eco_rounds))} {
   incr eco_round
   set last_electrical $electrical
   set old_cells [dict create]
@@ -181,6 +195,15 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
   set_routing_layers -signal met1-met4 -clock met3-met4
   global_route -start_incremental
   set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
+  if {$leaves_slow > 0 && $eco_round < $eco_rounds} {
+    set leaf_cuts [cut_slow_leaves $eco_leaf_slew_limit eco${eco_round}_split]
+    set leaf_lines [list [format "clock leaves over %.3f ns at the slow corner on the extraction: %d" \
+      $eco_leaf_slew_limit [llength $leaf_cuts]] [format "%-56s %5s %8s %6s" net loads "slew ns" groups]]
+    foreach cut $leaf_cuts {
+      lappend leaf_lines [format "%-56s %5d %8.3f %6d" {*}$cut]
+    }
+    write_report ${eco_stage}_leaf_cuts_$eco_round $leaf_lines
+  }
   if {$electrical > 0} {
     repair_design {*}$eco_design_options
   }
@@ -286,6 +309,8 @@ while {$eco_round < $eco_rounds && ([llength $crossing] > 0 || $route_violations
   extract ${eco_stage}_$eco_round $pnr_dir/$eco_stage.odb.partial
   set before [timing_summary ${eco_stage}_$eco_round]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set leaves_slow [llength [slow_leaves $eco_leaf_slew_limit]]
+  puts "ECO: after round $eco_round, $leaves_slow clock leaves over $eco_leaf_slew_limit ns at the slow corner"
   set route_antennas $antennas
   set crossing {}
   puts "ECO: after round $eco_round setup [dict get $before setup] ns, hold [dict get $before hold] ns, $electrical slew and capacitance violations"

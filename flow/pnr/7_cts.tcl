@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 open_stage $pnr_dir/6_repair.odb
 read_constraints
@@ -14,10 +15,6 @@ proc timing_summary {stage} {
     [format "%-32s %10.3f ns" "setup TNS, slow corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
     [format "%-32s %10.3f ns" "hold WNS, fast corner" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]] \
     [format "%-32s %10.3f ns" "hold TNS, fast corner" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]]
-}
-
-proc is_clock_cell {master} {
-  return [expr {[$master getName] in [concat $::tech_cts_buffers $::tech_cts_inverters]}]
 }
 
 # CLOCK TREES
@@ -116,23 +113,9 @@ foreach port {clk_core hclk} {
 set far_limit [dbu 350.0]
 set group_limit [dbu 100.0]
 
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # Pins grouped by place: each group takes the first pin left and every other pin left within
@@ -155,32 +138,6 @@ proc groups_by_place {pins limit} {
     set pins $rest
   }
   return $groups
-}
-
-# A clock buffer clkbuf_NAME of the given master that drives a new clock net clknet_NAME, to
-# which the sinks are moved; its input is left for the caller.
-proc clock_leaf {master name sinks} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
-  }
-  return $inst
-}
-
-proc group_center {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [pin_center $iterm] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 set far_moved 0
@@ -311,55 +268,6 @@ set leaf_slew_limit 0.210
 set leaf_copies 0
 set leaf_lines [list [format "%-56s %5s %5s %8s %8s %6s" net stage loads "load pF" "slew ns" groups]]
 
-proc leaf_nets {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && ![is_clock_cell [[$iterm getInst] getMaster]]} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# Load in pF at the slow corner and the worst rise slew at a load pin in ns.
-proc leaf_figures {net} {
-  set driver [net_driver $net]
-  set sta_net [get_nets -of_objects [sta::find_pin [$driver getName]/X]]
-  set load [expr {[$sta_net capacitance [sta::find_scene slow] max] * 1e12}]
-  set slew 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set value [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
-    if {$value ne "" && $value > $slew} {
-      set slew $value
-    }
-  }
-  return [list $load $slew]
-}
-
-# Pins cut into count groups of about equal size, each cut across the longer side.
-proc split_groups {pins count} {
-  if {$count <= 1 || [llength $pins] <= 1} {
-    return [list $pins]
-  }
-  set xs [lmap pin $pins {lindex [pin_center $pin] 0}]
-  set ys [lmap pin $pins {lindex [pin_center $pin] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lmap entry [lsort -integer -index 0 [lmap pin $pins {list [lindex [pin_center $pin] $axis] $pin}]] {lindex $entry 1}]
-  set first [expr {$count / 2}]
-  set cut [expr {max(1, min([llength $sorted] - 1, round([llength $sorted] * double($first) / $count)))}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
-}
-
 # A heavy leaf is cut into groups by place. Its buffer keeps the first group and moves to its
 # centre, and every other group gets a copy of the buffer at its own centre, fed from the same
 # net, so that no sink changes depth. Up to three passes, each on fresh estimates.
@@ -385,19 +293,12 @@ proc split_heavy_leaves {stage} {
       # Groups aim at 85% of the limit, so that a cut seldom needs another pass.
       set count [expr {min([llength $loads], max(2, int(ceil($load / (0.85 * $leaf_load_limit)))))}]
       set groups [split_groups $loads $count]
-      set buffer [net_driver $net]
-      set input [[$buffer findITerm A] getNet]
-      lassign [group_center [lindex $groups 0]] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      set names {}
       foreach group [lrange $groups 1 end] {
-        set copy [clock_leaf [$buffer getMaster] split_$::leaf_copies $group]
+        lappend names split_$::leaf_copies
         incr ::leaf_copies
-        [$copy findITerm A] connect $input
-        lassign [group_center $group] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
       }
+      cut_leaf $net $groups $names
       lappend ::leaf_lines [format "%-56s %5s %5d %8.4f %8.3f %6d" $name $stage [llength $loads] $load $slew [llength $groups]]
       incr split
     }
@@ -810,8 +711,12 @@ estimate_parasitics -placement
 timing_summary 7_cts_before
 
 # SETUP REPAIR
+# The repair aims at the plan's tree-stage WNS of +0.55 ns (section Stage margins) with 0.05 ns to
+# spare, since it can end short of its margin. Without a margin it stops at zero slack: run N's
+# tree ended at +0.220 ns, and global route, which loses slack to the tree, then missed its own
+# target.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 0.6
 
 # HOLD REPAIR
 # Every other buffer is barred for the hold pass, so that only the delay cells are inserted.

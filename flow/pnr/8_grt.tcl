@@ -48,40 +48,69 @@ read_constraints
 estimate_parasitics -global_routing
 timing_summary 8_grt_before
 
+# Hold repair with delay cells alone: every other buffer is barred for the pass.
+proc repair_hold {} {
+  set hold_barred {}
+  foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
+    if {[get_name $cell] ni $::tech_hold_cells} {
+      lappend hold_barred $cell
+    }
+  }
+  set before_hold [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before_hold [$inst getName] 1
+  }
+  set_dont_use $hold_barred
+  repair_timing -hold -hold_margin 0.05
+  unset_dont_use $hold_barred
+  set_dont_use [concat $::tech_dont_use_cells $::tech_cts_buffers $::tech_cts_inverters]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before_hold [$inst getName]] && [[$inst getMaster] getName] ni $::tech_hold_cells} {
+      error "hold repair inserted [$inst getName], a [[$inst getMaster] getName] and not a delay cell"
+    }
+  }
+}
+
+proc legalize_and_route {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+proc slack_line {step} {
+  set line [format "%-40s setup %7.3f ns, hold %7.3f ns" $step \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+  lappend ::step_lines $line
+  puts $line
+}
+set step_lines {}
+
 # INCREMENTAL REPAIR
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+legalize_and_route
+slack_line "design repair"
 
-repair_timing -setup -repair_tns 100
-set hold_barred {}
-foreach cell [get_lib_cells -filter "is_buffer==1" */*] {
-  if {[get_name $cell] ni $tech_hold_cells} {
-    lappend hold_barred $cell
-  }
-}
-set before_hold [dict create]
-foreach inst [$block getInsts] {
-  dict set before_hold [$inst getName] 1
-}
-set_dont_use $hold_barred
-repair_timing -hold -hold_margin 0.05
-unset_dont_use $hold_barred
-set_dont_use [concat $tech_dont_use_cells $tech_cts_buffers $tech_cts_inverters]
-foreach inst [$block getInsts] {
-  if {![dict exists $before_hold [$inst getName]] && [[$inst getMaster] getName] ni $tech_hold_cells} {
-    error "hold repair inserted [$inst getName], a [[$inst getMaster] getName] and not a delay cell"
-  }
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+# Setup is repaired to the plan's global-route WNS of +0.25 ns (section Stage margins) with 0.10 ns
+# to spare, which also holds the loss from the tree stage's +0.6 within its margin of 0.30 ns.
+set setup_margin 0.35
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_hold
+legalize_and_route
+slack_line "setup and hold repair"
 
 # ANTENNAS
+# Diodes alone. With jumpers as well, the repair rerouted some 500 nets through other layers and
+# took setup on the global-route estimate from +0.108 to -0.462 ns on run N's tree (an inv_1 left
+# driving 0.118 pF at 1.43 ns) and from +0.373 to -0.002 ns on the tree with its setup margin;
+# with diodes alone the latter lost 0.044 ns. No repair can follow it here: after the antenna
+# repair repair_timing and repair_design stop (EST-0104, inconsistent parasitics state).
 set diode [get_name [lindex [get_lib_cells */sky130_fd_sc_hd__diode_2] 0]]
-repair_antennas $diode -iterations 5 -ratio_margin 30 -allow_congestion
+repair_antennas $diode -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+legalize_and_route
+slack_line "antenna repair"
+write_report 8_grt_steps $step_lines
 check_antennas -report_file $report_dir/8_grt_antennas.rpt
 check_placement -verbose
 

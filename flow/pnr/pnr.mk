@@ -67,13 +67,13 @@ $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_macros.odb,$(PNR_THREADS)))
 $(eval $(call pnr_stage,4_scan,$(PNR_DIR)/3_pdn.odb,$(PNR_THREADS)))
 $(eval $(call pnr_stage,5_place,$(PNR_DIR)/4_scan.odb $(PNR_SDC) $(PNR_RC) flow/pnr/unit_bounds.tcl,$(PNR_THREADS)))
 $(eval $(call pnr_stage,6_repair,$(PNR_DIR)/5_place.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
-$(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC) flow/pnr/port_groups.tcl,$(PNR_THREADS),PORT_GROUPS=$(PORT_GROUPS)))
+$(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_repair.odb $(PNR_SDC) $(PNR_RC) flow/pnr/port_groups.tcl flow/pnr/clock_leaves.tcl,$(PNR_THREADS),PORT_GROUPS=$(PORT_GROUPS)))
 $(eval $(call pnr_stage,8_grt,$(PNR_DIR)/7_cts.odb $(PNR_SDC) $(PNR_RC),$(PNR_THREADS)))
 # The first detailed route is a stage of its own, so that a run stopped in the antenna steps
 # starts again from its database.
 $(eval $(call pnr_stage,9_first_route,$(PNR_DIR)/8_grt.odb $(PNR_SDC) $(PNR_RC) flow/pnr/macro_crossings.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call pnr_stage,9_route,$(PNR_DIR)/9_first_route.odb $(PNR_SDC) $(PNR_RC) flow/pnr/9_antennas.tcl flow/pnr/router_runs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/pnr/macro_crossings.tcl flow/pnr/router_runs.tcl flow/handoff/extract.tcl scripts/parasitics_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)))
+$(eval $(call pnr_stage,10_eco,$(PNR_DIR)/9_route.odb $(PNR_SDC) $(PNR_RC) flow/pnr/macro_crossings.tcl flow/pnr/router_runs.tcl flow/handoff/extract.tcl scripts/parasitics_procs.tcl flow/pnr/clock_leaves.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_ROUNDS=$(ECO_ROUNDS)))
 
 # The routed database after the last ECO round is the one that signoff reads.
 $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb

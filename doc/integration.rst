@@ -685,15 +685,19 @@ The RTL after the release ends every map-in answer at its ``mapin_last`` or afte
 4L-1, and after a missing ``mapin_last`` it takes a last-carrying word with the requested tag
 as the next answer's header (interface document, Map links). The views of release 1.0 hold
 the earlier map-in behaviour, in which a controller that drops a ``mapin_last`` and goes on
-with its next answer stops the block until ``rst_core_n``. Run N (``make signoff`` of commit
-e5e0e29, ``runs/run_n.rst``) lays out the later RTL with the same outline. It is not signed
+with its next answer stops the block until ``rst_core_n``. Run O (``make signoff`` of commit
+575167e, ``runs/run_o.rst``) lays out the later RTL with the same outline. It is not signed
 off either, and it differs from run L at the boundary as follows:
 
-- Setup misses by 0.487 ns at ss in func on one boundary path, from ``ahb_haddr[2]`` to the
-  AHB read-data register, after its 10 ns input delay, where run L met it.
-- 23 of 9,704 clock pins are over 150 ps of slew at tt (worst 207 ps), inside the block.
-- Port skew at ss is 0.387 ns (``clk_core``) and 0.415 ns (``hclk``), and hold +0.022 ns at
-  ff. 224 pins are over the slew limit at ss and 3 over their capacitance limit.
+- Setup is met at every corner in both modes (+0.154 ns at ss in func), the boundary paths
+  from ``ahb_haddr`` to the AHB read-data registers included.
+- Hold misses by 0.006 ns at ff on one path inside the block, and one clock leaf inside it
+  breaks the antenna rule on met1.
+- Port skew at ss is 0.448 ns (``clk_core``) and 0.389 ns (``hclk``), and clock-pin slew at
+  tt 135.9 ps. 207 pins are over the slew limit at ss and 1 over its capacitance limit.
+- The latest ``clk_core`` register arrives at 5.117 ns at ss (run L 4.770 ns): global route
+  laid the trunk net from the ``clk_core`` port buffer longer, and every ``clk_core``
+  register follows it.
 - Its views are built by ``make handoff`` and read back like run L's; the insertion delays in
   the table above are run L's.
 

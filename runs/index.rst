@@ -665,3 +665,13 @@ row says otherwise. The record of each run is in this folder.
      - 0 router violations, DRC and LVS clean, no antenna net
      - 630,800
      - ``run_n.rst``
+   * - Run O, layout of 575167e (setup margins, diode-only antenna repair at global route, clock-leaf cut in the ECO stage)
+     - 575167e
+     - sign-off (finished, make signoff 16:08 to 20:47)
+     - +0.154 extracted (tree +0.565, global route +0.329)
+     - 0
+     - **-0.006** (ff, extracted)
+     - 102
+     - 0 router violations, DRC and LVS clean, 1 antenna net
+     - 631,970
+     - ``run_o.rst``

@@ -6,42 +6,57 @@ power, and a clutter-map CFAR with notch. The clutter map is averaged scan to sc
 held in eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The block is one flat level in
 sky130hd at 80 MHz, with an AHB-Lite register slave on a 50 MHz fabric clock.
 
-![final layout of run N](runs/layout_run_n.png)
+![final layout of run O](runs/layout_run_o.png)
 
-Run N's final layout with fill (runs/run_n.rst): the west region with input stage, windows,
+Run O's final layout with fill (runs/run_o.rst): the west region with input stage, windows,
 FFTs, map links and AHB slave, the two SRAM strips with the macro registers in the gaps, and
 the middle band with power, log, detect and map control.
 
 ## Status
 
-**The head of main is laid out by run N and is not signed off.** Run N is the layout of
-commit e5e0e29 in a new clone with an empty build folder and the committed defaults
-(runs/run_n.rst): 01:20 to 06:12, 4 h 52 min. Synthesis to global route ran first from a
-working copy whose RTL and flow files were already e5e0e29's, and `make signoff` of the
-commit kept those stages by their content stamps. Its RTL is the head's, with both map-in
-changes after release 1.0, and its flow is the head's. The commits after e5e0e29 change
-records, documents and `signoff/pending` only. The signoff command inside run N's `make
-signoff` printed:
+**The head of main is laid out by run O and is not signed off.** Run O is `make signoff` of
+commit 575167e in a new clone with an empty build folder and the committed defaults
+(runs/run_o.rst), 15:10 to 20:47. Synthesis and the stages up to the clock tree were made
+first in the clone's working copy from files with the content of 575167e, and `make signoff`
+of the commit kept them by their content stamps. Its RTL is the head's (both map-in changes
+after release 1.0) and its flow is the head's: run N's flow with setup margins in the tree and
+global-route repairs, a global-route antenna repair with diodes alone, and a clock-leaf cut
+in the ECO stage (commit 575167e), which mend the causes of run N's regressions against
+release 1.0. The commits after 575167e change records, documents and `signoff/pending`
+only. The signoff command inside run O's `make signoff`, with run N's pending rows, printed:
 
 ```
-SIGNOFF FAIL mtd (not signed off): 25 passed; failed: clocks, record; open: slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF FAIL mtd (not signed off): 24 passed; failed: antenna, clocks, record; open: slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults
 ```
 
-`record` failed because `runs/signoff.csv` still held run L's figures. A run with
-`--record` on run N's databases then renewed the file, with the same verdict otherwise
-(`failed: clocks; open: slack, electrical, goals`). With the row `mtd:clocks` added, a
-partial run (`--only clocks,slack,electrical,goals,record`) showed clocks open and record
-passing; a whole run with this commit's rows has not been made (runs/run_n.rst).
-`clocks` fails on clock-pin slew at tt (23 of 9,704 pins over 150 ps, row `mtd:clocks`).
-Setup at ss in func misses by 0.487 ns on one AHB read path, and 224 pins are over the slew
-limit at ss (rows `mtd:slack`, `mtd:electrical`); the die area is the frozen outline's miss.
-Routing, antennas, DRC, LVS, IR, hold, port skew, bench, mutants, coverage and the netlist
-against the RTL pass. Of the own checks, global-route overflow, stage margins and the clock
-tree's own targets at ss fail; correlation now passes (section Open). The release bars
-(`--release`) have not been run on run N.
+`clocks` failed only because its row `mtd:clocks` covered nothing: clock-pin slew at tt
+and port skew pass, and the row is removed. `record` failed because `runs/signoff.csv` held
+run N's figures. A whole run of the signoff command with `--record` on the same databases
+and this commit's pending rows (20:53 to 21:12) renewed the file and printed:
 
-Release 1.0 (tag `release-1.0`, doc/release.rst) is still run L's layout of the RTL before
-the map-in changes; its views hang on a DRAM controller that drops one `mapin_last`.
+```
+SIGNOFF OPEN mtd (not signed off): 25 passed; open: antenna, slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+with `clocks` passing and `record` not applicable while recording.
+
+Setup is met at every corner and mode (+0.154 ns at ss in func). Hold misses by 0.006 ns on
+one endpoint at ff (row `mtd:slack`), one clock leaf breaks the antenna rule (row
+`mtd:antenna`), 207 pins are over the slew limit at ss (row `mtd:electrical`), and the die
+area is the frozen outline's miss. Routing, DRC, LVS, IR, port skew, clock-pin slew, bench,
+mutants, coverage and the netlist against the RTL pass. Of the own checks, stage margins and
+correlation pass; global-route overflow and the clock tree's own targets at ss fail (section
+Open). The release bars (`--release`) have not been run on run O.
+
+Against release 1.0, run O meets again the clock-pin slew at tt, the global-route setup WNS
+and the margin from the tree to global route, and it is better on setup, stage margins,
+correlation, the tree-stage WNS, capacitance pins and the clock-gate, map and report port
+groups. It is worse on hold (-0.006 against +0.010 ns), antennas (one net), slew pins (207,
+117 and 85 at ss, tt and ff against 133, 84 and 76), global-route overflow (102 against 70),
+the `clk_core` insertion (5.117 against 4.770 ns) and the burst, scan and `hclk` AHB port
+groups. So no new release is cut: release 1.0 (tag `release-1.0`, doc/release.rst) is still
+run L's layout of the RTL before the map-in changes, and its views hang on a DRAM controller
+that drops one `mapin_last`.
 
 RTL freeze is declared at commit 94751ae. Three changes have followed. One, with its reason
 from the global-route census of the 35% route, gives each SRAM set one chained read bus and
@@ -56,11 +71,11 @@ the frozen outline). **The requirements' 48% utilization is not met.**
 
 ## Targets and results
 
-Every figure is run N's (`make signoff` of e5e0e29), from the source named in the last
+Every figure is run O's (`make signoff` of 575167e), from the source named in the last
 column: the signoff command's run inside `make signoff`, the own checks that ran beside it,
 or the stage reports. Misses are in bold.
 
-| Target | Limit | Run N | Source |
+| Target | Limit | Run O | Source |
 | --- | --- | --- | --- |
 | Throughput | 16 cycles per range cell | 16 | signoff bench |
 | Latency, last sample to last report | 36 cycles | 32 | signoff bench |
@@ -77,26 +92,30 @@ or the stage reports. Misses are in bold.
 | Die aspect | about 1.4:1 | **1.280:1** (2189.14 x 1710.88 um) | floorplan stage report, `make check-floorplan` (open) |
 | Region density before the clock tree | 72% west and band, 60% elsewhere | 50.8% west, 47.3% band, 13.2% at most in the gaps | `make check-floorplan` |
 | Placed setup WNS (ss, scan, OCV, uncertainty) | +1.05 ns (written margins) | **+0.374 ns** | stage report, `make stage-margins` |
-| Clock-tree setup WNS | +0.55 ns | **+0.220 ns** | same |
-| Global-route setup WNS | +0.25 ns | **-0.462 ns** (hold +0.020 ns) | same |
-| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns lost | 0.154, **0.682**, 0.025 ns | `make stage-margins` |
-| Global-route overflow | 0 | **76** (band west mouth 974 of 849 tracks) | `make check-grt` |
-| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.82%, 0.025 ns | `make correlation` |
+| Clock-tree setup WNS | +0.55 ns | +0.565 ns | same |
+| Global-route setup WNS | +0.25 ns | +0.329 ns (hold +0.024 ns) | same |
+| Stage margins (placement, tree, global route) | 0.50, 0.30, 0.25 ns lost | -0.191, 0.236, 0.175 ns | `make stage-margins` |
+| Global-route overflow | 0 | **102** (first south gap 143 of 93 tracks) | `make check-grt` |
+| Correlation, 1,000 worst paths | 5% mean error, 250 ps on WNS | 4.88%, 0.174 ns | `make correlation` |
 | Detailed route | no violation | 0 | signoff routing |
-| Antennas | none | none | signoff antenna |
-| Setup, extracted, both modes, every corner | not negative | **-0.487 ns at ss in func** (1 endpoint, AHB read path); every other corner and mode met | signoff slack |
-| Hold, extracted, both modes, every corner | not negative | met (+0.022 ns at ff) | signoff slack |
-| Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.387 ns, 0.415 ns | signoff clocks |
-| Clock-pin slew at tt | 150 ps | **207 ps, 23 of 9,704 pins over** | signoff clocks |
-| Slew and capacitance | Liberty and 1.2 ns | **224 and 3 pins over at ss** (136 and 0 at tt, 134 and 0 at ff) | signoff electrical |
-| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (15.4 mV, 148.2 mW) | signoff power, ir |
-| Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **clk_core at ss: latest 4.822 ns, skew 1.236 ns, gates 0.556, burst 0.536, map 0.543, reports 0.600, scan 0.613 ns; hclk AHB group 0.659 ns**; macros and every other hclk group met; all met at ff | `make check-clock-tree` |
-| DRC | clean | clean (236 KLayout rules) | signoff drc |
+| Antennas | none | **1 net** (a clock leaf, ratio 677 on met1 against 400) | signoff antenna |
+| Setup, extracted, both modes, every corner | not negative | met (+0.154 ns at ss in func) | signoff slack |
+| Hold, extracted, both modes, every corner | not negative | **-0.006 ns at ff** (1 endpoint, both modes); tt and ss met | signoff slack |
+| Port skew at ss | 0.5 ns clk_core, 0.6 ns hclk | 0.448 ns, 0.389 ns | signoff clocks |
+| Clock-pin slew at tt | 150 ps | 135.9 ps (no pin of 9,704 over) | signoff clocks |
+| Slew and capacitance | Liberty and 1.2 ns | **207 and 1 pins over at ss** (117 and 0 at tt, 85 and 0 at ff) | signoff electrical |
+| Static IR drop, 6 mW per macro | 3% per rail | 0.85% (15.4 mV, 148.1 mW) | signoff power, ir |
+| Clock tree, own targets (plan, section Clock tree) | 4.5 ns latest, 1.0 ns skew, groups 0.5 or 0.6 ns | **clk_core at ss: latest 5.117 ns, skew 1.194 ns, gates 0.553, burst 0.588, scan 0.658 ns; hclk AHB group 0.609 ns**; macros, map, reports and every other hclk group met; all met at ff | `make check-clock-tree` |
+| DRC | clean | clean | signoff drc |
 | LVS | clean | clean | signoff lvs |
 
 ## Flow of run L
 
-Run N used this flow with three later changes: the die aspect nearest 1.4 in the
+Run O used this flow with the later changes below. Commit 575167e: the tree stage repairs
+setup to +0.6 ns and the global-route stage to +0.35 ns; the global-route stage repairs
+antennas with diodes alone and prints its slack after each step (`8_grt_steps.rpt`); the
+ECO stage cuts slow clock leaves on its extraction, with the leaf procedures that the tree
+stage uses (`flow/pnr/clock_leaves.tcl`). Run N used the flow with three earlier changes: the die aspect nearest 1.4 in the
 floorplan stage (f890e6d), wire loads on the ECO rounds' new nets (144d4c1), and the route
 stage split into the first detailed route (`9_first_route`) and the antenna and clear steps
 (`9_route`, e5e0e29), so that a stopped run restarts from the first route's database.
@@ -149,40 +168,42 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
 
 ## Open
 
-- **Not signed off.** Run N's sign-off run fails clock-pin slew at tt and is open on setup,
-  electrical and goals; the own checks fail global-route overflow, stage margins and the
-  clock tree's own targets at ss. Each is below, with its row in `signoff/pending`.
-- Setup at ss in func (row `mtd:slack`): -0.487 ns on 1 of 20,032 endpoints, the AHB read
-  path from `ahb_haddr[2]` (10 ns input delay) to `u_ahb_regs/ahb_hrdata[11]` (design
-  review R3-10, runs/ahb_read_path.rst). The ECO stage took the extracted WNS from -0.870 ns
-  to +0.234 ns by its own extraction in two rounds, with the wire loads of commit 144d4c1 on
-  the nets that its repairs added; no ECO buffer is on the worst path.
-- Clock-pin slew at tt (row `mtd:clocks`): 23 of 9,704 clock pins over 150 ps, worst 207 ps
-  on an AHB register-file leaf. At global route 30 clock pins were over the tree stage's
-  0.21 ns bound at ss by estimate, and the ECO stage does not repair clock nets. Run L met
-  this target (141.3 ps).
-- Slew and capacitance (row `mtd:electrical`): 224 pins over 1.2 ns at ss, 136 at tt, 134 at
-  ff; 3 over their capacitance limit at ss. The worst is a map-control net with a diode
-  (4.824 ns at ss). The ECO stage's own extraction counted 751 misses before its first round
-  and 154 after its second; the rest are mostly nets that global route laid long through
-  the band (runs/electrical.rst), which its slew repair does not fix.
-- Stage margins (row `stage_margins`): clock tree to global route loses 0.682 ns against
-  0.30 ns, where the global-route stage's hold repair took setup from -0.005 to -0.462 ns.
-  Correlation now passes (4.82% mean error, 0.025 ns on WNS), so its row is removed.
-- The clock tree's own targets (row `clock_tree`), at ss on run N: latest `clk_core`
-  register arrival 4.822 ns against 4.5, register skew 1.236 ns against 1.0, gates 0.556,
-  burst 0.536, map 0.543, report 0.600 and scan port registers 0.613 ns against 0.5, and the
-  `hclk` AHB group 0.659 ns against 0.6. Macros (0.400 ns) and the other `hclk` groups are
-  met, and every target at ff. Earlier tree changes judged at global route
-  (runs/clock_targets.rst, runs/tree_targets.rst) are not in the flow.
-- Global-route overflow (row `grt_overflow`): 76 tracks, 3 of them at the band's west mouth
-  (974 tracks used against a budget of 849), so `make check-grt` fails. The detailed router
-  still reached a clean route. Pin and gap changes that left 31 tracks (runs/grt_overflow.rst)
-  are not in the flow.
-- First detailed route: run N's was clean after 45 passes in 2 h 14 min, run L's after 33 in
-  83 minutes, and run M's (same flow before the split, 53 fewer cells) had 12 left after 43
-  passes in 4 h 50 min. Its slow passes lie at the band's west end, where the placement puts
-  about 30% of the FFTs' cells, and the time varies from run to run with the placement.
+- **Not signed off.** Run O's sign-off run fails antennas and is open on hold, electrical
+  and goals; the own checks fail global-route overflow and the clock tree's own targets at
+  ss. Each is below, with its row in `signoff/pending`.
+- Hold at ff (row `mtd:slack`): -0.006 ns on 1 of 19,705 endpoints in both modes, from
+  `g_channel[0].u_power/out_power[16]` to the scan input of `u_log/power_sum[15]`. The ECO
+  stage's second and last round (`ECO_ROUNDS=2`) ended at -0.048 ns by its own extraction.
+  Its first round had cut one slow clock leaf and, by a rerouted net of 0.193 pF on a
+  `nand4_1`, left a setup miss of -4.174 ns that the second round repaired; setup is met at
+  sign-off (+0.154 ns at ss in func), the AHB read path of design review R3-10 included.
+- Antennas (row `mtd:antenna`): the clock leaf `clknet_2_1__leaf_u_sram_s1_b3/write_clk`
+  breaks the rule on met1 (ratio 677 against 400). The ECO stage's second round ended its
+  four antenna repairs with one net over the ratio. Release 1.0 had none.
+- Slew and capacitance (row `mtd:electrical`): 207 pins over 1.2 ns at ss, 117 at tt, 85 at
+  ff; 1 over its capacitance limit at ss. The worst are two antenna diodes on one net
+  (3.745 ns at ss). Release 1.0 had 133, 84 and 76, and 3. The ECO stage's own extraction
+  counted 721 misses before its first round and 185 after its second; the rest are mostly
+  nets that global route laid long through the band (runs/electrical.rst), which its slew
+  repair does not fix.
+- The clock tree's own targets (row `clock_tree`), at ss on run O: latest `clk_core`
+  register arrival 5.117 ns against 4.5, register skew 1.194 ns against 1.0, gates 0.553,
+  burst 0.588 and scan port registers 0.658 ns against 0.5, and the `hclk` AHB group
+  0.609 ns against 0.6. Macros (0.403 ns), map and report groups and the other `hclk` groups
+  are met, and every target at ff. The insertion rose because global route laid the
+  `clk_core` trunk net from its port buffer at 0.457 pF against run N's 0.249 pF, and every
+  `clk_core` register follows it; release 1.0 had 4.770 ns, and met the burst (0.427 ns)
+  and AHB groups. Earlier tree changes judged at global route (runs/clock_targets.rst,
+  runs/tree_targets.rst) are not in the flow.
+- Global-route overflow (row `grt_overflow`): 102 tracks (release 1.0: 70), 1 of them at the
+  first south gap (143 tracks used against a budget of 93), so `make check-grt` fails. The
+  band's west mouth used 976 tracks against 849 with none over capacity. The global-route
+  antenna repair now inserts diodes alone (8,165). The detailed router still reached a clean
+  route. Pin and gap changes that left 31 tracks (runs/grt_overflow.rst) are not in the flow.
+- First detailed route: run O's was clean after 35 passes in 2 h 13 min, run N's after 45 in
+  2 h 14 min, run L's after 33 in 83 minutes, and run M's had 12 left after 43 passes in 4 h
+  50 min. Its slow passes lie at the band's west end, where the placement puts about 30% of
+  the FFTs' cells, and the time varies from run to run with the placement.
 - Die aspect (row `aspect`): 1.280:1 against the requirements' rectangle of about 1.4:1.
   The two SRAM strips, with the macros standing, and the band (289.3 um, the least height
   on the strap pattern that carries its 680 nets) set the least die height of 1710.88 um,
@@ -190,10 +211,10 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   more area on a die-area goal that is already missed, so the floorplan stage takes the
   aspect nearest 1.4 that the band allows and `make check-floorplan` reports the miss as
   open.
-- Stage setup targets (row `stage_wns`): the plan's placed WNS of +1.05 ns, tree WNS of
-  +0.55 ns and global-route WNS of +0.25 ns are missed on run N (+0.374, +0.220 and
-  -0.462 ns).
-- Cell count (row `cell_count`): 54,766 cells on run N against the requirements' estimate of
+- Stage setup targets (row `stage_wns`): the plan's placed WNS of +1.05 ns is missed
+  (+0.374 ns); the tree WNS (+0.565 ns) and the global-route WNS (+0.329 ns) now meet
+  theirs.
+- Cell count (row `cell_count`): 54,766 cells on run O against the requirements' estimate of
   about 37,000 (plan, section Size); the specification's limit of 74,000 is met.
 - The requirements' 48% utilization (row `utilization`) and the frozen outline's die area
   (row `mtd:goals:die_area_um2`): the first 48% and 42% floorplans did not route
@@ -205,23 +226,23 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   (runs/layer_rc.rst) and has not been fitted again from run L's layout; a new fit changes
   every stage from placement on, so it is the input of the next full run, not of this
   release.
-- Reproducibility: on the head's flow, the netlist and the placement and repair databases
-  of run M were made byte for byte the same in two further folders (runs/run_m.rst). From
-  floorplan to the first detailed route run L's databases were byte for byte those of runs
-  I to K and the keep-out trial, and its antenna repair step repeated
-  the stall counts of the trial pass for pass. The clear step, the ECO stage and the hand-off
-  views have been made once by the flow (run L); a second `make signoff` from another
-  folder has not been run. Run N's netlist, `5_place.odb` and `6_repair.odb` were the same
-  byte for byte in the CI run's clone of e5e0e29; its route stages, ECO stage and hand-off
-  views have been made once.
+- Reproducibility: the netlist and the placement and repair databases were made byte for
+  byte the same by runs M, N and O and the CI run's clones (runs/run_m.rst, runs/run_n.rst);
+  run O's tree database was made the same in two folders, and with the tree stage's setup
+  margin left out the tree stage of commit 575167e gave run N's tree database byte for byte
+  (runs/run_o.rst). From floorplan to the first detailed route run L's databases were byte
+  for byte those of runs I to K and the keep-out trial. Run O's route stages, ECO stage and
+  hand-off views have been made once; a second `make signoff` of one commit from another
+  folder has not been run.
 - The AHB read path from `ahb_haddr` to `ahb_hrdata`: 2.97 ns of logic after its 10 ns input
   delay; about 4.2 ns of wire on the 48% strips placement (design review R3-10,
-  runs/ahb_read_path.rst). It met timing on run L at 35% and misses by 0.487 ns on run N
-  (row `mtd:slack`, above).
+  runs/ahb_read_path.rst). It meets timing on run O (and run L), and missed by 0.487 ns on
+  run N; run O's first ECO round made it miss by 4.174 ns on its own extraction until the
+  second round repaired it (above).
 - From the review of the changed plan (doc/design_review.rst): the tree targets that the
   stage does not enforce (R3-6) are still missed (above). The map-out port paths (R3-5), the
   port-skew reference (R3-7) and the macro clock taps on the half-cycle read path (R3-9)
-  pass sign-off on run N.
+  pass sign-off on run O.
 - Mutants that survive the testbench: the guard that stops the configuration sender while
   the core is in reset (`mtd_cfg_cdc`), the snapshot capture moment, the first stage reset of
   the core reset synchronizer, the skid flag's reset, the preset fill level's source, and
@@ -240,6 +261,16 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
 
 ## Closed after release 1.0
 
+- Run N's regressions against release 1.0 at their causes (commit 575167e, runs/run_o.rst):
+  the global-route stage's antenna repair with jumpers, which took its setup from +0.108 to
+  -0.462 ns on run N's tree, now inserts diodes alone; the tree and global-route setup
+  repairs aim at +0.6 and +0.35 ns instead of zero; and the ECO stage cuts a clock leaf whose
+  register or gate pin reads over 0.225 ns at ss on its extraction. On run O the clock-pin
+  slew at tt passes again (135.9 ps, no pin over 150 ps; row `mtd:clocks` removed), the
+  global-route WNS is +0.329 ns against +0.25, the tree-stage WNS +0.565 ns against +0.55,
+  stage margins pass (row `stage_margins` removed), and setup at every corner passes
+  sign-off. The antenna net, hold, slew pins, overflow, insertion and three port groups that
+  run O leaves worse than release 1.0 are open (section Open).
 - A DRAM controller that drops one `mapin_last` and goes on with its next answer no longer
   stops the block: every map-in answer, written or discarded, ends at its `mapin_last` or
   after data word 4L-1 (commit d78d206). The bench case `droplast` failed on the earlier RTL
@@ -272,11 +303,11 @@ repairs touched and repairs antennas in every round (runs/run_l.rst).
   step from the database on disk, and every router run of the ECO stage ended clean.
 - Detailed route, antennas, DRC and LVS pass sign-off on run L's final database.
 - Clock-pin slew at tt: 141.3 ps at worst, no pin of 9,704 over 150 ps; port skew 0.425 ns
-  (`clk_core`) and 0.326 ns (`hclk`) at ss. Run N misses the clock-pin slew again (section
-  Open), so the row `mtd:clocks` is back.
+  (`clk_core`) and 0.326 ns (`hclk`) at ss. Run N missed the clock-pin slew, and run O meets
+  it again (above).
 - Hold at every corner in both modes (+0.010 ns at ff), and setup at tt and ff and in shift.
 - The record (`runs/signoff.csv`) is renewed by `signoff run signoff/mtd.toml --record`,
-  now from run N's databases; the row `mtd:record` is removed.
+  now from run O's databases; the row `mtd:record` is removed.
 - Scan shift through all eight chains, approved cells, four-state reset, the IR feed points
   and the floorplan checks pass on run L.
 
